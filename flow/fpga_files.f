@@ -19,6 +19,8 @@ rtl/wrappers/fpga/sram_tdp.sv
 rtl/wrappers/fpga/sram_tdp_2c.sv
 rtl/wrappers/fpga/cg_wrap.sv
 rtl/wrappers/fpga/clk_div2_wrap.sv
+rtl/wrappers/fpga/clk_glb_wrap.sv
+rtl/wrappers/fpga/rst_glb_wrap.sv
 
 // Subsystem
 rtl/subsystem/fft/fft_butterfly.sv

@@ -40,6 +40,7 @@ $(TOP_BUILD)/pucch_top.json: $(TOP_RTL_FILES) rtl/shell/io/pin_inout.sv rtl/shel
 top-synth: $(TOP_BUILD)/pucch_top.json
 
 top-pack: top-lint $(TOP_BUILD)/pucch_top.json
+	$(PYTHON) scripts/plan_globals.py $(TOP_BUILD)/pucch_top.json
 	$(TOP_NEXTPNR) --pack-only --json $(TOP_BUILD)/pucch_top.json --log $(TOP_BUILD)/pack.log
 	grep -A 40 "Device utilisation" $(TOP_BUILD)/pack.log
 
@@ -47,11 +48,22 @@ top-pack: top-lint $(TOP_BUILD)/pucch_top.json
 # Place and route
 # ============================================================================
 
+# nextpnr exits non-zero when a clock misses its target, so the global check,
+# the report summary and the picture still run and the target fails afterwards
+TOP_PLACER ?= heap
+TOP_GLOBALS := core_clk dec_clk eth_clk sdram_clk_int rgmii_rx_clk \
+               u_link.g_group[0].link_clk u_link.g_group[1].link_clk \
+               u_rst_glb_core.rst_global
+
 top-pnr: $(TOP_BUILD)/pucch_top.json
-	$(TOP_NEXTPNR) --placer static --router router2 --seed $(TOP_SEED) --json $(TOP_BUILD)/pucch_top.json \
-		--write $(TOP_BUILD)/routed.json --textcfg $(TOP_BUILD)/pucch_top.config \
-		--report $(TOP_BUILD)/pnr_report.json --log $(TOP_BUILD)/pnr.log
-	$(PYTHON) tests/top/placement_picture.py $(TOP_BUILD)/routed.json runs/top-placement.png
+	status=0; $(TOP_NEXTPNR) --placer $(TOP_PLACER) --router router2 --seed $(TOP_SEED) \
+		--json $(TOP_BUILD)/pucch_top.json --write $(TOP_BUILD)/routed.json \
+		--textcfg $(TOP_BUILD)/pucch_top.config --report $(TOP_BUILD)/pnr_report.json \
+		--log $(TOP_BUILD)/pnr.log || status=$$?; \
+	$(PYTHON) scripts/check_globals.py $(TOP_BUILD)/pnr.log $(TOP_GLOBALS:%=--require %) || status=1; \
+	$(PYTHON) scripts/pnr_summary.py $(TOP_BUILD)/pnr_report.json || status=1; \
+	$(PYTHON) tests/top/placement_picture.py $(TOP_BUILD)/routed.json runs/top-placement.png || status=1; \
+	exit $$status
 
 top-picture:
 	$(PYTHON) tests/top/placement_picture.py $(TOP_BUILD)/routed.json runs/top-placement.png

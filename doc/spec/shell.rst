@@ -51,6 +51,36 @@ because the placer otherwise takes the divider that link group L needs. With tha
 nextpnr routes the ECLKSYNCB and CLKDIVF divider, so the PLL output fallback at 92.16 MHz is not
 used. Every crossing between dec_clk and core_clk is asynchronous.
 
+Every clock leaves its source through a primary clock buffer (``clk_glb_wrap``, a DCCA in the FPGA
+version and a plain connection in the ASIC version), and so does the core reset (``rst_glb_wrap``),
+which reaches about 24,000 flip-flops. The device has 16 primary networks, of which only networks
+0 to 7 reach block RAM clocks and flip-flop reset and enable inputs. nextpnr gives each buffer the
+lowest free network it may use, taking the buffers in the reverse of the netlist's name order, and
+leaves a buffer that needs networks 0 to 7 to general routing once they are taken. The table below
+lists the resulting assignment. The two clocks that reach only I/O registers have instance names
+that sort first, so they are taken last. Without explicit buffers the tool promoted both of them
+ahead of core_clk, and core_clk, with 31,000 loads, went to general routing.
+
+=======  ===========================  =========================================
+Network  Net                          Buffer instance
+=======  ===========================  =========================================
+0        dec_clk                      ``u_subsystem.u_dec_divider.u_dcca``
+1        core reset (active high)     ``u_rst_glb_core``
+2, 3     link_clk of groups R and L   ``u_link.g_group[1:0].u_io.u_clk_glb``
+4        sdram_clk                    ``u_clk_glb_sdram``
+5        RGMII receive clock          ``u_clk_glb_rxc``
+6        eth_clk                      ``u_clk_glb_eth``
+7        core_clk                     ``u_clk_glb_core``
+8        SDRAM pin clock              ``u_aux_clk_glb_sdram_pin``
+9        eth_clk_90                   ``u_aux_clk_glb_eth90``
+=======  ===========================  =========================================
+
+``scripts/plan_globals.py`` repeats the assignment on the synthesized netlist in ``make top-pack``
+and fails if a buffer would be left without a network. ``scripts/check_globals.py`` reads the
+assignment back from the place-and-route log in ``make top-pnr``. The dec_clk reset (about 6,400
+flip-flops, all in the decoder) stays on general routing, because no network that reaches reset
+inputs is left.
+
 Link Receive
 ------------
 

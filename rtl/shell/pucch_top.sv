@@ -48,29 +48,42 @@ module pucch_top (
     // ========================================================================
 
     logic core_clk, dec_root_clk, dec_clk, core_locked;
-    logic eth_clk, eth_clk_90, sdram_clk_int, sdram_clk_pin, sys_locked;
+    logic eth_clk, eth_clk_90, sdram_clk_int, sdram_clk_pin, sys_locked, rgmii_rx_clk;
+    logic core_clk_pll, eth_clk_pll, eth_clk_90_pll, sdram_clk_pll, sdram_clk_pin_pll;
 
     pll_core u_pll_core (
         .ref_clk      (ref_clk),
-        .core_clk     (core_clk),
+        .core_clk     (core_clk_pll),
         .dec_root_clk (dec_root_clk),
         .locked       (core_locked)
     );
 
     pll_sys u_pll_sys (
         .board_clk     (board_clk),
-        .eth_clk       (eth_clk),
-        .eth_clk_90    (eth_clk_90),
-        .sdram_clk     (sdram_clk_int),
-        .sdram_clk_pin (sdram_clk_pin),
+        .eth_clk       (eth_clk_pll),
+        .eth_clk_90    (eth_clk_90_pll),
+        .sdram_clk     (sdram_clk_pll),
+        .sdram_clk_pin (sdram_clk_pin_pll),
         .locked        (sys_locked)
     );
+
+    // Clock roots. The FPGA versions are primary clock buffers, and their
+    // instance names set the order in which the place-and-route tool gives out
+    // the primary networks (the reverse of name order, lowest network first).
+    // Networks 0 to 7 reach block RAM clocks and flip-flop resets, so the two
+    // clocks that drive only I/O registers are named to be taken last.
+    clk_glb_wrap u_clk_glb_core          (.clk_in(core_clk_pll),      .clk_out(core_clk));
+    clk_glb_wrap u_clk_glb_eth           (.clk_in(eth_clk_pll),       .clk_out(eth_clk));
+    clk_glb_wrap u_clk_glb_sdram         (.clk_in(sdram_clk_pll),     .clk_out(sdram_clk_int));
+    clk_glb_wrap u_clk_glb_rxc           (.clk_in(rgmii_rxc),         .clk_out(rgmii_rx_clk));
+    clk_glb_wrap u_aux_clk_glb_eth90     (.clk_in(eth_clk_90_pll),    .clk_out(eth_clk_90));
+    clk_glb_wrap u_aux_clk_glb_sdram_pin (.clk_in(sdram_clk_pin_pll), .clk_out(sdram_clk_pin));
 
     // ========================================================================
     // Resets
     // ========================================================================
 
-    logic       sys_rst_n, bus_rst_n, core_rst_n, dec_rst_n, eth_rst_n;
+    logic       sys_rst_n, bus_rst_n, core_rst_n, core_rst_local_n, dec_rst_n, eth_rst_n;
     logic       trace_core_rst_n, sdram_rst_n;
     logic [3:0] soft_reset;
 
@@ -79,10 +92,14 @@ module pucch_top (
     // Soft resets come from core_clk registers and are asserted asynchronously
     // in every domain, then released through that domain's own synchronizer
     reset_sync u_bus_reset   (.clk(core_clk),      .rst_in_n(sys_rst_n),                   .rst_out_n(bus_rst_n));
-    reset_sync u_core_reset  (.clk(core_clk),      .rst_in_n(sys_rst_n && !soft_reset[0]), .rst_out_n(core_rst_n));
+    reset_sync u_core_reset  (.clk(core_clk),      .rst_in_n(sys_rst_n && !soft_reset[0]), .rst_out_n(core_rst_local_n));
     reset_sync u_eth_reset   (.clk(eth_clk),       .rst_in_n(sys_rst_n),                   .rst_out_n(eth_rst_n));
     reset_sync u_trace_reset (.clk(core_clk),      .rst_in_n(sys_rst_n && !soft_reset[3]), .rst_out_n(trace_core_rst_n));
     reset_sync u_sdram_reset (.clk(sdram_clk_int), .rst_in_n(sys_rst_n && !soft_reset[3]), .rst_out_n(sdram_rst_n));
+
+    // The core reset reaches about 24,000 flip-flops across the device and is
+    // carried on a primary network like a clock
+    rst_glb_wrap u_rst_glb_core (.rst_in_n(core_rst_local_n), .rst_out_n(core_rst_n));
 
     // ========================================================================
     // Link receive and bridge
@@ -234,7 +251,7 @@ module pucch_top (
         .eth_clk               (eth_clk),
         .eth_clk90             (eth_clk_90),
         .eth_rst_n             (eth_rst_n),
-        .rgmii_rxc             (rgmii_rxc),
+        .rgmii_rxc             (rgmii_rx_clk),
         .rgmii_rx_ctl          (rgmii_rx_ctl),
         .rgmii_rxd             (rgmii_rxd),
         .rgmii_txc             (rgmii_txc),

@@ -18,6 +18,7 @@ module link_io (
 
     logic       edge_clk;
     logic [4:0] pad, delayed;
+    logic       link_clk_div;
 
     assign pad = {frame_pin, data_pin};
 
@@ -38,7 +39,13 @@ module link_io (
         .CLKI    (edge_clk),
         .RST     (1'b0),
         .ALIGNWD (1'b0),
-        .CDIVX   (link_clk)
+        .CDIVX   (link_clk_div)
+    );
+
+    // Primary clock network for the fabric and the IDDRX2F gearboxes
+    clk_glb_wrap u_clk_glb (
+        .clk_in  (link_clk_div),
+        .clk_out (link_clk)
     );
 
     // ------------------------------------------------------------------------

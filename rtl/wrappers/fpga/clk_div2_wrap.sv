@@ -9,7 +9,7 @@ module clk_div2_wrap (
     output logic clk_out
 );
 
-    logic edge_clk;
+    logic edge_clk, clk_div;
 
     // Pinned to the second left edge clock and divider, because the placer
     // otherwise takes the divider that link group L needs
@@ -27,7 +27,14 @@ module clk_div2_wrap (
         .CLKI    (edge_clk),
         .RST     (~rst_n),
         .ALIGNWD (1'b0),
-        .CDIVX   (clk_out)
+        .CDIVX   (clk_div)
+    );
+
+    // Primary clock network (see clk_glb_wrap)
+    DCCA u_dcca (
+        .CLKI (clk_div),
+        .CE   (1'b1),
+        .CLKO (clk_out)
     );
 
     // No scan on the FPGA
