@@ -20,6 +20,8 @@ module tb_top #(
     int     n_bits;
     longint tail_ns = 200000;
     int     bit_ps  = 2034;
+    longint pin_reset_ns = 0;
+    longint pin_reset_length_ns = 0;
     int     log_file, tx_file;
 
     initial begin
@@ -35,6 +37,8 @@ module tb_top #(
         end
         void'($value$plusargs("tail_ns=%d", tail_ns));
         void'($value$plusargs("bit_ps=%d", bit_ps));
+        void'($value$plusargs("pin_reset_ns=%d", pin_reset_ns));
+        void'($value$plusargs("pin_reset_length_ns=%d", pin_reset_length_ns));
         log_file = $fopen(log_path, "w");
         tx_file  = $fopen(tx_path, "w");
     end
@@ -50,7 +54,17 @@ module tb_top #(
     always #(REF_HALF) ref_clk = !ref_clk;
     always #(BOARD_HALF) board_clk = !board_clk;
 
-    initial #(1000000) rst_n = 1'b1;
+    initial begin
+        #(1000000) rst_n = 1'b1;
+
+        // Reset pin pulse in mid-run
+        if (pin_reset_ns > 1000) begin
+            #((pin_reset_ns - 1000) * 1000) rst_n = 1'b0;
+            $fdisplay(log_file, "pin 0 %0d", $time / 1000);
+            #(pin_reset_length_ns * 1000) rst_n = 1'b1;
+            $fdisplay(log_file, "pin 1 %0d", $time / 1000);
+        end
+    end
 
     // ========================================================================
     // Device
@@ -233,6 +247,22 @@ module tb_top #(
         if (dut.u_subsystem.u_regs.cfg_we)
             $fdisplay(log_file, "cfg %0d %0d %08x", dut.u_subsystem.u_regs.cfg_entry,
                       dut.u_subsystem.u_regs.cfg_word, dut.u_subsystem.u_regs.cfg_data);
+    end
+
+    // Register accesses, reset requests and domains in reset
+    logic [3:0] domains_seen = '0;
+    logic [3:0] requests_seen = '0;
+
+    always @(posedge dut.core_clk) begin
+        if (dut.reg_ack)
+            $fdisplay(log_file, "reg %0d %04x %0d %08x %08x %0d", dut.reg_we, dut.reg_addr, dut.reg_err,
+                      dut.reg_wdata, dut.reg_rdata, $time / 1000);
+        if (dut.u_subsystem.u_regs.domain_in_reset != domains_seen)
+            $fdisplay(log_file, "domains %0d %0d", dut.u_subsystem.u_regs.domain_in_reset, $time / 1000);
+        if (dut.soft_reset != requests_seen)
+            $fdisplay(log_file, "requests %0d %0d", dut.soft_reset, $time / 1000);
+        domains_seen  <= dut.u_subsystem.u_regs.domain_in_reset;
+        requests_seen <= dut.soft_reset;
     end
 
     always @(posedge dut.dec_clk) begin

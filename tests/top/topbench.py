@@ -72,11 +72,12 @@ def locked(folder):
             fcntl.flock(handle, fcntl.LOCK_UN)
 
 
-def build(folder=BUILD / "tb"):
+def build(folder=BUILD / "tb", jobs=None):
     """Compile the testbench once; a failed build fails the test."""
     for tool in ("verilator", "make", "g++"):
         if subprocess.run(["which", tool], capture_output=True).returncode != 0:
             pytest.fail(f"required tool '{tool}' is not on PATH")
+    jobs = jobs or int(os.environ.get("TOP_BUILD_JOBS", "8"))
     with locked(folder):
         binary = folder / "tb_top"
         sources = [ROOT / name for name in sim_sources()]
@@ -87,7 +88,7 @@ def build(folder=BUILD / "tb"):
         fresh = folder / "tb_top.new"
         command = ["verilator", "--binary", "--timing", "-O3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-DRGMII_BEHAVIORAL", "-DSDRAM_BEHAVIORAL", "-Irtl/subsystem/estimator",
-                   "--top-module", "tb_top", "-j", "8", "--Mdir", str(folder / "obj_dir"),
+                   "--top-module", "tb_top", "-j", str(jobs), "--Mdir", str(folder / "obj_dir"),
                    "-o", str(fresh)] + [str(path) for path in sources]
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         if result.returncode != 0 or not fresh.exists():
