@@ -1,5 +1,5 @@
 // ============================================================================
-// fft_control.sv : CP removal and stage timing shared by four FFTs
+// fft_control.sv : CP removal and stage timing for four FFTs
 // ============================================================================
 
 module fft_control (
@@ -11,8 +11,8 @@ module fft_control (
     input  logic              smp_slot_start,
     input  logic              smp_link_ok,
 
-    output logic [13:0]       stage_step,
-    output logic [13:0][9:0]  stage_pos,
+    output logic [3:0][13:0]      stage_step,
+    output logic [3:0][13:0][9:0] stage_pos,
 
     output logic              out_valid,
     output logic              out_last,
@@ -182,10 +182,40 @@ module fft_control (
         end
     end
 
+    // Each antenna gets its own copy of the butterfly controls. Synthesis would
+    // otherwise merge the identical control registers of the four datapaths,
+    // and every enable and phase bit would then be one net across all four.
+    // A copy is the delay line register one tap early, so it has the same value
+    // as the tap in every clock, reset included. The rotators keep the shared
+    // taps, so that their twiddle tables stay merged into one per stage.
     generate
-        for (genvar stage = 0; stage < 14; stage++) begin : g_stage
-            assign stage_step[stage] = step_line[stage_clock(stage)];
-            assign stage_pos[stage]  = pos_line[stage_clock(stage)] - 10'(stage_delay(stage));
+        for (genvar antenna = 0; antenna < 4; antenna++) begin : g_antenna
+            for (genvar stage = 0; stage < 14; stage++) begin : g_stage
+                localparam int          CLOCK  = stage_clock(stage);
+                localparam logic [9:0]  OFFSET = 10'(stage_delay(stage));
+
+                if (CLOCK == 0 || stage % 3 == 2) begin : g_shared
+                    assign stage_step[antenna][stage] = step_line[CLOCK];
+                    assign stage_pos[antenna][stage]  = pos_line[CLOCK] - OFFSET;
+                end else begin : g_copy
+                    logic       step_copy;
+                    logic [9:0] pos_copy;
+
+                    (* keep *)
+                    always_ff @(posedge clk or negedge rst_n) begin
+                        if (!rst_n) begin
+                            step_copy <= 1'b0;
+                            pos_copy  <= 10'd0 - OFFSET;
+                        end else begin
+                            step_copy <= step_line[CLOCK - 1];
+                            pos_copy  <= pos_line[CLOCK - 1] - OFFSET;
+                        end
+                    end
+
+                    assign stage_step[antenna][stage] = step_copy;
+                    assign stage_pos[antenna][stage]  = pos_copy;
+                end
+            end
         end
     endgenerate
 

@@ -23,8 +23,8 @@ module fft_unit (
     output logic              bin_link_ok
 );
 
-    logic [13:0]       stage_step;
-    logic [13:0][9:0]  stage_pos;
+    logic [3:0][13:0]      stage_step;
+    logic [3:0][13:0][9:0] stage_pos;
     logic [9:0]        out_pos;
 
     fft_control u_control (
@@ -73,8 +73,8 @@ module fft_unit (
             fft_datapath u_datapath (
                 .clk        (clk),
                 .rst_n      (rst_n),
-                .stage_step (stage_step),
-                .stage_pos  (stage_pos),
+                .stage_step (stage_step[antenna]),
+                .stage_pos  (stage_pos[antenna]),
                 .in_re      (sample_re),
                 .in_im      (sample_im),
                 .out_re     (result_re),

@@ -301,7 +301,8 @@ module grid_unit (
     logic [1:0][BLOCKS-1:0]  block_read;
     logic [BLOCKS-1:0][8:0]  block_read_row;
     logic [3:0][2:0]         pick_2, pick_3;
-    logic                    read_2, read_3, owner_2, owner_3, buffer_2, buffer_3;
+    logic                    read_2, read_3, owner_2, owner_3, buffer_2;
+    logic [3:0]              buffer_3;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -333,17 +334,29 @@ module grid_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pick_3   <= '0;
-            read_3   <= 1'b0;
-            owner_3  <= 1'b0;
-            buffer_3 <= 1'b0;
+            pick_3  <= '0;
+            read_3  <= 1'b0;
+            owner_3 <= 1'b0;
         end else begin
-            pick_3   <= pick_2;
-            read_3   <= read_2;
-            owner_3  <= owner_2;
-            buffer_3 <= buffer_2;
+            pick_3  <= pick_2;
+            read_3  <= read_2;
+            owner_3 <= owner_2;
         end
     end
+
+    // One buffer select per antenna, kept apart in synthesis, so that each
+    // drives only its own antenna's read multiplexer
+    generate
+        for (genvar a = 0; a < 4; a++) begin : g_buffer_copy
+            (* keep *)
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    buffer_3[a] <= 1'b0;
+                else
+                    buffer_3[a] <= buffer_2;
+            end
+        end
+    endgenerate
 
     // ========================================================================
     // Grid RAM, two buffers of 21 blocks
@@ -382,7 +395,7 @@ module grid_unit (
             for (int a = 0; a < 4; a++)
                 for (int j = 0; j < 6; j++)
                     if (pick_3[a] == 3'(j))
-                        grid_rd_data[a] <= buffer_3 ? block_data[1][5 * a + j] : block_data[0][5 * a + j];
+                        grid_rd_data[a] <= buffer_3[a] ? block_data[1][5 * a + j] : block_data[0][5 * a + j];
         end
     end
 
