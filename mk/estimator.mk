@@ -16,7 +16,8 @@ ESTIMATOR_RTL   := rtl/subsystem/pucch_pkg.sv \
 ESTIMATOR_OOC_MHZ  ?= 61
 ESTIMATOR_OOC_SEED ?= 1
 
-.PHONY: estimator-tables estimator-tables-check estimator-lint estimator-test estimator-ooc
+.PHONY: estimator-tables estimator-tables-check estimator-lint estimator-test estimator-hier \
+        estimator-ooc
 
 estimator-tables:
 	$(PYTHON) -m model.estimator $(ESTIMATOR_DIR)/est_tables.svh
@@ -35,6 +36,15 @@ estimator-test: estimator-tables-check
 # ============================================================================
 # Out-of-context synthesis, placement and routing
 # ============================================================================
+
+# Synthesis with the hierarchy kept, for the cell count of each submodule
+estimator-hier: estimator-tables-check
+	mkdir -p $(ESTIMATOR_BUILD)/hier
+	yosys -q -l $(ESTIMATOR_BUILD)/hier/yosys.log \
+	    -p "read_slang --keep-hierarchy -I $(ESTIMATOR_DIR) $(ESTIMATOR_RTL) rtl/wrappers/fpga/sram_sdp.sv --top pucch_estimator; \
+	    synth_ecp5 -nowidelut -noflatten -top pucch_estimator; \
+	    tee -o $(ESTIMATOR_BUILD)/hier/utilization.txt stat"
+	grep -E "^=== |LUT4|CCU2C|TRELLIS_DPR16X4|MULT18X18D|DP16KD" $(ESTIMATOR_BUILD)/hier/utilization.txt
 
 estimator-ooc: estimator-tables-check
 	mkdir -p $(ESTIMATOR_BUILD)/ooc

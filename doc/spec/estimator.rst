@@ -15,7 +15,8 @@ the hopping and the base sequence of the item while the previous item is still
 in the passes. A measurement pass then reads the DMRS and measures the phase,
 and an update pass reads the DMRS again and writes the de-rotated estimate into
 the store. Both passes run on one engine of four complex multipliers, one per
-antenna.
+antenna. A further multiplier forms the slope update and the phase terms
+between the passes.
 
 Ports
 -----
@@ -253,11 +254,14 @@ turn.
 Estimate store
 --------------
 
-The store holds 48 units of 96 words in nine 512 x 36 banks (``sram_sdp``).
-Word w = unit x 24 + hop x 12 + subcarrier of antenna a sits at a x 1,152 + w,
-which is bank 2a + ((w + 128 a) >> 9) and row (w + 128 a) mod 512, so the four
-antennas of one word are always in four different banks and are read and
-written together. Banks 2, 4 and 6 are shared by two antennas.
+The store holds 48 units of 96 words in nine 1,024 x 18 banks (``sram_sdp``).
+Word w = unit x 24 + hop x 12 + subcarrier is split into its I and Q halves,
+and the half c of antenna a (c = 0 for I, 1 for Q) sits at halfword
+1,152 (4c + a) + w of the nine banks laid end to end. That is bank a + 4c at
+row w + 128 a + 512 c, or the next bank at 1,024 rows less where the row
+reaches 1,024. The eight halves of one word are therefore always in eight
+different banks and are read and written together. Banks 1 to 7 are each
+shared by two halves.
 
 The one read port serves the estimator and the combiner. On a conflict the
 requester that lost the previous conflict wins, so neither waits more than one
@@ -277,7 +281,7 @@ slipped into the next block's reads, so a subcarrier costs max(D + 1, 5)
 clocks. In the measurement pass of a first slot a block costs
 D x N_SF + 3 + D / 2 clocks, and in the update pass of format 4
 D x N_SF + 3 + 5 N_SF clocks. About 50 clocks an item are spent between the
-passes on the angle and the phase terms. Setup takes 70 to 180 clocks an item
+passes on the angle and the phase terms. Setup takes 44 to 179 clocks an item
 and overlaps the passes of the item before.
 
 The measured figures for a user of 1 PRB with four DMRS symbols are given below.
@@ -309,11 +313,12 @@ against the unit's line.
 ============ ============ ========
 Resource     Used         Line
 ============ ============ ========
-LUT4         8,475        6,000
+LUT4         5,774        6,000
 EBR          11           12
-MULT18       16           16
-Fmax         72.7 MHz     61 MHz
+MULT18       17           16
+Fmax         76.8 MHz     61 MHz
 ============ ============ ========
 
-The LUT line is not met. The EBRs are the 9 store banks, the base sequence RAM
-and the octant table.
+The multiplier line is exceeded by one. The multipliers are the 16 of the
+engine and one for the slope and phase products between the passes. The EBRs
+are the 9 store banks, the base sequence RAM and the octant table.

@@ -43,7 +43,9 @@ module est_core
   // Context state write
   output logic              context_wr_en,
   output logic [4:0]        context_wr_addr,
-  output logic [47:0]       context_wr_data,
+  output logic              context_wr_hop,
+  output logic [15:0]       context_wr_slope,
+  output logic [15:0]       context_wr_centre,
 
   // Output to the combiner
   output logic              est_valid,
@@ -135,17 +137,8 @@ module est_core
   assign term_shift = pass2 ? 3'(current.count_log2) + 3'(current.spread_log2)
                     : mode_z ? 3'(current.spread_log2) : 3'(current.count_log2);
 
-  logic [1:0]  blend_index;
-  logic [16:0] blend_weight;
+  logic [1:0] blend_index;
   assign blend_index = 2'(current.item.repetition >> 1);
-  always_comb begin
-    case (blend_index)
-      2'd0:    blend_weight = 17'd32768;
-      2'd1:    blend_weight = 17'd16384;
-      2'd2:    blend_weight = 17'd10923;
-      default: blend_weight = 17'd8192;
-    endcase
-  end
 
   // ==========================================================================
   // Sequencer
@@ -383,39 +376,18 @@ module est_core
   // Reference phase generation
   // ==========================================================================
 
-  // Zadoff-Chu phase, walked once per LS op and rewound to the block start
-  // for every DMRS symbol of the block
-  logic [31:0] zc_phase, zc_delta, zc_block_phase, zc_block_delta;
-  logic [31:0] zc_next_phase, zc_next_delta;
-  assign zc_next_phase = zc_phase - zc_delta;
-  assign zc_next_delta = zc_delta + current.zc_step;
+  // Zadoff-Chu phase, stepped once a subcarrier. Only format 3 allocations of
+  // 3 PRBs or more use it, and those have one subcarrier a block.
+  logic [31:0] zc_phase, zc_delta;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      zc_phase       <= '0;
-      zc_delta       <= '0;
-      zc_block_phase <= '0;
-      zc_block_delta <= '0;
-    end else if (!sequencing) begin
-      zc_phase       <= '0;
-      zc_delta       <= (state == K_IDLE) ? layout.zc_step : current.zc_step;
-      zc_block_phase <= '0;
-      zc_block_delta <= (state == K_IDLE) ? layout.zc_step : current.zc_step;
-    end else if (issue && op_kind == OP_LS) begin
-      if (3'(member) + 3'd1 == spread) begin
-        if (3'(symbol) + 3'd1 == current.count) begin
-          zc_phase       <= zc_next_phase;
-          zc_delta       <= zc_next_delta;
-          zc_block_phase <= zc_next_phase;
-          zc_block_delta <= zc_next_delta;
-        end else begin
-          zc_phase <= zc_block_phase;
-          zc_delta <= zc_block_delta;
-        end
-      end else begin
-        zc_phase <= zc_next_phase;
-        zc_delta <= zc_next_delta;
-      end
+  // Datapath only, so no reset: both are loaded whenever the passes are idle
+  always_ff @(posedge clk) begin
+    if (!sequencing) begin
+      zc_phase <= '0;
+      zc_delta <= (state == K_IDLE) ? layout.zc_step : current.zc_step;
+    end else if (issue && op_kind == OP_LS && block_last_ls) begin
+      zc_phase <= zc_phase - zc_delta;
+      zc_delta <= zc_delta + current.zc_step;
     end
   end
 
@@ -436,8 +408,9 @@ module est_core
   logic [15:0] p1_zc, p1_step, p1_advance, p1_align;
   logic [15:0] p2_phase;
   logic [2:0]  p1_shift, p2_shift, p3_shift;
+  logic [2:0]  p1_blend, p2_blend, p3_blend;
   logic [1:0]  p3_quadrant;
-  logic        p3_upper, p3_eighth;
+  logic        p3_upper;
   logic [29:0] rom_word;
   logic signed [17:0] p4_cos, p4_sin;
 
@@ -445,75 +418,75 @@ module est_core
   logic [9:0]  point;
   logic [7:0]  offset;
   logic        upper;
-  logic [6:0]  octant_index;
+  logic [7:0]  octant_index;
   assign point        = phase_point(p2_phase);
   assign offset       = point[7:0];
   assign upper        = offset[7];
-  assign octant_index = upper ? 7'(8'd0 - offset) : offset[6:0];
+  assign octant_index = upper ? 8'(9'd256 - 9'(offset)) : offset;
 
-  // Cosine and sine of the first octant, a constant table that synthesis may place in block RAM
-  (* rom_style = "block" *) logic [29:0] octant_rom [128];
+  // Cosine and sine over the first octant and its end point, a constant table
+  // that synthesis may place in block RAM
+  (* rom_style = "block" *) logic [29:0] octant_rom [129];
 
   initial begin
     for (int i = 0; i < 128; i++)
       octant_rom[i] = {COSINE_OCTANT[i], SINE_OCTANT[i]};
+    octant_rom[128] = {SINE_EIGHTH, SINE_EIGHTH};
   end
 
   always_ff @(posedge clk)
     rom_word <= octant_rom[octant_index];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p1_rot      <= 1'b0;
-      p1_shift    <= '0;
-      p2_shift    <= '0;
-      p3_shift    <= '0;
-      p1_table    <= 1'b0;
-      p1_zc       <= '0;
-      p1_step     <= '0;
-      p1_advance  <= '0;
-      p1_align    <= '0;
-      p2_phase    <= '0;
-      p3_quadrant <= '0;
-      p3_upper    <= 1'b0;
-      p3_eighth   <= 1'b0;
-      p4_cos      <= '0;
-      p4_sin      <= '0;
-    end else begin
-      p1_rot     <= (op_kind == OP_ROT);
-      p1_shift   <= (op_kind == OP_ROT) ? 3'd0 : term_shift;
-      p1_table   <= (current.prbs <= 5'd2);
-      p1_zc      <= 16'((zc_phase + 32'h8000) >> 16);
-      p1_step    <= CYCLIC_STEP[MOD12_PRODUCT[{current.shift[symbol], op_sc}]];
-      p1_advance <= advance;
-      p1_align   <= align[symbol];
+  // The phase stages carry data only, next to the op pipeline that says what
+  // they mean, so they go without a reset and their zero loads map onto the
+  // flip-flops
+  always_ff @(posedge clk) begin
+    p1_rot     <= (op_kind == OP_ROT);
+    p1_shift   <= (op_kind == OP_ROT) ? 3'd0 : term_shift;
+    p1_table   <= (current.prbs <= 5'd2);
+    p1_zc      <= 16'((zc_phase + 32'h8000) >> 16);
+    p1_step    <= CYCLIC_STEP[MOD12_PRODUCT[{current.shift[symbol], op_sc}]];
+    p1_advance <= advance;
+    p1_align   <= pass2 ? align[symbol] : current.align[symbol];
 
-      // Phase of y x conj(r), or minus the window advance for ROT
-      if (p1_rot)
-        p2_phase <= -p1_advance;
-      else
-        p2_phase <= p1_advance - (p1_table ? {~lowpapr_rd_data[1], lowpapr_rd_data[0], 1'b1, 13'd0} : p1_zc)
-                  - p1_step - p1_align;
+    // Phase of y x conj(r), or minus the window advance for ROT
+    if (p1_rot)
+      p2_phase <= -p1_advance;
+    else
+      p2_phase <= p1_advance - (p1_table ? {~lowpapr_rd_data[1], lowpapr_rd_data[0], 1'b1, 13'd0} : p1_zc)
+                - p1_step - p1_align;
 
-      p3_quadrant <= point[9:8];
-      p3_upper    <= upper;
-      p3_eighth   <= (offset == 8'd128);
-      p2_shift    <= p1_shift;
-      p3_shift    <= p2_shift;
+    p3_quadrant <= point[9:8];
+    p3_upper    <= upper;
+    p2_shift    <= p1_shift;
+    p3_shift    <= p2_shift;
+    p1_blend    <= {op_kind == OP_BLEND, blend_index};
+    p2_blend    <= p1_blend;
+    p3_blend    <= p2_blend;
 
-      // sin is Q[offset] in even quadrants, cos the other one; signs by quadrant
-      begin
-        logic [14:0]        near, far, sine_mag, cosine_mag;
-        logic signed [17:0] sine, cosine;
-        near       = p3_eighth ? SINE_EIGHTH : p3_upper ? rom_word[29:15] : rom_word[14:0];
-        far        = p3_eighth ? SINE_EIGHTH : p3_upper ? rom_word[14:0] : rom_word[29:15];
-        sine_mag   = p3_quadrant[0] ? far : near;
-        cosine_mag = p3_quadrant[0] ? near : far;
-        sine   = p3_quadrant[1] ? -$signed({3'b0, sine_mag}) : $signed({3'b0, sine_mag});
-        cosine = (p3_quadrant[1] ^ p3_quadrant[0]) ? -$signed({3'b0, cosine_mag})
-                                                   : $signed({3'b0, cosine_mag});
-        p4_sin <= sine >>> p3_shift;
-        p4_cos <= cosine >>> p3_shift;
+    // sin is Q[offset] in even quadrants, cos the other one; signs by quadrant
+    begin
+      logic [14:0]        near, far, sine_mag, cosine_mag;
+      logic signed [17:0] sine, cosine;
+      near       = p3_upper ? rom_word[29:15] : rom_word[14:0];
+      far        = p3_upper ? rom_word[14:0] : rom_word[29:15];
+      sine_mag   = p3_quadrant[0] ? far : near;
+      cosine_mag = p3_quadrant[0] ? near : far;
+      sine   = p3_quadrant[1] ? -$signed({3'b0, sine_mag}) : $signed({3'b0, sine_mag});
+      cosine = (p3_quadrant[1] ^ p3_quadrant[0]) ? -$signed({3'b0, cosine_mag})
+                                                 : $signed({3'b0, cosine_mag});
+      p4_sin <= sine >>> p3_shift;
+      p4_cos <= cosine >>> p3_shift;
+
+      // A blend multiplies by its weight 1 / n, which rides on the phasor
+      if (p3_blend[2]) begin
+        p4_sin <= '0;
+        case (p3_blend[1:0])
+          2'd0:    p4_cos <= 18'sd32768;
+          2'd1:    p4_cos <= 18'sd16384;
+          2'd2:    p4_cos <= 18'sd10923;
+          default: p4_cos <= 18'sd8192;
+        endcase
       end
     end
   end
@@ -526,9 +499,8 @@ module est_core
     op_e         kind;
     logic [1:0]  acc;
     logic        first;
+    logic        last;
     logic [10:0] word;
-    logic        format4;
-    logic [16:0] weight;
   } op_t;
 
   op_t issued;
@@ -539,9 +511,8 @@ module est_core
     issued.kind  = issue ? op_kind : OP_NOP;
     issued.acc   = op_acc;
     issued.first = op_first;
+    issued.last  = op_kind == OP_LS && block_last_ls;
     issued.word  = op_word;
-    issued.format4 = cfg.format4;
-    issued.weight  = blend_weight;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -586,8 +557,9 @@ module est_core
   // ==========================================================================
 
   // Every op is x times c on four lanes with m0 = xr cr, m1 = xi ci,
-  // m2 = xr ci, m3 = xi cr; rotations and the blend take re = m0 - m1,
-  // im = m2 + m3 and correlations re = m0 + m1, im = m3 - m2
+  // m2 = xr ci, m3 = xi cr, summed as re = m0 - m1 and im = m2 + m3.
+  // A correlation x conj(c) enters with c swapped to (ci, cr). The lane sums
+  // then hold -Im and Re of the product, and the correlation sum takes them back.
   op_t e0, e1, e2;
   assign e0 = stage[EXEC-1];
 
@@ -617,31 +589,22 @@ module est_core
         c_re[l] <= '0;
         c_im[l] <= '0;
       end
-    end else if (state == K_SLOPE) begin
-      // Between passes lane 0 multiplies the slope update factors
-      e1      <= '0;
-      x_re[0] <= 18'(multiplicand);
-      c_re[0] <= 18'(multiplier);
-      x_im[0] <= '0;
-      c_im[0] <= '0;
     end else begin
       e1 <= e0;
       for (int l = 0; l < LANES; l++) begin
-        cword_t grid_word, store_word, own, other, update, old;
+        cword_t grid_word, store_word, own, other;
         grid_word  = unpack(grid_delay[EXEC][l]);
         store_word = unpack(store_delay[EXEC][l]);
         own        = acc[{e0.acc[1], 1'b1}][l];
         other      = acc[{e0.acc[1], 1'b0}][l];
-        update     = e0.format4 ? rotated[l] : own;
-        old        = store_word;
         case (e0.kind)
           OP_LS: begin
             x_re[l] <= grid_word.re;
             x_im[l] <= grid_word.im;
           end
           OP_BLEND: begin
-            x_re[l] <= difference(update.re, old.re);
-            x_im[l] <= difference(update.im, old.im);
+            x_re[l] <= difference(rotated[l].re, store_word.re);
+            x_im[l] <= difference(rotated[l].im, store_word.im);
           end
           default: begin
             x_re[l] <= own.re;
@@ -650,16 +613,12 @@ module est_core
         endcase
         case (e0.kind)
           OP_MACZ: begin
-            c_re[l] <= other.re;
-            c_im[l] <= other.im;
+            c_re[l] <= other.im;
+            c_im[l] <= other.re;
           end
           OP_MACY: begin
-            c_re[l] <= store_word.re;
-            c_im[l] <= store_word.im;
-          end
-          OP_BLEND: begin
-            c_re[l] <= 18'(e0.weight);
-            c_im[l] <= '0;
+            c_re[l] <= store_word.im;
+            c_im[l] <= store_word.re;
           end
           default: begin
             c_re[l] <= p4_cos;
@@ -705,12 +664,8 @@ module est_core
     end else begin
       e3 <= e2;
       for (int l = 0; l < LANES; l++) begin
-        logic correlation;
-        correlation = (e2.kind == OP_MACZ || e2.kind == OP_MACY);
-        lane_re[l] <= 37'(product[l][0]) + (37'(product[l][1]) ^ {37{!correlation}})
-                    + 37'(!correlation);
-        lane_im[l] <= 37'(product[l][3]) + (37'(product[l][2]) ^ {37{correlation}})
-                    + 37'(correlation);
+        lane_re[l] <= 37'(product[l][0]) - 37'(product[l][1]);
+        lane_im[l] <= 37'(product[l][2]) + 37'(product[l][3]);
       end
     end
   end
@@ -722,11 +677,16 @@ module est_core
   logic signed [38:0] pair_re [2];
   logic signed [38:0] pair_im [2];
 
-  // Rounding at 15 bits only needs the sum from bit 14 up
-  function automatic logic signed [22:0] rounded(input logic signed [36:0] value);
-    logic signed [23:0] upper_bits;
-    upper_bits = 24'(value >>> 14) + 24'sd1;
-    return 23'(upper_bits >>> 1);
+  // Consecutive LS ops always add into the same accumulator, so the base of
+  // a non-first LS is the result of the LS just before it
+  cword_t latest [LANES];
+
+  // base + round_shift(lane, 15), with the rounding bit 14 as the carry in
+  function automatic logic signed [24:0] add_rounded(input logic signed [36:0] lane,
+                                                     input word_t base);
+    logic signed [25:0] sum;
+    sum = {25'(lane >>> 15), 1'b1} + {25'(base), lane[14]};
+    return 25'(sum >>> 1);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -741,6 +701,7 @@ module est_core
       end
       for (int l = 0; l < LANES; l++) begin
         rotated[l] <= '0;
+        latest[l]  <= '0;
         for (int a = 0; a < 4; a++)
           acc[a][l] <= '0;
       end
@@ -749,56 +710,56 @@ module est_core
       e4_write <= (e3.kind == OP_BLEND);
       e4_word  <= e3.word;
       for (int i = 0; i < 2; i++) begin
-        pair_re[i] <= 39'(lane_re[2 * i]) + 39'(lane_re[2 * i + 1]);
-        pair_im[i] <= 39'(lane_im[2 * i]) + 39'(lane_im[2 * i + 1]);
+        pair_re[i] <= 39'(lane_im[2 * i]) + 39'(lane_im[2 * i + 1]);
+        pair_im[i] <= 39'(lane_re[2 * i]) + 39'(lane_re[2 * i + 1]);
       end
       for (int l = 0; l < LANES; l++) begin
-        logic signed [22:0] term_re, term_im;
-        cword_t             base, old;
-        logic signed [24:0] next_re, next_im;
-        term_re = rounded(lane_re[l]);
-        term_im = rounded(lane_im[l]);
-        old     = unpack(store_delay[EXEC + 3][l]);
-        base    = (e3.kind == OP_BLEND) ? old
-                : (e3.kind == OP_LS && !e3.first) ? acc[e3.acc][l] : '0;
-        next_re = 25'(term_re) + 25'(base.re);
-        next_im = 25'(term_im) + 25'(base.im);
+        cword_t base, result;
+        base = (e3.kind == OP_BLEND) ? unpack(store_delay[EXEC + 3][l])
+             : (e3.kind == OP_LS && !e3.first) ? latest[l] : '0;
+        result.re = saturate_word(add_rounded(lane_re[l], base.re));
+        result.im = saturate_word(add_rounded(lane_im[l], base.im));
+        if (e3.kind == OP_LS)
+          latest[l] <= result;
         // One enable per accumulator rather than an indexed write, which
         // synthesis would build as a mux across all of them
         for (int a = 0; a < 4; a++)
-          if (e3.kind == OP_LS && e3.acc == 2'(a)) begin
-            acc[a][l].re <= saturate_word(next_re);
-            acc[a][l].im <= saturate_word(next_im);
-          end
-        case (e3.kind)
-          OP_ROT: begin
-            rotated[l].re <= saturate_word(next_re);
-            rotated[l].im <= saturate_word(next_im);
-          end
-          OP_BLEND: begin
-            e4_data[l][17:0]  <= saturate_word(next_re);
-            e4_data[l][35:18] <= saturate_word(next_im);
-          end
-          default: ;
-        endcase
+          if (e3.kind == OP_LS && e3.acc == 2'(a))
+            acc[a][l] <= result;
+        // A blend takes its update from here: the rotated block sum in format 4,
+        // else the block sum itself, taken at the block's last LS. The next
+        // block's last LS waits for the blend, so the value is still there.
+        if (e3.kind == OP_ROT || (e3.kind == OP_LS && e3.last))
+          rotated[l] <= result;
+        if (e3.kind == OP_BLEND)
+          e4_data[l] <= {result.im, result.re};
       end
     end
   end
 
-  // E4: correlation sum and store write
+  // E4 adds the four lanes and writes the store, and E5 adds into the
+  // correlation sum. The extra clock still lands before the CORDIC takes the
+  // sum at the end of K_DRAIN.
   logic signed [CORR_W-1:0] corr_re, corr_im;
+  logic signed [39:0]       quad_re, quad_im;
+  logic                     e5_mac;
   logic                     corr_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    e5_mac  <= e4_mac && !corr_clear;
+    quad_re <= 40'(pair_re[0]) + 40'(pair_re[1]);
+    quad_im <= 40'(pair_im[0]) + 40'(pair_im[1]);
+  end
+
+  // No reset: the sum is cleared in K_IDLE, which follows every reset, and a
+  // synchronous clear maps onto the flip-flops instead of logic
+  always_ff @(posedge clk) begin
+    if (corr_clear) begin
       corr_re <= '0;
       corr_im <= '0;
-    end else if (corr_clear) begin
-      corr_re <= '0;
-      corr_im <= '0;
-    end else if (e4_mac) begin
-      corr_re <= corr_re + CORR_W'(pair_re[0]) + CORR_W'(pair_re[1]);
-      corr_im <= corr_im + CORR_W'(pair_im[0]) + CORR_W'(pair_im[1]);
+    end else if (e5_mac) begin
+      corr_re <= corr_re + CORR_W'(quad_re);
+      corr_im <= corr_im - CORR_W'(quad_im);
     end
   end
 
@@ -823,25 +784,53 @@ module est_core
     .phase  (cordic_phase)
   );
 
-  // Slope step times a small signed factor, registered, shared by every phase term
-  logic signed [15:0] small_step;
-  logic signed [7:0]  small_factor;
-  logic signed [23:0] small_product;
+  // Phase products on a multiplier of their own, because the lanes may still
+  // hold the previous item's last ops. It forms the slope update in K_SLOPE,
+  // the previous slope over 28 symbols for the prediction in K_ANGLE, and
+  // otherwise the slope times a DMRS position or their sum.
+  logic signed [15:0] phase_step;
+  logic        [16:0] phase_factor;
+  logic signed [33:0] phase_product;
 
   always_comb begin
-    small_step   = slope;
-    small_factor = 8'(current.position[counter[1:0]]);
+    phase_step   = slope;
+    phase_factor = 17'(current.position[counter[1:0]]);
     if (state == K_CENTRE)
-      small_factor = 8'(current.symbol_sum);
+      phase_factor = 17'(current.symbol_sum);
+    if (state == K_ANGLE)
+      phase_factor = 17'(LINK_SYMBOLS);
+    if (state == K_SLOPE) begin
+      phase_step   = multiplicand;
+      phase_factor = half_step ? 17'(multiplier) : {multiplier, 1'b0};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      small_product <= '0;
+      phase_product <= '0;
     else
-      small_product <= times_small(small_step, small_factor);
+      phase_product <= phase_step * $signed({1'b0, phase_factor});
   end
 
+  logic signed [23:0] small_product;
+  assign small_product = 24'(phase_product);
+
+  // No reset: both are written between the passes before anything reads them,
+  // and the zero theta0 of a first slot is a synchronous clear
+  always_ff @(posedge clk) begin
+    if (state == K_CENTRE && counter == 4'd1) begin
+      if (first_group)
+        theta0 <= '0;
+      else
+        theta0 <= measured - 16'(round_shift24(small_product, current.count_log2));
+    end
+  end
+
+  // The four phases shift in from the top, so DMRS symbol 0 ends in align[0]
+  always_ff @(posedge clk) begin
+    if (state == K_ALIGN2 && counter != 4'd0)
+      align <= {theta0 + 16'(small_product), align[3:1]};
+  end
 
   logic       out_pending;
   logic [2:0] out_hold;
@@ -861,16 +850,16 @@ module est_core
       first_group   <= 1'b0;
       counter       <= '0;
       slope         <= '0;
-      theta0        <= '0;
       centre        <= '0;
-      align         <= '0;
       measured      <= '0;
       residual      <= '0;
       slope_product <= '0;
       cordic_start  <= 1'b0;
       context_wr_en     <= 1'b0;
       context_wr_addr   <= '0;
-      context_wr_data   <= '0;
+      context_wr_hop    <= 1'b0;
+      context_wr_slope  <= '0;
+      context_wr_centre <= '0;
       out_pending   <= 1'b0;
       out_hold      <= '0;
       est_item      <= '0;
@@ -889,7 +878,6 @@ module est_core
           pass2       <= 1'b0;
           first_group <= (layout.item.repetition < 3'd2);
           slope       <= layout.previous;
-          align       <= layout.align;
           counter     <= '0;
           state       <= (layout.item.repetition < 3'd2 && layout.count == 3'd1) ? K_CENTRE : K_PASS;
         end
@@ -910,31 +898,28 @@ module est_core
 
         K_ANGLE: if (cordic_done) begin
           measured      <= cordic_phase;
-          slope_product <= '0;
           counter       <= '0;
           state         <= K_RESIDUAL;
         end
 
         K_RESIDUAL: begin
-          residual <= measured - (current.centre + (current.previous <<< 5) - (current.previous <<< 2));
+          residual <= measured - current.centre - 16'(phase_product);
           state    <= K_SLOPE;
         end
 
-        // Product leaves lane 0 two clocks after its operands
+        // The product is ready after one clock, but the state keeps its three
         K_SLOPE: begin
           counter <= counter + 4'd1;
           if (counter == 4'd2) begin
-            slope_product <= 32'(product[0][0]);
+            slope_product <= 32'(phase_product);
             counter       <= '0;
             state         <= K_LINK;
           end
         end
 
+        // A full step took a doubled factor, so one rounding at bit 16 serves both
         K_LINK: begin
-          if (half_step)
-            slope <= current.previous + 16'((slope_product + 32'sd32768) >>> 16);
-          else
-            slope <= current.previous + 16'((slope_product + 32'sd16384) >>> 15);
+          slope   <= current.previous + 16'((slope_product >>> 16) + 32'(slope_product[15]));
           counter <= '0;
           state   <= K_CENTRE;
         end
@@ -943,21 +928,14 @@ module est_core
         K_CENTRE: begin
           counter <= counter + 4'd1;
           if (counter == 4'd1) begin
-            if (first_group) begin
-              theta0 <= '0;
-              centre <= 16'(round_shift24(small_product, current.count_log2));
-            end else begin
-              centre <= measured;
-              theta0 <= measured - 16'(round_shift24(small_product, current.count_log2));
-            end
+            centre <= first_group ? 16'(round_shift24(small_product, current.count_log2))
+                                  : measured;
             counter <= '0;
             state   <= K_ALIGN2;
           end
         end
 
         K_ALIGN2: begin
-          if (counter != 4'd0)
-            align[2'(counter - 4'd1)] <= theta0 + 16'(small_product);
           counter <= counter + 4'd1;
           if (counter == 4'd4) begin
             counter <= '0;
@@ -967,11 +945,12 @@ module est_core
         end
 
         K_FINISH: begin
-          context_wr_en   <= 1'b1;
-          context_wr_addr <= current.item.entry;
-          context_wr_data <= current.item.hop ? {centre, current.centre_other, slope}
-                                      : {current.centre_other, centre, slope};
-          state       <= K_OUTPUT;
+          context_wr_en     <= 1'b1;
+          context_wr_addr   <= current.item.entry;
+          context_wr_hop    <= current.item.hop;
+          context_wr_slope  <= slope;
+          context_wr_centre <= centre;
+          state             <= K_OUTPUT;
         end
 
         // The estimate is shown once the last store write is in, while the

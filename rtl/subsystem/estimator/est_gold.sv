@@ -10,7 +10,6 @@ module est_gold
   input  logic        load,
   input  logic [30:0] c_init,
   input  logic        jump_slot,
-  input  logic        jump_16,
   input  logic        step_8,
   output logic [15:0] bits
 );
@@ -24,24 +23,27 @@ module est_gold
 
   logic [30:0] x1, x2;
 
-  // Bit i of each register holds x(n + i), so the low bits are the next outputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x1 <= '0;
-      x2 <= '0;
-    end else if (load) begin
+  // Bit i of each register holds x(n + i), so the low bits are the next outputs.
+  // x1 starts from a constant, and without a reset that load is a synchronous
+  // set and clear of its flip-flops.
+  always_ff @(posedge clk) begin
+    if (load)
       x1 <= X1_AT_NC;
-      x2 <= apply(X2_JUMP_NC, c_init);
-    end else if (jump_slot) begin
+    else if (jump_slot)
       x1 <= apply(X1_JUMP_SLOT, x1);
-      x2 <= apply(X2_JUMP_SLOT, x2);
-    end else if (jump_16) begin
-      x1 <= apply(X1_JUMP_16, x1);
-      x2 <= apply(X2_JUMP_16, x2);
-    end else if (step_8) begin
+    else if (step_8)
       x1 <= apply(X1_JUMP_8, x1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      x2 <= '0;
+    else if (load)
+      x2 <= apply(X2_JUMP_NC, c_init);
+    else if (jump_slot)
+      x2 <= apply(X2_JUMP_SLOT, x2);
+    else if (step_8)
       x2 <= apply(X2_JUMP_8, x2);
-    end
   end
 
   assign bits = x1[15:0] ^ x2[15:0];

@@ -6,7 +6,11 @@ package est_pkg;
 
   import pucch_pkg::*;
 
+  // The generated tables still hold the 16-step Gold jumps, which setup no
+  // longer uses
+  /* verilator lint_off UNUSEDPARAM */
   `include "est_tables.svh"
+  /* verilator lint_on UNUSEDPARAM */
 
   // ==========================================================================
   // Sizes
@@ -18,6 +22,7 @@ package est_pkg;
   localparam int EXEC     = 4;
   localparam int STORE_LATENCY = 2;
   localparam int LINK_RECIPROCAL = 2341;
+  localparam int LINK_SYMBOLS    = 28;
 
   typedef logic signed [WORD_W-1:0] word_t;
 
@@ -45,7 +50,6 @@ package est_pkg;
     logic [1:0]             count_log2;
     logic [3:0][3:0]        position;
     logic [5:0]             symbol_sum;
-    logic [3:0][7:0]        offset;
     logic [15:0]            slope_factor;
     logic [2:0]             spread;
     logic [1:0]             spread_log2;
@@ -55,7 +59,6 @@ package est_pkg;
     logic [31:0]            zc_step;
     logic signed [15:0]     previous;
     logic [15:0]            centre;
-    logic [15:0]            centre_other;
     logic [3:0][15:0]       align;
   } layout_t;
 
@@ -112,12 +115,11 @@ package est_pkg;
   // Arithmetic right shift by 0 .. 3 with round half up
   function automatic logic signed [23:0] round_shift24(input logic signed [23:0] value,
                                                         input logic [1:0] shift);
-    case (shift)
-      2'd0:    return value;
-      2'd1:    return (value + 24'sd1) >>> 1;
-      2'd2:    return (value + 24'sd2) >>> 2;
-      default: return (value + 24'sd4) >>> 3;
-    endcase
+    logic [2:0]         half;
+    logic signed [23:0] sum;
+    half = {shift == 2'd3, shift == 2'd2, shift == 2'd1};
+    sum  = value + 24'(half);
+    return sum >>> shift;
   endfunction
 
   // Saturation by the bits above the word, not by comparisons, so no carry chain is built
@@ -127,19 +129,6 @@ package est_pkg;
     if (overflow)
       return value[24] ? -18'sd131072 : 18'sd131071;
     return value[WORD_W-1:0];
-  endfunction
-
-  // Phase step times a small signed factor, as an adder tree of shifted copies
-  function automatic logic signed [23:0] times_small(input logic signed [15:0] step,
-                                                     input logic signed [7:0] factor);
-    logic [7:0]         magnitude;
-    logic signed [23:0] part [8];
-    logic signed [23:0] sum;
-    magnitude = factor[7] ? 8'(-factor) : factor;
-    for (int b = 0; b < 8; b++)
-      part[b] = magnitude[b] ? (24'(step) <<< b) : 24'sd0;
-    sum = ((part[0] + part[1]) + (part[2] + part[3])) + ((part[4] + part[5]) + (part[6] + part[7]));
-    return factor[7] ? -sum : sum;
   endfunction
 
 endpackage

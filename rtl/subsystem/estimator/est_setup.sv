@@ -91,9 +91,9 @@ module est_setup
   logic [3:0]  m0;
   logic [4:0]  group_hop;
   logic        sequence_v;
-  logic [31:0] zc_remainder;
-  logic [31:0] zc_quotient;
+  logic [7:0]  zc_remainder;
   logic signed [23:0] align_sum;
+  logic signed [23:0] align_addend;
 
   user_cfg_t cfg;
   assign cfg = layout.item.cfg;
@@ -101,17 +101,13 @@ module est_setup
   logic [4:0] prbs;
   assign prbs = cfg.format4 ? 5'd1 : cfg.n_prb;
 
-  // Hopping identity split by 30
-  logic [9:0]  hop_by_30;
+  // Hopping identity split by 30, found bit by bit during the scan
+  logic [5:0]  hop_by_30;
   logic [4:0]  hop_mod_30;
-  logic [20:0] hop_scaled;
-  assign hop_scaled = {11'd0, cfg.hop_id} + ({11'd0, cfg.hop_id} << 2)
-                    + ({11'd0, cfg.hop_id} << 6) + ({11'd0, cfg.hop_id} << 10);
-  assign hop_by_30 = 10'(hop_scaled >> 15);
-  assign hop_mod_30 = 5'({5'd0, cfg.hop_id} - ({hop_by_30, 5'd0} - {4'd0, hop_by_30, 1'b0}));
 
   // Gold generator
-  logic        gold_load, gold_jump_slot, gold_jump_16, gold_step_8;
+  logic        gold_load, gold_jump_slot, gold_step_8;
+  logic        gold_half;
   logic [30:0] gold_init;
   logic [15:0] gold_bits;
 
@@ -121,21 +117,13 @@ module est_setup
     .load      (gold_load),
     .c_init    (gold_init),
     .jump_slot (gold_jump_slot),
-    .jump_16   (gold_jump_16),
     .step_8    (gold_step_8),
     .bits      (gold_bits)
   );
 
   // Zadoff-Chu root index
-  logic [12:0] product;
   logic [5:0]  group_plus;
   assign group_plus = {1'b0, layout.group} + 6'd1;
-  always_comb begin
-    logic [12:0] part [5];
-    for (int b = 0; b < 5; b++)
-      part[b] = group_plus[b] ? (13'(prime) << b) : 13'd0;
-    product = ((part[0] + part[1]) + (part[2] + part[3])) + part[4];
-  end
 
   // Byte residues without dividers: 12 = 4 x 3 and 30 = 2 x 15, with 16 = 1 mod 15
   function automatic logic [3:0] mod12(input logic [7:0] value);
@@ -160,7 +148,6 @@ module est_setup
   always_comb begin
     gold_load      = 1'b0;
     gold_jump_slot = 1'b0;
-    gold_jump_16   = 1'b0;
     gold_step_8    = 1'b0;
     gold_init      = 31'(cfg.hop_id);
     case (state)
@@ -171,7 +158,7 @@ module est_setup
         gold_load = 1'b1;
         gold_init = (cfg.group_hopping == 2'd1) ? 31'(hop_by_30) : 31'({hop_by_30, hop_mod_30});
       end
-      S_GH_JUMP: gold_jump_16 = (step != 5'd0);
+      S_GH_JUMP: gold_step_8 = (step != 5'd0);
       default: ;
     endcase
   end
@@ -200,26 +187,29 @@ module est_setup
       count       <= '0;
       step        <= '0;
       slot_remainder    <= '0;
+      hop_by_30   <= '0;
+      hop_mod_30  <= '0;
       frame_slot  <= '0;
       mask        <= '0;
       m0          <= '0;
       group_hop        <= '0;
       sequence_v       <= 1'b0;
       zc_remainder      <= '0;
-      zc_quotient <= '0;
+      gold_half   <= 1'b0;
       align_sum   <= '0;
+      align_addend <= '0;
     end else begin
       case (state)
 
         // Accept
         S_IDLE: if (item_valid && item_ready) begin
-          // Every other field is written before the layout is handed over
+          // Every field the item uses is written before the layout is handed over
           layout.item       <= item;
           layout.symbol_sum <= '0;
-          layout.zc_step    <= '0;
           count    <= '0;
           step     <= '0;
           slot_remainder <= '0;
+          hop_mod_30     <= '0;
           group_hop     <= '0;
           sequence_v    <= 1'b0;
           state    <= S_SCAN;
@@ -230,8 +220,7 @@ module est_setup
           if (step == 5'd0) begin
             layout.prbs     <= prbs;
             layout.previous <= (layout.item.repetition == 3'd0) ? 16'sd0 : $signed(context_rd_data[15:0]);
-            layout.centre       <= layout.item.hop ? context_rd_data[47:32] : context_rd_data[31:16];
-            layout.centre_other <= layout.item.hop ? context_rd_data[31:16] : context_rd_data[47:32];
+            layout.centre   <= layout.item.hop ? context_rd_data[47:32] : context_rd_data[31:16];
             mask            <= mask_rd_data;
             prime           <= prime_rd_data;
             m0              <= !cfg.format4 ? 4'd0
@@ -246,6 +235,12 @@ module est_setup
             shifted = {slot_remainder, layout.item.slot[4'(5'd15 - step)]};
             slot_remainder <= (shifted >= 6'd20) ? 5'(shifted - 6'd20) : 5'(shifted);
           end
+          if (step != 5'd0 && step <= 5'd10) begin
+            logic [5:0] hop_shifted;
+            hop_shifted = {hop_mod_30, cfg.hop_id[4'(5'd10 - step)]};
+            hop_mod_30 <= (hop_shifted >= 6'd30) ? 5'(hop_shifted - 6'd30) : 5'(hop_shifted);
+            hop_by_30  <= {hop_by_30[4:0], hop_shifted >= 6'd30};
+          end
           step <= step + 5'd1;
           if (step == 5'd15) begin
             step  <= '0;
@@ -259,13 +254,6 @@ module est_setup
           frame_slot <= slot_remainder;
           layout.count      <= 3'(count);
           layout.count_log2 <= (count == 4'd4) ? 2'd2 : (count == 4'd2) ? 2'd1 : 2'd0;
-          for (int d = 0; d < 4; d++) begin
-            logic [7:0] scaled;
-            scaled = (count == 4'd4) ? {2'b0, layout.position[d], 2'b0}
-                   : (count == 4'd2) ? {3'b0, layout.position[d], 1'b0}
-                   : {4'b0, layout.position[d]};
-            layout.offset[d] <= (4'(d) < count) ? scaled - {2'b0, layout.symbol_sum} : 8'd0;
-          end
           spacing = 5'(layout.position[1] - layout.position[0]);
           if (count == 4'd4)
             spacing = spacing + 5'(layout.position[3] - layout.position[2]);
@@ -274,13 +262,16 @@ module est_setup
           layout.spread      <= !cfg.format4 ? 3'd1 : cfg.occ_len4 ? 3'd4 : 3'd2;
           layout.spread_log2 <= !cfg.format4 ? 2'd0 : cfg.occ_len4 ? 2'd2 : 2'd1;
           count <= '0;
-          align_sum <= '0;
+          align_sum    <= (count == 4'd4) ? 24'sd2 : (count == 4'd2) ? 24'sd1 : 24'sd0;
+          align_addend <= 24'(layout.previous);
           step      <= '0;
           state     <= S_ALIGN;
         end
 
-        // Measurement alignment about the DMRS centroid, previous slope x offset,
-        // seven partial products then one clock for sign and rounding
+        // Measurement alignment about the DMRS centroid, previous slope x offset
+        // by shift and add over seven clocks. The sum starts from the rounding
+        // constant and takes the sign of the offset term by term, so the eighth
+        // clock only shifts.
         S_ALIGN: begin
           logic [1:0]        d;
           logic [2:0]        bit_index;
@@ -288,16 +279,19 @@ module est_setup
           logic [7:0]        magnitude;
           d         = step[4:3];
           bit_index = step[2:0];
-          factor    = layout.offset[d];
+          factor    = (8'(layout.position[d]) << layout.count_log2) - 8'(layout.symbol_sum);
           magnitude = factor[7] ? 8'(-factor) : factor;
           if (bit_index == 3'd7) begin
-            layout.align[d] <= 16'(round_shift24(factor[7] ? -align_sum : align_sum,
-                                                 layout.count_log2));
-            align_sum <= '0;
-          end else if (magnitude[bit_index])
-            align_sum <= align_sum + (24'(layout.previous) <<< bit_index);
+            layout.align[d] <= 16'(align_sum >>> layout.count_log2);
+            align_sum    <= 24'({layout.count_log2 == 2'd2, layout.count_log2 == 2'd1});
+            align_addend <= 24'(layout.previous);
+          end else begin
+            if (magnitude[bit_index])
+              align_sum <= align_sum + (align_addend ^ {24{factor[7]}}) + 24'(factor[7]);
+            align_addend <= align_addend <<< 1;
+          end
           step <= step + 5'd1;
-          if (step == 5'd31) begin
+          if (bit_index == 3'd7 && (3'(d) + 3'd1 == layout.count || d == 2'd3)) begin
             step  <= '0;
             state <= S_CS_LOAD;
           end
@@ -329,19 +323,23 @@ module est_setup
           end
         end
 
-        // Group or sequence hopping
+        // Group or sequence hopping. Group hopping reads c(16 n_s + m), two
+        // steps of 8 for every slot; sequence hopping reads c(2 n_s).
         S_GH_LOAD: begin
-          step  <= (cfg.group_hopping == 2'd1) ? frame_slot : {3'd0, frame_slot[4:3]};
-          state <= S_GH_JUMP;
+          step      <= (cfg.group_hopping == 2'd1) ? frame_slot : {2'd0, frame_slot[4:2]};
+          gold_half <= 1'b0;
+          state     <= S_GH_JUMP;
         end
         S_GH_JUMP: begin
-          if (step != 5'd0)
-            step <= step - 5'd1;
-          else begin
+          if (step != 5'd0) begin
+            gold_half <= (cfg.group_hopping == 2'd1) && !gold_half;
+            if (cfg.group_hopping != 2'd1 || gold_half)
+              step <= step - 5'd1;
+          end else begin
             if (cfg.group_hopping == 2'd1)
               group_hop <= mod30(gold_bits[7:0]);
             else
-              sequence_v <= gold_bits[{frame_slot[2:0], 1'b0}];
+              sequence_v <= gold_bits[{1'b0, frame_slot[1:0], 1'b0}];
             state <= S_GROUP;
           end
         end
@@ -351,18 +349,27 @@ module est_setup
           logic [5:0] group_sum;
           group_sum = 6'(group_hop) + 6'(hop_mod_30);
           layout.group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : 5'(group_sum);
+          root_p_numerator <= '0;
+          step  <= '0;
           state <= (prbs >= 5'd3) ? S_ZC_PRODUCT : S_DONE;
         end
 
-        // q = floor(N (u + 1) / 31 + 1/2), with the parity of floor(2 N (u + 1) / 31)
+        // q = floor(N (u + 1) / 31 + 1/2), with the parity of floor(2 N (u + 1) / 31).
+        // The product 2 N (u + 1) is built over five clocks, top bit of u + 1 first.
         S_ZC_PRODUCT: begin
-          root_q_numerator <= {1'b0, product} + 14'd15;
-          root_p_numerator <= {product, 1'b0};
-          root_q_remainder <= '0;
-          root_p_remainder <= '0;
-          root_q     <= '0;
-          step       <= 5'd13;
-          state      <= S_ZC_ROOT;
+          logic [13:0] doubled_product;
+          doubled_product = {root_p_numerator[12:0], 1'b0}
+                          + (group_plus[3'd4 - step[2:0]] ? 14'({prime, 1'b0}) : 14'd0);
+          root_p_numerator <= doubled_product;
+          step <= step + 5'd1;
+          if (step == 5'd4) begin
+            root_q_numerator <= 14'(doubled_product[13:1]) + 14'd15;
+            root_q_remainder <= '0;
+            root_p_remainder <= '0;
+            root_q <= '0;
+            step   <= 5'd13;
+            state  <= S_ZC_ROOT;
+          end
         end
         S_ZC_ROOT: begin
           logic [5:0] q_try, p_try;
@@ -378,29 +385,24 @@ module est_setup
             step <= step - 5'd1;
         end
 
-        // Zadoff-Chu step q / N as a 32-bit fraction
+        // Zadoff-Chu step q / N as a 32-bit fraction; the remainder stays below N
         S_ZC_Q: begin
           logic [8:0] root;
           root = 9'(root_q);
           if (sequence_v)
             root = root_p_odd ? root - 9'd1 : root + 9'd1;
-          zc_remainder      <= (32'(root) >= 32'(prime)) ? 32'(root) - 32'(prime) : 32'(root);
-          zc_quotient <= '0;
-          step        <= '0;
-          state       <= S_ZC_DIVIDE;
+          zc_remainder <= (root >= 9'(prime)) ? 8'(root - 9'(prime)) : 8'(root);
+          step         <= '0;
+          state        <= S_ZC_DIVIDE;
         end
         S_ZC_DIVIDE: begin
-          logic [32:0] doubled;
-          logic [31:0] quotient;
-          doubled  = {zc_remainder, 1'b0};
-          quotient = {zc_quotient[30:0], doubled >= 33'(prime)};
-          zc_remainder      <= (doubled >= 33'(prime)) ? 32'(doubled - 33'(prime)) : doubled[31:0];
-          zc_quotient <= quotient;
+          logic [8:0] doubled;
+          doubled = {zc_remainder, 1'b0};
+          zc_remainder   <= (doubled >= 9'(prime)) ? 8'(doubled - 9'(prime)) : doubled[7:0];
+          layout.zc_step <= {layout.zc_step[30:0], doubled >= 9'(prime)};
           step <= step + 5'd1;
-          if (step == 5'd31) begin
-            layout.zc_step <= quotient;
-            state          <= S_DONE;
-          end
+          if (step == 5'd31)
+            state <= S_DONE;
         end
 
         S_DONE: if (layout_ready)

@@ -56,9 +56,11 @@ module est_store
   // Bank mapping
   // ==========================================================================
 
-  // Antenna a of word w sits at a x 1152 + w, which is bank 2a + ((w + 128a) >> 9),
-  // so the four antennas of one word always fall in four different banks and
-  // only banks 2, 4 and 6 are shared by two antennas
+  // The store is eight streams of 1,152 halfwords, I of antennas 0 to 3 and then
+  // Q, laid end to end over nine 1,024 x 18 banks. Stream 4c + a starts at
+  // halfword 1,152 (4c + a), which is bank a + 4c at row 128a + 512c, so every
+  // stream spans two banks and the eight halfwords of one word always fall in
+  // eight different banks
   logic [10:0] rd_word;
   logic        rd_any;
   assign rd_word = cmb_gnt ? cmb_word : est_word;
@@ -72,47 +74,47 @@ module est_store
     end
   end
 
-  logic [BANKS-1:0]       bank_rd_en, bank_wr_en;
-  logic [8:0]             bank_rd_addr [BANKS];
-  logic [8:0]             bank_wr_addr [BANKS];
-  logic [35:0]            bank_wr_data [BANKS];
-  logic [35:0]            bank_rd_data [BANKS];
+  // Row within the stream's first bank and whether the halfword spills into the next
+  logic [7:0]       rd_upper, wr_upper;
+  logic [7:0][9:0]  rd_row, wr_row;
+  logic [7:0][17:0] wr_half;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      for (int a = 0; a < 4; a++) begin
+        logic [11:0] rd_place, wr_place;
+        rd_place = rd_offset[a] + 12'(512 * c);
+        wr_place = wr_offset[a] + 12'(512 * c);
+        rd_upper[4 * c + a] = rd_place[10];
+        wr_upper[4 * c + a] = wr_place[10];
+        rd_row[4 * c + a]   = rd_place[9:0];
+        wr_row[4 * c + a]   = wr_place[9:0];
+        wr_half[4 * c + a]  = wr_data[a][18 * c +: 18];
+      end
+  end
+
+  // Bank b holds the top of stream b - 1 and the bottom of stream b
+  logic [BANKS-1:0] bank_rd_en, bank_wr_en;
+  logic [9:0]       bank_rd_addr [BANKS];
+  logic [9:0]       bank_wr_addr [BANKS];
+  logic [17:0]      bank_wr_data [BANKS];
+  logic [17:0]      bank_rd_data [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      int low, high;
-      logic low_rd, low_wr;
-      low  = b / 2;
-      high = (b - 1) / 2;
-      if (b % 2 == 1 || b == 8) begin
-        // Reached by one antenna only
-        low = (b == 8) ? 3 : b / 2;
-        bank_rd_en[b]   = rd_any && rd_offset[low][10:9] == 2'(b - 2 * low);
-        bank_rd_addr[b] = rd_offset[low][8:0];
-        bank_wr_en[b]   = wr_en && wr_offset[low][10:9] == 2'(b - 2 * low);
-        bank_wr_addr[b] = wr_offset[low][8:0];
-        bank_wr_data[b] = wr_data[low];
-      end else if (b == 0) begin
-        bank_rd_en[b]   = rd_any && rd_offset[0][10:9] == 2'd0;
-        bank_rd_addr[b] = rd_offset[0][8:0];
-        bank_wr_en[b]   = wr_en && wr_offset[0][10:9] == 2'd0;
-        bank_wr_addr[b] = wr_offset[0][8:0];
-        bank_wr_data[b] = wr_data[0];
-      end else begin
-        // Bank 2a is the top of antenna a - 1 or the bottom of antenna a
-        low_rd = rd_offset[high][10:9] == 2'd2;
-        low_wr = wr_offset[high][10:9] == 2'd2;
-        bank_rd_en[b]   = rd_any && (low_rd || rd_offset[low][10:9] == 2'd0);
-        bank_rd_addr[b] = low_rd ? rd_offset[high][8:0] : rd_offset[low][8:0];
-        bank_wr_en[b]   = wr_en && (low_wr || wr_offset[low][10:9] == 2'd0);
-        bank_wr_addr[b] = low_wr ? wr_offset[high][8:0] : wr_offset[low][8:0];
-        bank_wr_data[b] = low_wr ? wr_data[high] : wr_data[low];
-      end
+      logic top_rd, top_wr;
+      top_rd = (b > 0) && rd_upper[(b + 7) % 8];
+      top_wr = (b > 0) && wr_upper[(b + 7) % 8];
+      bank_rd_en[b]   = rd_any && (top_rd || (b < 8 && !rd_upper[b % 8]));
+      bank_wr_en[b]   = wr_en && (top_wr || (b < 8 && !wr_upper[b % 8]));
+      bank_rd_addr[b] = top_rd ? rd_row[(b + 7) % 8] : rd_row[b % 8];
+      bank_wr_addr[b] = top_wr ? wr_row[(b + 7) % 8] : wr_row[b % 8];
+      bank_wr_data[b] = top_wr ? wr_half[(b + 7) % 8] : wr_half[b % 8];
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    sram_sdp #(.DEPTH(512), .WIDTH(36)) bank (
+    sram_sdp #(.DEPTH(1024), .WIDTH(18)) bank (
       .clk     (clk),
       .wr_en   (bank_wr_en[b]),
       .wr_addr (bank_wr_addr[b]),
@@ -127,23 +129,23 @@ module est_store
   // Read return
   // ==========================================================================
 
-  // Antenna a can only reach banks 2a .. 2a + 2, so the return mux is 3 to 1
-  logic [3:0][1:0] rd_bank;
-  logic            cmb_pending;
+  // Each stream reaches two banks only, so the return mux is 2 to 1
+  logic [7:0] rd_spill;
+  logic       cmb_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_bank     <= '0;
+      rd_spill    <= '0;
       cmb_pending <= 1'b0;
       cmb_rvalid  <= 1'b0;
       rd_data     <= '0;
     end else begin
-      for (int a = 0; a < 4; a++)
-        rd_bank[a] <= rd_offset[a][10:9];
+      rd_spill    <= rd_upper;
       cmb_pending <= cmb_gnt;
       cmb_rvalid  <= cmb_pending;
-      for (int a = 0; a < 4; a++)
-        rd_data[a] <= bank_rd_data[2 * a + int'(rd_bank[a])];
+      for (int c = 0; c < 2; c++)
+        for (int a = 0; a < 4; a++)
+          rd_data[a][18 * c +: 18] <= bank_rd_data[4 * c + a + int'(rd_spill[4 * c + a])];
     end
   end
 

@@ -72,19 +72,34 @@ module pucch_estimator
   // Context state: slope and the centroid phase of each hop group
   // ==========================================================================
 
-  logic        context_rd_en, context_wr_en;
-  logic [4:0]  context_rd_addr, context_wr_addr;
-  logic [47:0] context_rd_data, context_wr_data;
+  // One RAM a field, so an item writes its slope and its own hop group's
+  // centroid and leaves the other group's alone
+  logic              context_rd_en, context_wr_en, context_wr_hop;
+  logic [4:0]        context_rd_addr, context_wr_addr;
+  logic [15:0]       context_wr_slope, context_wr_centre;
+  logic [2:0][15:0]  context_rd_data;
 
-  sram_sdp #(.DEPTH(32), .WIDTH(48)) context_state (
+  sram_sdp #(.DEPTH(32), .WIDTH(16)) context_slope (
     .clk     (clk),
     .wr_en   (context_wr_en),
     .wr_addr (context_wr_addr),
-    .wr_data (context_wr_data),
+    .wr_data (context_wr_slope),
     .rd_en   (context_rd_en),
     .rd_addr (context_rd_addr),
-    .rd_data (context_rd_data)
+    .rd_data (context_rd_data[0])
   );
+
+  for (genvar h = 0; h < 2; h++) begin : g_context_centre
+    sram_sdp #(.DEPTH(32), .WIDTH(16)) context_centre (
+      .clk     (clk),
+      .wr_en   (context_wr_en && context_wr_hop == 1'(h)),
+      .wr_addr (context_wr_addr),
+      .wr_data (context_wr_centre),
+      .rd_en   (context_rd_en),
+      .rd_addr (context_rd_addr),
+      .rd_data (context_rd_data[h + 1])
+    );
+  end
 
   // ==========================================================================
   // Setup and passes
@@ -148,7 +163,9 @@ module pucch_estimator
     .store_wr_data      (store_wr_data),
     .context_wr_en       (context_wr_en),
     .context_wr_addr     (context_wr_addr),
-    .context_wr_data     (context_wr_data),
+    .context_wr_hop      (context_wr_hop),
+    .context_wr_slope    (context_wr_slope),
+    .context_wr_centre   (context_wr_centre),
     .est_valid       (est_valid),
     .est_ready       (est_ready),
     .est_item        (est_item),

@@ -66,6 +66,81 @@ Info:     Total LUT4s:      8475/83640    10%
 Info:      Total DFFs:      5753/83640     6%
 ```
 
+## Second LUT round
+
+Run 9 was still 2,487 LUT4s over the line. Synthesis with the hierarchy kept (`make
+estimator-hier`) showed where they were. The core held two thirds of them, and a copy of the
+core with two lanes instead of four came to 1,987 fewer, so each lane of the engine cost about
+950 LUTs. The changes below keep every op on the clock it had in run 9. The logs of the four
+full-load cases of the acceptance bench (16 users of 1 PRB, 8 users of 2 PRBs, format 4 with
+N_SF = 2 and 4) give the same take and estimate clocks before and after.
+
+- The rounding of every rotation and blend goes in as the carry of the accumulating adder,
+  which removes a 24-bit adder per lane sum.
+- A correlation x conj(c) enters the lanes with c swapped to (ci, cr). Both lane sums are
+  then fixed as m0 - m1 and m2 + m3, and the correlation sum takes the real part from the
+  second and subtracts the first. The 37-bit inverters in front of the lane adders are gone.
+- Consecutive LS ops always add into one accumulator, so the base of an LS is the result of
+  the LS before it, held in one register. This replaced the four-way accumulator read in E3.
+- The blend takes its update from one register per lane. A rotation writes it in format 4,
+  and the last LS of a block writes it otherwise. This removed the update multiplexer in
+  front of the blend difference, about 280 LUTs.
+- The blend weight rides on the phasor, one multiplexer for all four lanes.
+- The lane sums are added in one more stage before the correlation sum, which has no reset
+  and is cleared on its flip-flops. The extra clock still lands before the CORDIC reads it.
+  The phase stages and the CORDIC datapath also lost their resets.
+- The slope update and the centroid, theta0, alignment and prediction products run on one
+  added multiplier instead of an adder tree and lane 0. This is the seventeenth MULT18X18D,
+  one above the unit's line of 16.
+- The Zadoff-Chu walk lost its block registers, because only allocations of one subcarrier a
+  block use it. Both slope steps share one rounding, the sine table holds its end point, and
+  the CORDIC tests for zero on the 20 fitted bits.
+- The store banks run as 1,024 x 18. Each I or Q stream of an antenna then spans two banks
+  instead of three, so the read return is a 2 to 1 multiplexer. The store fell from 603 to
+  421 LUTs on the same nine EBRs.
+- The context state is one RAM for the slope and one for the centroid of each hop group. An
+  item writes only its slope and its own group's centroid, and the layout no longer carries
+  the other group's.
+- Setup starts each alignment product from its rounding constant and applies the sign of the
+  offset term by term. It forms the offset when it is used and stops after the last DMRS
+  symbol. It divides the hopping identity by 30 bit by bit during the scan, builds the
+  Zadoff-Chu root product over five clocks and runs the step divider on 9 bits.
+- Group hopping takes two steps of 8 for each slot instead of one of 16, so both 16-step
+  jump matrices of the Gold generator are gone.
+
+The submodule counts (LUT4 plus two per CCU2C, before packing) are given below.
+
+| Submodule | Run 9 | Run 15 |
+|---|---|---|
+| est_core | 5,541 | 3,501 |
+| est_setup | 1,177 | 794 |
+| est_store | 603 | 421 |
+| est_cordic | 610 | 590 |
+| est_gold | 371 | 279 |
+| RAM wrappers and top | 81 | 87 |
+| Total | 8,383 | 5,672 |
+
+Setup now takes 44 to 179 clocks an item. It is shorter than before with one or two DMRS
+symbols and up to 20 clocks longer for a four-DMRS user with group hopping. In every case
+where it was hidden behind the passes of the item before, it still is.
+
+Run 11 spent 20 minutes in the router on a shared machine, and the other runs routed in 1 to
+7 minutes. In runs 10 to 13 the critical path ran from the octant table, which has no output
+register, through the sign and shift of the phasor. From run 14 on it runs from the sequencer
+through the store word and the store arbitration to the read address of a store bank.
+
+```
+Info:     Total LUT4s:      5774/83640     6%
+Info:      Total DFFs:      5885/83640     7%
+Info: Max frequency for clock 'clk': 76.80 MHz (PASS at 61.00 MHz)    run 15
+```
+
+Three changes were tried and dropped because they did not lower the count. The zeroing of
+store data for blends without a store read was moved onto the first delay flip-flop, which
+synthesis had already done. The setup alignments were shifted into place in reverse order,
+which saved nothing. The format 4 rotations were made to read the last LS result and write
+the block's accumulator, which gave the lane operand a fourth source and cost 149 LUTs more.
+
 ## Results
 
 The runs that completed or reached placement are listed below.
@@ -81,6 +156,12 @@ The runs that completed or reached placement are listed below.
 | 7 | saturation by top bits, store data zeroed once | 8,507 | 5,776 | 11 | 16 | 73.01 MHz, pass |
 | 8 | ports shut in reset, format 4 shift table kept | 8,475 | 5,753 | 11 | 16 | 72.70 MHz, pass |
 | 9 | half slope step in repetition 1 | 8,487 | 5,753 | 11 | 16 | 72.26 MHz, pass |
+| 10 | lane sums and rounding, LS base, slope products on their own multiplier | 7,004 | 5,823 | 11 | 17 | 75.19 MHz, pass |
+| 11 | Gold 16-step jumps, alignment stop, correlation stage, slope update multiplier | 6,604 | 5,884 | 11 | 17 | 73.93 MHz, pass |
+| 12 | division by 30 in the scan, offsets when used, serial root product, sine end point | 6,411 | 5,866 | 11 | 17 | 78.62 MHz, pass |
+| 13 | doubled step factor, store banks as 1,024 x 18 | 6,199 | 5,865 | 11 | 17 | 76.76 MHz, pass |
+| 14 | prediction on the added multiplier, theta0 and alignments without reset, context RAM per field | 6,081 | 5,882 | 11 | 17 | 75.02 MHz, pass |
+| 15 | blend update register, phase stages and CORDIC datapath without reset | 5,774 | 5,885 | 11 | 17 | 76.80 MHz, pass |
 
 Run 9 added the half step of repetition 1 to the slope update (a compare with zero and a choice of
 rounding shift). It took 7 min 13 s with `make estimator-ooc`. Its critical path runs from the
@@ -97,11 +178,16 @@ state and the DMRS and prime tables went to distributed RAM.
 
 ## Not met and not checked
 
-The line of 6,000 LUTs is not met. Three rounds of reduction took the estimator from 12,849 to
-8,475 LUT4s. Most of what is left is the four-lane engine (operand selection, lane sums,
-rounding and saturation for 16 multipliers), the CORDIC, the Gold jump-ahead matrices and the
-phase generator. Two lanes would save about 2,000 LUTs and 8 multipliers, but a full slot would
-then need about 4,700 clocks for the estimator alone, over the 4,608 of the back end.
+The LUT line is met with 226 to spare. The multiplier line is not, because the phase products
+moved onto a seventeenth MULT18X18D. Moving them back would cost about 250 LUTs and put the
+unit over its LUT line again. The design as a whole uses 101 of the device's 156.
+
+Of the 5,672 LUTs counted in synthesis, about 2,000 are the four lanes of the engine (a copy
+of run 15 with two lanes came to 988 fewer). The rest of the core is the sequencer, the phase
+generator and the phase bookkeeping, and the CORDIC takes 590. The lane count is fixed by the
+full-slot budget, because two lanes would need about 4,700 clocks for the estimator alone,
+over the 4,608 of the back end.
 
 Only seed 1 was run, and hold timing was not checked (the nextpnr log gives setup only). The grid
-port latency was taken as 2 clocks for the runs; the testbench covers 1, 2 and 4.
+port latency was taken as 2 clocks for the runs; the testbench covers 1, 2 and 4. Setup clocks
+were worked out from the state sequence and were not measured for the group hopping cases.
