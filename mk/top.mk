@@ -5,7 +5,7 @@
 TOP_BUILD := build/top
 TOP_SEED  ?= 1
 
-.PHONY: top-lint top-synth top-pack top-pnr top-picture top-test top-test-slow
+.PHONY: top-lint top-synth top-pack top-place top-pnr top-picture top-test top-test-slow
 
 # ============================================================================
 # Lint
@@ -48,19 +48,30 @@ top-pack: top-lint $(TOP_BUILD)/pucch_top.json
 # Place and route
 # ============================================================================
 
-# nextpnr exits non-zero when a clock misses its target, so the global check,
-# the report summary and the picture still run and the target fails afterwards
-TOP_PLACER ?= heap
+# Placement and routing run as two steps, so that both routers can be tried on
+# one placement. nextpnr exits non-zero when a clock misses its target, so the
+# global check, the report summary and the picture still run and the target
+# fails afterwards.
+TOP_PLACER ?= static
+TOP_ROUTER ?= router1
 TOP_GLOBALS := core_clk dec_clk eth_clk sdram_clk_int rgmii_rx_clk \
                u_link.g_group[0].link_clk u_link.g_group[1].link_clk \
                u_rst_glb_core.rst_global
 
-top-pnr: $(TOP_BUILD)/pucch_top.json
-	status=0; $(TOP_NEXTPNR) --placer $(TOP_PLACER) --router router2 --seed $(TOP_SEED) \
-		--json $(TOP_BUILD)/pucch_top.json --write $(TOP_BUILD)/routed.json \
+$(TOP_BUILD)/placed.json: $(TOP_BUILD)/pucch_top.json constraints/pins.lpf constraints/timing.lpf
+	$(PYTHON) scripts/plan_globals.py $(TOP_BUILD)/pucch_top.json
+	$(TOP_NEXTPNR) --placer $(TOP_PLACER) --seed $(TOP_SEED) --no-route \
+		--json $(TOP_BUILD)/pucch_top.json --write $@ --log $(TOP_BUILD)/place.log
+
+top-place: $(TOP_BUILD)/placed.json
+
+top-pnr: $(TOP_BUILD)/placed.json
+	status=0; $(TOP_NEXTPNR) --no-pack --no-place --router $(TOP_ROUTER) \
+		--json $(TOP_BUILD)/placed.json --write $(TOP_BUILD)/routed.json \
 		--textcfg $(TOP_BUILD)/pucch_top.config --report $(TOP_BUILD)/pnr_report.json \
-		--log $(TOP_BUILD)/pnr.log || status=$$?; \
-	$(PYTHON) scripts/check_globals.py $(TOP_BUILD)/pnr.log $(TOP_GLOBALS:%=--require %) || status=1; \
+		--log $(TOP_BUILD)/route.log || status=$$?; \
+	$(PYTHON) scripts/check_globals.py $(TOP_BUILD)/place.log $(TOP_BUILD)/route.log \
+		$(TOP_GLOBALS:%=--require %) || status=1; \
 	$(PYTHON) scripts/pnr_summary.py $(TOP_BUILD)/pnr_report.json || status=1; \
 	$(PYTHON) tests/top/placement_picture.py $(TOP_BUILD)/routed.json runs/top-placement.png || status=1; \
 	exit $$status

@@ -3,8 +3,9 @@
 # check_globals.py : every buffered clock and reset got a primary network
 # ============================================================================
 #
-# Reads a nextpnr-ecp5 log and checks that each net the tool promoted to a
-# primary clock network was routed on one, and that the nets named on the
+# Reads the nextpnr-ecp5 logs of one run (the placement and the routing log
+# when the two steps ran apart) and checks that each net the tool promoted to
+# a primary clock network was routed on one, and that the nets named on the
 # command line are among them. A network left out by the tool (it skips a
 # buffer that drives block RAM clocks or flip-flop resets once networks 0 to 7
 # are taken) is then routed through general routing, which the log only shows
@@ -23,10 +24,13 @@ ROUTED = re.compile(r"^Info:\s+routing clock net (\S+) using global (\d+)\s*$")
 GLOBAL_NAME = re.compile(r"^\$glbnet\$")
 
 
-def read_log(path):
+def read_logs(paths):
     promoted, routed = [], {}
     saw_promotion = saw_routing = False
-    for line in path.read_text(errors="replace").splitlines():
+    lines = []
+    for path in paths:
+        lines += path.read_text(errors="replace").splitlines()
+    for line in lines:
         if line.startswith("Info: Promoting globals..."):
             saw_promotion = True
         elif line.startswith("Info: Routing globals..."):
@@ -42,15 +46,16 @@ def read_log(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that buffered clocks and resets got primary networks.")
-    parser.add_argument("log", type=Path, help="nextpnr-ecp5 log of a routed run")
+    parser.add_argument("logs", type=Path, nargs="+", help="nextpnr-ecp5 logs of one run, in order")
     parser.add_argument("--require", action="append", default=[],
                         help="net that must be routed on a primary network (repeatable)")
     args = parser.parse_args()
 
-    if not args.log.is_file():
-        print(f"check_globals: {args.log} not found")
-        return 1
-    saw_promotion, saw_routing, promoted, routed = read_log(args.log)
+    for path in args.logs:
+        if not path.is_file():
+            print(f"check_globals: {path} not found")
+            return 1
+    saw_promotion, saw_routing, promoted, routed = read_logs(args.logs)
     failures = []
     if not saw_promotion:
         failures.append("no 'Promoting globals' section")

@@ -47,7 +47,9 @@ check and the whole-design synthesis and pack. Longer runs are make targets outs
 | `make vectors` | testbench vectors of every case file into build/vectors |
 | `make ber` | error rates against SNR from the model (runs/ber-*.md) |
 | `make <unit>-ooc` | out-of-context synthesis and place and route of one unit (decoder, frontend, estimator, combiner, scheduler, host, trace) |
-| `make top-pack`, `make top-pnr` | whole-design synthesis and pack, and place and route |
+| `make top-pack` | whole-design synthesis, primary network plan (`scripts/plan_globals.py`) and pack |
+| `make top-place`, `make top-pnr` | whole-design placement (static placer), then routing of that placement (router1 by default, `TOP_ROUTER=router2`), the primary network check, report summary and placement picture |
+| `make estimator-hier` | estimator synthesis with the hierarchy kept, cells of each submodule |
 | `make verif-decoder-slow`, `make verif-estimator-slow` | acceptance testbenches with their slow cases, coverage and planted faults |
 | `make mutate` | the planted-fault check alone |
 
@@ -63,6 +65,7 @@ that holds it and the commit that added that record.
 | Item | Figure | Run record, commit |
 |---|---|---|
 | Bit-exact model from pins to results, table file shared with the host | 3GPP parts checked against py3gpp and typed known answers (209 tests) | tests/nr, 8321a4f |
+| Estimator inside its LUT line | 5,774 LUT4 against 6,000 out of context, 76.8 MHz against 61 MHz (17 MULT18 against 16) | runs/estimator-ooc.md, cb2e868 |
 | Every unit's RTL matches the model bit for bit | FFT and grid, estimator, combiner, decoder, scheduler, release, link bridge | tests/<unit>, commits of each unit |
 | Top-level cases at the pins against the model | 14 of 17 case files pass, every soft bit and payload | runs/top-cases.md, 1b82529 |
 | Latency bound at full load (simulation, RTL at nominal clocks) | 419.2 us for 16 x 1 PRB, 468.3 us for 8 x 2 PRB, against 500 us | runs/top-cases.md, 1b82529 |
@@ -70,7 +73,7 @@ that holds it and the commit that added that record.
 | Acceptance testbenches written from the specification | decoder 98.5% and estimator 97.1% line coverage | tests/decoder_accept 800d9e7, tests/estimator_accept ed47e4a |
 | No FPGA primitive above the wrappers | primitive lint, seen to fail on a planted primitive | tests/shell, 2b7c37b |
 | Pin and bank plan from the Trellis database, every port with pin and I/O standard | constraints/pins.lpf | doc/spec/shell.rst, 2b7c37b |
-| Out-of-context timing inside the clock with margin | FFT 78.3 MHz, grid 82.9 MHz, combiner 69.8 MHz, estimator 72.7 MHz against 61 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md 1b52668, runs/combiner-ooc.md fd4af02, runs/estimator-ooc.md 9080090, runs/trace-ooc.md a0bac01 |
+| Out-of-context timing inside the clock with margin | FFT 78.3 MHz, grid 82.9 MHz, combiner 69.8 MHz, estimator 76.8 MHz against 61 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md 1b52668, runs/combiner-ooc.md fd4af02, runs/estimator-ooc.md cb2e868, runs/trace-ooc.md a0bac01 |
 | Error rates against SNR from the model | runs 1 to 5 of the BLER plan | runs/ber-*.md, 95478c2 (linking rerun at R = 8 after the half step in the estimator commit that follows it) |
 | Planted-fault check | 4 of 4 drawn faults caught, one in the pin constraints | tests/cases/mutations.tsv, 585552c |
 
@@ -81,7 +84,7 @@ that holds it and the commit that added that record.
 | Whole-design place and route | Placed (61,423 LUT cells, 73%, 107 EBRs, 100 MULT18); routing did not converge with either router, so no routed timing, no bitstream and no seeds 2 to 4 | runs/top-pnr.md |
 | dec_clk closure | Decoder out of context 56.95 MHz against 92.16 MHz (123 MHz target); register steps of the list core | runs/decoder-ooc.md |
 | core_clk at the top level | 25.1 MHz after placement against 46.08 MHz, although every unit closes alone | runs/top-pnr.md |
-| Resource lines | decoder 14,424 LUTs against 9,500; estimator 8,475 against 6,000; scheduler and release about 7,800 plus Ethernet and registers 4,317 against 4,500 shared | runs/*-ooc.md |
+| Resource lines | decoder 14,424 LUTs against 9,500; scheduler and release about 7,800 plus Ethernet and registers 4,317 against 4,500 shared | runs/*-ooc.md |
 | eth_clk margin | 139.0 MHz out of context against the 166 MHz margin target (125 MHz closes) | runs/host-ooc.md |
 | Back-end slot budget | combiner 13,615 core clocks for a full slot against 4,608; latency is still met because the decoder sets the pace | runs/combiner-ooc.md |
 | Joint estimation gain | joint phase-linked estimation loses to per-slot estimation at 4 and 8 repetitions (R = 8, -5 dB: BLER 0.042 against 0.007) | runs/ber-linking.md |
@@ -139,9 +142,10 @@ RTL and timing
   a region for the core, a leaf computed a cycle ahead, a two-cycle sort and freed cycle budget.
 - The decoder's result cycle field includes the wait in its queue under load, so it matches the
   cycle model only for a decoder that was idle.
-- The decoder (14,424 LUTs against 9,500) and the estimator (8,475 against 6,000) are over their
-  lines. The scheduler and release (about 7,800 LUTs) and the Ethernet and register blocks (4,317)
-  together exceed their shared 4,500-LUT line. The scheduler alone closes at 52.6 MHz out of
+- The decoder (14,424 LUTs against 9,500) is over its line. The estimator (5,774 LUT4 against
+  6,000, runs/estimator-ooc.md) uses 17 multipliers against its line of 16, because the slope and
+  phase products moved to a multiplier of their own. The scheduler and release (about 7,800 LUTs)
+  and the Ethernet and register blocks (4,317) together exceed their shared 4,500-LUT line. The scheduler alone closes at 52.6 MHz out of
   context, less than a third above core_clk.
 - eth_clk reaches 139.0 MHz out of context against the 166 MHz margin target, limited by block RAM
   reads without the output register in the FPGA SRAM wrapper (D7).
@@ -152,6 +156,13 @@ RTL and timing
   of clocks, its first-slot figure is 3,561 clocks against the stated 3,549, and the combiner's
   1,700-clock tail does not fit a 4,608-clock slot after a first slot (listed misses in
   tests/estimator and tests/estimator_accept).
+- The estimator's engine relies on two rules of the op order: consecutive least-squares ops go
+  into one accumulator, and the next block's last least-squares op waits for the blend. A schedule
+  change must keep both. Several estimator datapath registers have no reset and stay unknown in a
+  four-state simulation until first loaded (no control output depends on them). Setup takes up to
+  20 clocks longer for four-DMRS users with group hopping, hidden behind the previous item. The
+  model still generates the 16-step Gold jump tables that the RTL no longer uses, which a lint
+  waiver in est_pkg.sv covers.
 - The estimator's sine table is an inferred ROM placed in block RAM, not behind an SRAM wrapper.
   The estimator ignores a work item's link_ok and keeps its store and phase state through a reset.
 - The out-of-context runs of the combiner use the heap placer, because the static placer left three
@@ -178,11 +189,16 @@ Scheduler, link and loss
   within 16 samples. A core reset retrains both links (137.5 us).
 - A table write in the first core clock after a core reset is ignored by the estimator, while the
   register file, which is not reset by the core reset, still counts it.
-- The register file's domain_in_reset input is not yet driven by the top level, so entry and table
-  writes are refused while a soft reset is held (D5) but not while a domain is held in reset by
-  other means.
-- The top-level testbench applies no resets, register errors or frame errors yet; resets of each
-  domain alone are tested at the unit level only.
+- The top-level reset cases check users cut by a core, link or pin reset only against the
+  specification's status rules, because the model has no soft resets. Register steps are 10 core
+  clocks apart, so the first access after a release is placed to within one step. Trace readout
+  data after a trace reset, an Ethernet or register-bus reset alone, ERROR[2] and ERROR[3], and a
+  stale result after a core reset are not covered at the top level (tests/top/test_top_resets.py,
+  tests/top/test_top_errors.py).
+- Frames for another MAC address are counted in no statistic, and frames accepted by the MAC but
+  dropped by the IPv4 or UDP rules count in ETH_RX_GOOD. A 64-operation batch holds the register
+  port for about 19 us, so batches sent 16 us apart start to start are dropped without a reply.
+  The interface document does not state these rules yet.
 
 Host, trace and SDRAM
 - UDP checksums are neither computed nor checked, ICMP is not answered, and IP options and
@@ -192,6 +208,9 @@ Host, trace and SDRAM
 - RGMII, SDRAM and link pin timing are unchecked, and the SDRAM timing figures are assumed. The
   SDRAM clock phase stated in the trace section (-0.2 ns) and the PLL's 180-degree output do not
   agree without an inverted output register, which no section states.
+- The SDRAM model of the top-level testbench prints refresh and initialization errors in every
+  run. They are not checked, so the controller's start-up sequence and refresh rate are unverified
+  at the top level.
 - Trace does not store smp_link_ok, a core reset leaves one page of stale words, an SDRAM reset
   loses the whole buffer, and a trigger sample dropped at a full FIFO moves the trigger address to
   the next stored sample.
