@@ -48,8 +48,10 @@ top-pack: top-lint $(TOP_BUILD)/pucch_top.json
 # Place and route
 # ============================================================================
 
-# Placement and routing run as two steps, so that both routers can be tried on
-# one placement. nextpnr exits non-zero when a clock misses its target, so the
+# Placement and routing run as two steps. The placed netlist carries the
+# settings of the placement run, router choice and timing-driven mode included,
+# and the routing run takes them from there, so TOP_ROUTER is given to the
+# placement step. nextpnr exits non-zero when a clock misses its target, so the
 # global check, the report summary and the picture still run and the target
 # fails afterwards.
 TOP_PLACER ?= static
@@ -60,13 +62,13 @@ TOP_GLOBALS := core_clk dec_clk eth_clk sdram_clk_int rgmii_rx_clk \
 
 $(TOP_BUILD)/placed.json: $(TOP_BUILD)/pucch_top.json constraints/pins.lpf constraints/timing.lpf
 	$(PYTHON) scripts/plan_globals.py $(TOP_BUILD)/pucch_top.json
-	$(TOP_NEXTPNR) --placer $(TOP_PLACER) --seed $(TOP_SEED) --no-route \
+	$(TOP_NEXTPNR) --placer $(TOP_PLACER) --router $(TOP_ROUTER) --seed $(TOP_SEED) --no-route \
 		--json $(TOP_BUILD)/pucch_top.json --write $@ --log $(TOP_BUILD)/place.log
 
 top-place: $(TOP_BUILD)/placed.json
 
 top-pnr: $(TOP_BUILD)/placed.json
-	status=0; $(TOP_NEXTPNR) --no-pack --no-place --router $(TOP_ROUTER) \
+	status=0; $(TOP_NEXTPNR) --no-pack --no-place \
 		--json $(TOP_BUILD)/placed.json --write $(TOP_BUILD)/routed.json \
 		--textcfg $(TOP_BUILD)/pucch_top.config --report $(TOP_BUILD)/pnr_report.json \
 		--log $(TOP_BUILD)/route.log || status=$$?; \

@@ -66,6 +66,8 @@ that holds it and the commit that added that record.
 |---|---|---|
 | Bit-exact model from pins to results, table file shared with the host | 3GPP parts checked against py3gpp and typed known answers (209 tests) | tests/nr, 8321a4f |
 | Estimator inside its LUT line | 5,774 LUT4 against 6,000 out of context, 76.8 MHz against 61 MHz (17 MULT18 against 16) | runs/estimator-ooc.md, cb2e868 |
+| Whole design placed and routed | 65,356 LUT cells (78%), 112 EBRs, 100 MULT18; static placer and router1; every clock but dec_clk meets its target (core_clk 49.30 MHz, link_clk 134.4 and 146.6 MHz, eth_clk 130.6 MHz, RGMII 130.1 MHz, sdram_clk 120.4 MHz); bitstream made by ecppack | runs/top-pnr.md, netlist of 74d91ef |
+| Every clock and the core reset on a primary network | plan checked on the netlist in CI, assignment read back from the routed log | runs/top-pnr.md, 74d91ef |
 | Every unit's RTL matches the model bit for bit | FFT and grid, estimator, combiner, decoder, scheduler, release, link bridge | tests/<unit>, commits of each unit |
 | Top-level cases at the pins against the model | 14 of 17 case files pass, every soft bit and payload | runs/top-cases.md, 1b82529 |
 | Latency bound at full load (simulation, RTL at nominal clocks) | 419.2 us for 16 x 1 PRB, 468.3 us for 8 x 2 PRB, against 500 us | runs/top-cases.md, 1b82529 |
@@ -81,9 +83,8 @@ that holds it and the commit that added that record.
 
 | Item | Best figure and cause | Run record |
 |---|---|---|
-| Whole-design place and route | Placed (61,423 LUT cells, 73%, 107 EBRs, 100 MULT18); routing did not converge with either router, so no routed timing, no bitstream and no seeds 2 to 4 | runs/top-pnr.md |
 | dec_clk closure | Decoder out of context 56.95 MHz against 92.16 MHz (123 MHz target); register steps of the list core | runs/decoder-ooc.md |
-| core_clk at the top level | 25.1 MHz after placement against 46.08 MHz, although every unit closes alone | runs/top-pnr.md |
+| dec_clk and core_clk margin at the top level | routed dec_clk 50.34 MHz against 92.16 MHz (decoder loader into the handoff read enable); core_clk 49.30 MHz meets 46.08 MHz without the one-third margin (scheduler state to range register); the route ran without timing constraints, seed 1 only | runs/top-pnr.md, 74d91ef |
 | Resource lines | decoder 14,424 LUTs against 9,500; scheduler and release about 7,800 plus Ethernet and registers 4,317 against 4,500 shared | runs/*-ooc.md |
 | eth_clk margin | 139.0 MHz out of context against the 166 MHz margin target (125 MHz closes) | runs/host-ooc.md |
 | Back-end slot budget | combiner 13,615 core clocks for a full slot against 4,608; latency is still met because the decoder sets the pace | runs/combiner-ooc.md |
@@ -133,9 +134,15 @@ Signal processing and model
   parity-check placement are checked against the project's own reading of TS 38.212 only.
 
 RTL and timing
-- The whole design is placed but not routed (runs/top-pnr.md): routing did not converge at 73
-  percent of the LUTs, and the placement estimates miss core_clk (25.1 MHz) and dec_clk (38.0 MHz).
-  No routed timing, hold check, routed crossing bound or bitstream exists yet.
+- The whole design was routed once (runs/top-pnr.md), from the netlist of 74d91ef with seed 1,
+  and only by router1: router2 did not converge on any placement tried. The routing step ran
+  without the frequency constraints, which the packer derives and a routing run of a placed
+  netlist skips, so the route was not timing driven; the timing was taken afterwards with explicit
+  net constraints. The netlists after 74d91ef (per-antenna FFT controls, estimator cut) were not
+  routed to the end for the record. No hold check exists, and the routed netlist and bitstream
+  were neither simulated nor loaded on a board.
+- router2's congestion sits in the datapath cluster around the grid (FFT, grid, estimator,
+  combiner: 81 percent of the overuse), not in the decoder or scheduler that are over their lines.
 - dec_clk is not closed: the decoder alone reaches 56.95 MHz out of context against 92.16 MHz
   required and 123 MHz targeted (runs/decoder-ooc.md, run 10). The worst path is a register step of
   the list core (operand select, g, stage register), three quarters of it routing. Closing it needs

@@ -1,124 +1,141 @@
-# Top-level synthesis, pack and place and route
+# Top-level synthesis, place and route
 
 The whole design (`pucch_top` with the receiver subsystem, link receive, Ethernet port, trace and
-SDRAM controller) was synthesized with `flow/synth.tcl` and packed with `make top-pack`. It was then
-placed with the static placer, seed 1, and routed with router2 and, in a second run, router1
-(yosys 0.69, nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, speed 7, `constraints/pins.lpf` and
-`constraints/timing.lpf`, no allow-fail or allow-unconstrained option). The design packs, but
-neither routing run finished.
+SDRAM controller) was synthesized with `flow/synth.tcl`, placed with the static placer and routed
+with router1 (yosys 0.69, nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, speed 7, `constraints/pins.lpf`
+and `constraints/timing.lpf`, no allow-fail or allow-unconstrained option). Routing completed.
+Every clock meets its target except dec_clk, which the decoder limits to 50.3 MHz. `ecppack`
+turned the routed configuration into a bitstream, which is not kept.
 
-## ABC9 run time
+## Netlist and commands
 
-The first synthesis used the default LUT mapping of `synth_ecp5 -nowidelut`. It reached the abc9
-step after about 10 minutes and was still in abc9 14 minutes later, when it was stopped. The LUT
-step is now the classic ABC mapper (`abc -lut 4`) between the `:map_luts` and `map_cells:` halves
-of `synth_ecp5`. Both runs shared the machine with other jobs (load average 25 to 56 on 15 cores),
-so the times below are upper bounds.
+The routed netlist is the synthesis of commit 74d91ef. A second synthesis from a clean export of
+that commit gave a byte-identical JSON netlist (SHA-256 `d91673e3...2ffeb`). Placement and routing
+ran as two steps, the same two steps that `make top-place` and `make top-pnr` now run:
 
-    Time spent: 19% 1x memory_libmap (97 sec), 18% 39x opt_clean (90 sec), ...
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf pins.lpf --lpf timing.lpf \
+        --json pucch_top.json --placer static --seed 1 --no-route --write placed.json
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf pins.lpf --lpf timing.lpf \
+        --json placed.json --no-pack --no-place --write routed.json --report report.json
 
-| LUT mapping            | Synthesis wall time             | `make top-pack` wall time |
-|------------------------|---------------------------------|---------------------------|
-| abc9 (default)         | over 24 min (stopped in abc9)   | not reached               |
-| abc -lut 4             | 6.9 to 12.7 min                 | 10.6 to 13.4 min          |
+The routing step runs without the packer, and the packer is where nextpnr derives the PLL and
+divider clock frequencies from the port constraints. The routing run therefore timed every clock
+at the tool's 12 MHz default, so router1 routed without timing pressure. Every fabric clock now
+also has a `FREQUENCY NET` line in `constraints/timing.lpf`. The routed netlist was then loaded
+once more with those constraints (`--no-pack --no-place`, 0 arcs to route), and the timing below
+is from that run, which ends in the expected error:
 
-The abc9 netlist was never finished, so its LUT count and timing against the classic mapper are
-not known.
+    ERROR: Max frequency for clock                    'dec_clk': 50.34 MHz (FAIL at 92.17 MHz)
+    Info: Max frequency for clock                   'core_clk': 49.30 MHz (PASS at 46.08 MHz)
+
+The placement took 982 s of annealing (about 25 minutes in all) and router1 took 5,849 s for
+282,662 arcs, on a machine shared with up to eight other jobs.
+
+    Info:     630593 |   198421     422693 |  283   303 |         0|      16.42    5848.84|
+    Info: Routing complete.
 
 ## Utilization
 
-Two netlists were made. The place and route below used the first, synthesized from the tree of
-09:33. The second is the last `make top-pack`, from the tree of 11:32, after the units had been
-changed further. Both are listed against the device and the resource plan.
+The table lists the packed design against the device and the resource plan.
 
-| Resource     | Place and route netlist | Last pack    | Device | Plan   |
-|--------------|-------------------------|--------------|--------|--------|
-| TRELLIS_COMB | 61,423 (73%)            | 65,276 (78%) | 83,640 | 52,400 |
-| TRELLIS_FF   | 39,893                  | 41,171       | 83,640 |        |
-| DP16KD       | 107                     | 112          | 208    | 146    |
-| MULT18X18D   | 100                     | 100          | 156    | 100    |
-| TRELLIS_IO   | 91                      | 91           | 365    |        |
+| Resource     | Used   | Device | Share | Plan   |
+|--------------|--------|--------|-------|--------|
+| TRELLIS_COMB | 65,356 | 83,640 | 78.1% | 52,400 |
+| TRELLIS_FF   | 41,171 | 83,640 | 49.2% |        |
+| DP16KD       | 112    | 208    | 53.8% | 146    |
+| MULT18X18D   | 100    | 156    | 64.1% | 100    |
+| TRELLIS_IO   | 91     | 365    | 24.9% |        |
+| DCCA         | 10     | 56     | 17.9% |        |
 
-The last synthesis gives 43,711 LUT4, 7,574 CCU2C, 434 TRELLIS_DPR16X4 and 41,171 flip-flops. The
-logic is 25 percent above the customer's 52,400-LUT estimate. The out-of-context records of the
-units show where it goes: the decoder takes 13,235 LUTs against 9,500, the estimator 8,475 against
-6,000 and the FFTs 13,564 against 16,000. The block RAM count is below the plan because the FFT
-delays of 32 and the small FIFOs map to distributed RAM. The last `make top-pack` took 13.4 min
-(12.7 min of it in yosys) while eight testbench runs shared the machine.
+## Clocks
 
-## Placement
+The achieved frequencies of the routed design are listed against their targets.
 
-The static placer took about 34 minutes (global placement, then 29 iterations of annealing
-refinement in 1,174 s). The placement is drawn in `runs/top-placement.png`, one dot per placed cell
-with the colours below. It was made by `tests/top/placement_picture.py` from a placement-only run
-(`--no-route`) of the same netlist and seed, whose placer log matches the routing runs line for
-line, so it shows their placement.
+| Clock                       | Target (MHz) | Routed (MHz) | Worst path (ns, logic + routing)                          |
+|-----------------------------|--------------|--------------|-----------------------------------------------------------|
+| core_clk                    | 46.08        | 49.30        | 20.28 (8.91 + 11.37), scheduler state to range register    |
+| dec_clk                     | 92.16        | 50.34        | 19.86 (7.12 + 12.74), decoder loader to handoff read enable |
+| link_clk, group L           | 122.88       | 134.43       | 7.44, frame word to FIFO write data                        |
+| link_clk, group R           | 122.88       | 146.61       | 6.82, frame word to marker flag                            |
+| eth_clk                     | 125          | 130.60       | 7.66, parser count to parser state                         |
+| RGMII receive clock         | 125          | 130.12       | 7.69, receive FIFO pointer synchronizer                    |
+| sdram_clk                   | 100          | 120.41       | 8.31, readout FIFO pointer synchronizer                    |
 
-| Colour  | Instance                   |
-|---------|----------------------------|
-| red     | u_subsystem.u_fft          |
-| orange  | u_subsystem.u_grid         |
-| green   | u_subsystem.u_estimator    |
-| blue    | u_subsystem.u_combiner     |
-| purple  | u_subsystem.u_decoder      |
-| grey    | rest of u_subsystem        |
-| cyan    | u_link                     |
-| pink    | u_eth                      |
-| brown   | u_trace                    |
-| black   | top-level cells and I/O    |
+core_clk meets its clock but not the one-third margin that the units are held to out of context.
+Its worst path is in the slot scheduler, which closed at 52.6 MHz alone. dec_clk misses by a
+factor of 1.8. The decoder alone reaches 56.95 MHz (runs/decoder-ooc.md), and in the full device
+its worst path runs from the loader into the dec_clk read enable of the handoff buffer's record RAM,
+two thirds of it routing. The largest delays between clock domains were 12.90 ns from eth_clk to
+core_clk (register bridge address into the table address register) and 7.42 ns from core_clk to
+sdram_clk (trace capture count). Both are asynchronous crossings, whose delay nextpnr reports but
+does not check, and nextpnr does not check hold.
 
-The estimates after placement are listed below. Every subsystem clock misses its target already
-before routing.
+## Why the earlier run did not route
 
-| Clock      | Target (MHz) | After placement (MHz) |
-|------------|--------------|-----------------------|
-| core_clk   | 46.08        | 25.11                 |
-| dec_clk    | 92.16        | 38.00                 |
-| link_clk L | 122.88       | 101.02                |
-| link_clk R | 122.88       | 106.60                |
-| eth_clk    | 125.00       | 115.53                |
-| rgmii_rxc  | 125.00       | 158.78                |
-| sdram_clk  | 100.00       | 134.07                |
+The run of the previous netlist gave the two clocks that drive only I/O registers (the SDRAM pin
+clock and eth_clk_90) primary networks 0 and 1. Only networks 0 to 7 reach block RAM clocks and
+flip-flop reset inputs, and seven other clocks need them, so none was left for core_clk:
 
-## Routing
+    Info:     routing clock net $glbnet$sdram_clk_pin using global 0
+    Info:     routing clock net $glbnet$eth_clk_90 using global 1
+    ...
+    Info:     routing clock net $glbnet$dec_clk using global 7
 
-Neither router finished, so there is no routed timing, no critical path report and no bitstream.
+core_clk, with 31,029 loads, was routed through general routing, and so was the core reset, with
+24,234 LSR loads. Every clock and the core reset now go through explicit buffers whose names set
+the order in which nextpnr takes them (Shell specification, Clocks). `scripts/plan_globals.py`
+repeats the assignment on the netlist in `make top-pack` and fails on the previous netlist.
+`scripts/check_globals.py` reads it back from the logs. This run:
 
-Router2 (the `make top-pnr` setting) started with 86,230 overused wires. The overuse fell to 3,767
-at iteration 19 and then rose again at every iteration, to 22,707 at iteration 42, 87 minutes into
-routing, when the run was stopped.
+    network  0: dec_clk
+    network  1: u_rst_glb_core.rst_global
+    ...
+    network  7: core_clk
+    network  8: sdram_clk_pin
+    network  9: eth_clk_90
 
-    Info:     iter=19 wires=1234375 overused=3767 overuse=3781 archfail=NA
-    Info:     iter=42 wires=1309219 overused=22707 overuse=23126 archfail=NA
+With the clocks on their networks, router2 still did not converge on any placement tried. The
+overused wires of each iteration are listed below. The heap placer was the worse of the two.
 
-A second run with the same placement and router1 had routed 66,475 of 282,565 arcs after
-22 minutes, with each further 1,000 arcs taking 200 to 350 s of rip-up, and was stopped as well.
+| Netlist, placement                   | Router  | Overused wires by iteration                               | Result            |
+|--------------------------------------|---------|-----------------------------------------------------------|-------------------|
+| earlier netlist, heap, seed 1        | router2 | 109,945, 77,061, 59,535, ... 44,781, 45,491, 46,883, 49,121 | stopped, rising   |
+| 74d91ef, heap, seed 1                | router2 | 108,534, 75,682, ... 45,518, 44,669                        | stopped           |
+| 74d91ef, heap, seed 2                | router2 | 107,538, 73,406, ... 38,224, 38,382, 39,466                | stopped, rising   |
+| 74d91ef, static, seed 1              | router2 | 93,888, 61,608, ... 15,739 (iteration 10), ... 18,945      | stopped, rising   |
+| 74d91ef, static, seed 1, `--no-tmdriv` | router2 | 91,929, 54,600, ... 7,817 (iteration 11), ... 13,275     | stopped, rising   |
+| 74d91ef, static, seed 1              | router1 | 282,662 arcs in 5,849 s                                    | routed            |
 
-    Info:     109000 |    20979      88020 |  504   496 |    216090|     226.61    1507.92|
+router2's heat map of the static placement, shared among the units by `scripts/congestion_by_unit.py`
+(iteration 14), puts the overuse in the datapath cluster around the grid: the FFTs, the grid, the
+estimator and the combiner hold 81 percent of it, while the decoder and the scheduler, which are
+over their lines, hold 8 percent.
 
-| Step                 | Router2                  | Router1                   |
-|----------------------|--------------------------|---------------------------|
-| Placement            | static, seed 1, 34 min   | static, seed 1, 30 min    |
-| Routing when stopped | 87 min, iteration 42     | 22 min, 216,090 arcs left |
-| Overused wires       | 3,767 best, 22,707 last  | not reported              |
+| Unit      | Overuse | Cells  | Per 1,000 cells |
+|-----------|---------|--------|-----------------|
+| FFT       | 12,996  | 26,933 | 482.5           |
+| grid      | 5,432   | 4,701  | 1,155.6         |
+| estimator | 4,878   | 13,688 | 356.4           |
+| combiner  | 4,744   | 11,076 | 428.3           |
+| decoder   | 2,668   | 20,420 | 130.6           |
+| scheduler | 152     | 11,084 | 13.7            |
 
-## What it would take
+The most overused nets were the grid's buffer select (754 multiplexer inputs) and FFT stage
+enables that synthesis had merged across the four antennas (up to 2,448 loads). Commit 237e32a
+gives each antenna its own butterfly controls and grid buffer select, and commit cb2e868 brings the
+estimator from 8,487 to 5,774 LUTs. Those netlists were not routed to the end for this record.
 
-The placement estimates already miss core_clk by a factor of 1.8 and dec_clk by 2.4, and the
-decoder alone closes only 52.9 MHz against 92.16 MHz out of context. Routing does not converge
-at 73 percent of the LUTs, with the static placer spreading every unit over the whole die. The
-following steps are needed, in this order:
+## ABC9
 
-1. Bring the logic back to the 52,400-LUT line (decoder and estimator first), which brings the
-   device below 65 percent.
-2. Close the decoder out of context at 92.16 MHz with margin before it is placed with the rest.
-3. Find the core_clk paths that limit the top level to 25 MHz, which the out-of-context runs do
-   not show (FFT 78.3 MHz, grid 85.2 MHz, combiner 69.8 MHz, estimator 72.7 MHz), from a routed
-   report of a smaller build.
-4. Route again with router2 and its timing-driven rip-up, and try the heap placer against the
-   static placer.
+A synthesis with the default abc9 LUT mapping (`synth_ecp5 -nowidelut` without the classic ABC
+step) was still in its ABC9 step after 100 minutes and was stopped. A synthesis with wide LUTs
+(`abc -lut 4:7`, PFU multiplexers allowed) gave 44,876 LUT4 and 6,918 PFUMX against 43,791 LUT4
+for the committed flow, so it was not used.
 
 ## Not checked
 
-No routed timing, hold, clock-crossing delay or bitstream exists for the whole design. The
-placement estimates above are the only timing figures. The seeds 2 to 4 were not run.
+Only seed 1 was routed, and the routing ran without timing constraints, so a timing-driven route
+may close core_clk with more or less margin and may not converge. nextpnr has no hold analysis and
+ignores `set_false_path`. The crossing delays above are the worst path per pair of domains, not a
+check of each crossing. The routed netlist was not simulated, the bitstream was not loaded on a
+board, and I/O timing of the link, RGMII and SDRAM pins is unchecked.
