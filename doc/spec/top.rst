@@ -138,3 +138,29 @@ A case passes when all of the following hold:
 
 The first case (format 3, one PRB, two repetitions) runs in CI. The other case files run with
 ``make top-test-slow``.
+
+Reset and error cases run the same testbench with a pulse on the reset pin or with register
+batches sent during traffic (``tests/top/test_top_resets.py`` and ``tests/top/test_top_errors.py``,
+case files in ``tests/cases/resets``). The testbench logs every register access and every change of
+``domain_in_reset`` and ``soft_reset``. The cases are listed below.
+
+=============================  ===================================================================
+Case                           Checked against the specification
+=============================  ===================================================================
+core, decoder, link and trace  reset event and its domains, users kept, lost or flushed, entry and
+soft resets                    table writes refused with BUS_ERROR and ERROR[5] while a domain is
+                               held, STATUS[3], decoding of later users against the model
+reset pin                      the same, and the relock of both link groups
+register errors                every error reply of the host and register interface, replayed
+                               batches, report destination and ARP
+Ethernet frame errors          bad FCS and frames for another address are dropped and counted
+link frame word errors         the loss event and the users the scheduler reports, group L and R
+=============================  ===================================================================
+
+The runs show the following behaviour, which the sections named here rely on. After a core or
+device reset the first lock of a link is not a relock, so no relock or loss event is written and
+RELOCK_COUNT stays unchanged. Entry writes are accepted during decoder, link and trace resets. A
+link reset's loss point falls at most 16 samples before the sample at the pins when SOFT_RESET[2]
+is written. ETH_RX_DROPPED counts frames refused for RX_ER or length, a frame for another MAC
+address is counted nowhere, and a frame that the MAC accepts but the IPv4 or UDP rules drop counts
+in ETH_RX_GOOD. A 64-operation batch holds the register port for about 19 us including its reply.
