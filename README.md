@@ -70,12 +70,13 @@ that holds it and the commit that added that record.
 | Every clock and the core reset on a primary network | plan checked on the netlist in CI, assignment read back from the routed log | runs/top-pnr.md, 74d91ef |
 | Every unit's RTL matches the model bit for bit | FFT and grid, estimator, combiner, decoder, scheduler, release, link bridge | tests/<unit>, commits of each unit |
 | Top-level cases at the pins against the model | 14 of 17 case files pass, every soft bit and payload | runs/top-cases.md, 1b82529 |
+| Top-level reset and error cases | soft reset of each domain, reset pin, every register error reply, Ethernet frame errors and link frame word errors, 17 tests pass | tests/top/test_top_resets.py and test_top_errors.py, 6a424bd |
 | Latency bound at full load (simulation, RTL at nominal clocks) | 419.2 us for 16 x 1 PRB, 468.3 us for 8 x 2 PRB, against 500 us | runs/top-cases.md, 1b82529 |
 | Decoder cycle budget | 32,874 and 35,508 dec_clk cycles against 36,000 | runs/decoder-ooc.md, cda9c88; tests/decoder_accept, 800d9e7 |
 | Acceptance testbenches written from the specification | decoder 98.5% and estimator 97.1% line coverage | tests/decoder_accept 800d9e7, tests/estimator_accept ed47e4a |
 | No FPGA primitive above the wrappers | primitive lint, seen to fail on a planted primitive | tests/shell, 2b7c37b |
 | Pin and bank plan from the Trellis database, every port with pin and I/O standard | constraints/pins.lpf | doc/spec/shell.rst, 2b7c37b |
-| Out-of-context timing inside the clock with margin | FFT 78.3 MHz, grid 82.9 MHz, combiner 69.8 MHz, estimator 76.8 MHz against 61 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md 1b52668, runs/combiner-ooc.md fd4af02, runs/estimator-ooc.md cb2e868, runs/trace-ooc.md a0bac01 |
+| Out-of-context timing inside the clock with margin | FFT 78.3 MHz and grid 82.9 MHz (before the per-antenna controls of 237e32a, not rerun since), combiner 69.8 MHz, estimator 76.8 MHz against 61 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md 1b52668, runs/combiner-ooc.md fd4af02, runs/estimator-ooc.md cb2e868, runs/trace-ooc.md a0bac01 |
 | Error rates against SNR from the model | runs 1 to 5 of the BLER plan | runs/ber-*.md, 95478c2 (linking rerun at R = 8 after the half step in the estimator commit that follows it) |
 | Planted-fault check | 4 of 4 drawn faults caught, one in the pin constraints | tests/cases/mutations.tsv, 585552c |
 
