@@ -76,7 +76,7 @@ that holds it and the commit that added that record.
 | Acceptance testbenches written from the specification | decoder 98.5% and estimator 97.1% line coverage | tests/decoder_accept 800d9e7, tests/estimator_accept ed47e4a |
 | No FPGA primitive above the wrappers | primitive lint, seen to fail on a planted primitive | tests/shell, 2b7c37b |
 | Pin and bank plan from the Trellis database, every port with pin and I/O standard | constraints/pins.lpf | doc/spec/shell.rst, 2b7c37b |
-| Out-of-context timing inside the clock with margin | FFT 78.3 MHz and grid 82.9 MHz (before the per-antenna controls of 237e32a, not rerun since), combiner 69.8 MHz, estimator 76.8 MHz against 61 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md 1b52668, runs/combiner-ooc.md fd4af02, runs/estimator-ooc.md cb2e868, runs/trace-ooc.md a0bac01 |
+| Out-of-context timing inside the clock with margin | FFT 71.7 MHz and grid 73.0 MHz (with the per-antenna controls of 237e32a), combiner 69.8 MHz, estimator 76.8 MHz against 61 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md (run on 313a03e), runs/combiner-ooc.md fd4af02, runs/estimator-ooc.md cb2e868, runs/trace-ooc.md a0bac01 |
 | Error rates against SNR from the model | runs 1 to 5 of the BLER plan | runs/ber-*.md, 95478c2 (linking rerun at R = 8 after the half step in the estimator commit that follows it) |
 | Planted-fault check | 4 of 4 drawn faults caught, one in the pin constraints | tests/cases/mutations.tsv, 585552c |
 

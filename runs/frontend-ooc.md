@@ -65,6 +65,29 @@ Info: Max frequency for clock 'clk': 82.85 MHz (PASS at 61.00 MHz)
 Info: 6.09 ns logic, 5.98 ns routing
 ```
 
+## Per-antenna controls
+
+Commit 237e32a gives each FFT antenna its own copy of the butterfly enables and phases and the grid
+one buffer select per antenna, to take the widest control nets out of the whole-device routing
+(runs/top-pnr.md). `make frontend-ooc` was run again on that commit, with the same placer, router
+and 61 MHz constraint.
+
+| Unit | LUTs before | LUTs after | FFs after | Fmax before | Fmax after |
+|------|-------------|------------|-----------|-------------|------------|
+| FFT  | 13,581      | 13,605     | 13,621    | 78.3 MHz    | 71.7 MHz   |
+| Grid | 2,154       | 2,219      | 2,480     | 82.9 MHz    | 73.0 MHz   |
+
+Both still meet 61 MHz. The FFT's worst path is now the BF2II of pair 0, from its delay RAM read
+port (4.85 ns clock to output) through the adder and saturation back into the RAM's write data,
+13.95 ns with 6.82 ns of routing. The grid's worst path is still the block RAM read port into
+`grid_rd_data`, 13.70 ns with 7.61 ns of routing. The loss against the earlier runs is placement
+and routing, not logic depth, and only seed 1 was run.
+
+```
+Info: Max frequency for clock 'clk': 71.66 MHz (PASS at 61.00 MHz)
+Info: Max frequency for clock 'clk': 72.99 MHz (PASS at 61.00 MHz)
+```
+
 ## Results
 
 | Run | LUTs | EBR | MULT18 | Fmax (routed) |
@@ -76,6 +99,8 @@ Info: 6.09 ns logic, 5.98 ns routing
 | Grid, first run | 2,019 | 42 | 0 | 98.3 MHz |
 | Grid, per-symbol map copy, router2 | 2,160 | 42 | 0 | 85.2 MHz |
 | Grid, estimator priority, router2 | 2,154 | 42 | 0 | 82.9 MHz |
+| FFT, per-antenna controls, router2 | 13,605 | 16 | 64 | 71.7 MHz |
+| Grid, per-antenna buffer select, router2 | 2,219 | 42 | 0 | 73.0 MHz |
 | Grid line | 2,500 | 42 | 0 | 61 MHz target |
 
 Only the default seed was run, and hold timing was not checked in these out-of-context runs.
