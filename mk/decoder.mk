@@ -11,8 +11,9 @@ DECODER_RTL   := rtl/subsystem/decoder/decoder_pkg.sv \
                  rtl/subsystem/decoder/pucch_decoder.sv
 DECODER_FPGA  := rtl/wrappers/fpga/sram_sdp.sv rtl/wrappers/fpga/sram_sdp_2c.sv
 
-DECODER_OOC_MHZ  ?= 123
-DECODER_OOC_SEED ?= 1
+DECODER_OOC_MHZ    ?= 123
+DECODER_OOC_SEED   ?= 1
+DECODER_OOC_PLACER ?= static
 
 .PHONY: decoder-test decoder-test-slow decoder-lint decoder-ooc decoder-bler
 
@@ -34,14 +35,18 @@ decoder-bler:
 # Out-of-context synthesis, placement and routing
 # ============================================================================
 
+# The LUT step uses the classic ABC mapper, as the top-level flow does. The
+# default abc9 step took 45 to over 100 minutes on this unit alone.
 decoder-ooc:
 	mkdir -p $(DECODER_BUILD)
 	yosys -q -l $(DECODER_BUILD)/yosys.log -p "read_slang $(DECODER_RTL) $(DECODER_FPGA) --top pucch_decoder; \
-	    synth_ecp5 -nowidelut -top pucch_decoder -json $(DECODER_BUILD)/pucch_decoder.json; \
+	    synth_ecp5 -nowidelut -top pucch_decoder -run :map_luts; \
+	    techmap -map +/lattice/latches_map.v; abc -lut 4 -dress; clean; \
+	    synth_ecp5 -nowidelut -top pucch_decoder -run map_cells: -json $(DECODER_BUILD)/pucch_decoder.json; \
 	    tee -o $(DECODER_BUILD)/utilization.txt stat"
 	printf 'create_clock -period %s -name dec_clk [get_ports dec_clk]\ncreate_clock -period 21.70 -name core_clk [get_ports core_clk]\n' \
 	    $$(echo "scale=3; 1000 / $(DECODER_OOC_MHZ)" | bc) > $(DECODER_BUILD)/clocks.sdc
-	status=0; nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	status=0; nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer $(DECODER_OOC_PLACER) \
 	    --seed $(DECODER_OOC_SEED) --sdc $(DECODER_BUILD)/clocks.sdc \
 	    --json $(DECODER_BUILD)/pucch_decoder.json --report $(DECODER_BUILD)/report.json \
 	    -l $(DECODER_BUILD)/nextpnr.log || status=$$?; \

@@ -102,8 +102,8 @@ g(a, b, u)  b + a when u = 0 and b - a when u = 1, saturated to -255 .. 255
 ==========  ==============================================================================
 
 The stage-2 node is computed by the processing elements, its f pair in one cycle before the first
-leaf and its g pair, for both values of u_1, during the second leaf. A leaf LLR is therefore one f
-or g step away from a register. The hard decision of a leaf LLR x is 1 when x < 0.
+leaf and its g pair, for both values of u_0 and of u_1, during the first leaf. A leaf LLR is
+therefore one f or g step away from a register. The hard decision of a leaf LLR x is 1 when x < 0.
 The path metric is 16 bits, starts at 0 and saturates at 65,535. A decision u on a leaf adds
 abs(x) when u differs from the hard decision, and nothing otherwise.
 
@@ -193,21 +193,30 @@ cycle. The second case keeps 492 cycles (1.4 percent) of its budget.
 Memories
 --------
 
-The memories are listed below. The decoder uses 14 blocks of 18 kbit when the two small memories
-are placed in distributed RAM.
+The memories are listed below. The decoder uses 14 blocks of 18 kbit when the payload, the
+Reed-Muller basis and the partial sums are placed in distributed RAM.
 
-=====================  =====================  ===========  =============================================
-Memory                 Wrapper                Size         Content
-=====================  =====================  ===========  =============================================
-LLR banks              sram_sdp, 8 off        128 x 36     stage outputs of 6 and up, four LLRs a word
-Channel buffer         sram_sdp, 2 off        256 x 36     two slots, four channel LLRs and four
-                                                           information flags a word
-Decision banks         sram_sdp, 2 off        1,024 x 12   parent path and bit of four paths per
-                                                           information bit
-Payload                sram_sdp               64 x 32      result payload words
-Reliability table      sram_sdp_2c            1,024 x 10   table 0
-Reed-Muller basis      sram_sdp_2c            32 x 11      table 1
-=====================  =====================  ===========  =============================================
+=====================  =====================  ==============  =============================================
+Memory                 Wrapper                Size            Content
+=====================  =====================  ==============  =============================================
+LLR banks              sram_sdp, 8 off        128 x 36        stage outputs of 6 and up, four LLRs a word
+Channel buffer         sram_sdp, 2 off        256 x 36        two slots, four channel LLRs and four
+                                                              information flags a word
+Decision banks         sram_sdp, 2 off        1,024 x 12      parent path and bit of four paths per
+                                                              information bit
+Partial sums           sram_sdp, 5 off        2^(t-3) x 16    S_t for t = 5 .. 9, one 4-bit word of each
+                                                              path at a group address
+Payload                sram_sdp               64 x 32         result payload words
+Reliability table      sram_sdp_2c            1,024 x 10      table 0
+Reed-Muller basis      sram_sdp_2c            32 x 11         table 1
+=====================  =====================  ==============  =============================================
+
+A partial sum S_t holds the encoded left child of the current stage-t node in words of 4 bits.
+S_3 and S_4 are registers. Word w of S_t for t >= 5 is written by group w of the g step at stage t
+and read by group w + j 2^(t-3) of later steps, so the group number is its address. An LLR bank
+write lands one cycle after the element result, and every bank word is still read at least one
+cycle after it is written, so no bypass is needed. A decision write also lands one cycle late,
+before bank_set hands the bank to the output stage.
 
 List size
 ---------

@@ -68,6 +68,7 @@ module decoder_loader
   logic              crc11;
   logic [1:0]        pc_bits;
   logic              pc_wm;
+  logic [12:0]       wm_limit;
   logic [3:0]        n_log2;
   logic [1:0]        mode;
   logic [10:0]       punct_limit;
@@ -136,21 +137,42 @@ module decoder_loader
   assign next_k     = walk_k + 13'(side) - 13'(walk_row);
   assign column_end = (walk_row + 8'd1 >= side - walk_column) || (next_k >= segment_coded);
 
-  logic [9:0] rate_index;
+  // Positions are handled shifted up by align = 10 - n, so that the
+  // sub-block index always sits in bits 9:5. These registers follow the
+  // code parameters, which settle at least five cycles before the walk.
+  logic [2:0] align;
+  logic [9:0] outside_mask;
+  logic [9:0] mother_limit;
+  logic [9:0] rate_start;
+  logic [9:0] half_mask;
+  logic [9:0] word_mask;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      align        <= '0;
+      outside_mask <= '0;
+      mother_limit <= '0;
+      rate_start   <= '0;
+      half_mask    <= '0;
+      word_mask    <= '0;
+    end else begin
+      align        <= 3'(4'd10 - n_log2);
+      outside_mask <= ~10'(size - 11'd1);
+      mother_limit <= 10'((mode == MODE_PUNCTURE) ? 13'(size) - segment_coded : segment_coded)
+                      << (4'd10 - n_log2);
+      rate_start   <= (mode == MODE_PUNCTURE) ? 10'(13'(size) - segment_coded) << (4'd10 - n_log2)
+                                              : '0;
+      half_mask    <= 10'(size >> 1);
+      word_mask    <= 10'((size >> 1) - 11'd1);
+    end
+
+  // rate_aligned is the rate-matched index k of the next soft bit, shifted
+  // up by align. It steps with walk_k, and the shift drops the bits above
+  // n, which takes k modulo N for repetition.
+  logic [9:0] rate_aligned;
   logic [9:0] rate_position;
-  logic [4:0] block_shift;
 
-  assign block_shift = 5'(n_log2) - 5'd5;
-
-  always_comb begin
-    case (mode)
-      MODE_REPEAT:   rate_index = 10'(walk_k & 13'(size - 11'd1));
-      MODE_PUNCTURE: rate_index = 10'(walk_k + 13'(size) - segment_coded);
-      default:       rate_index = 10'(walk_k);
-    endcase
-    rate_position = (10'(subblock_pattern(5'(rate_index >> block_shift))) << block_shift)
-                  | (rate_index & 10'((size >> 5) - 11'd1));
-  end
+  assign rate_position = {subblock_pattern(rate_aligned[9:5]), rate_aligned[4:0]} >> align;
 
   // ==========================================================================
   // Read-modify-write of the channel buffer
@@ -199,8 +221,8 @@ module decoder_loader
   logic              op_half;
   logic [7:0]        op_addr;
 
-  assign op_half   = |(op_position & 10'(size >> 1));
-  assign op_addr   = {slot, 7'((op_position & 10'((size >> 1) - 11'd1)) >> 2)};
+  assign op_half   = |(op_position & half_mask);
+  assign op_addr   = {slot, 7'((op_position & word_mask) >> 2)};
   assign ch_rd_req = op_valid;
   assign op_accept = op_valid && ch_rd_gnt;
   assign ch_rd_addr = op_addr;
@@ -211,10 +233,15 @@ module decoder_loader
   logic signed [9:0] sum_value;
   logic signed [8:0] lane_value;
 
+  // The forwarding matches are found a stage early, against the words that
+  // will be in the last and prior registers when the op reaches stage C.
+  logic hit_last;
+  logic hit_prior;
+
   always_comb begin
-    if (last_valid && last_half == mod_half && last_addr == mod_addr)
+    if (hit_last)
       old_word = last_data;
-    else if (prior_valid && prior_half == mod_half && prior_addr == mod_addr)
+    else if (hit_prior)
       old_word = prior_data;
     else
       old_word = mod_word;
@@ -227,9 +254,11 @@ module decoder_loader
     endcase
     old_value[8] = old_value[7];
     sum_value  = 10'(old_value) + 10'(mod_value);
-    if (sum_value > 10'sd127)
+    // the sum lies in -254 .. 254, so its top bits tell the range without
+    // a compare
+    if (!sum_value[9] && sum_value[8:7] != 2'b00)
       lane_value = 9'sd127;
-    else if (sum_value < -10'sd127)
+    else if (sum_value[9] && (sum_value[8:7] != 2'b11 || sum_value[6:0] == 7'd0))
       lane_value = -9'sd127;
     else
       lane_value = sum_value[8:0];
@@ -263,6 +292,7 @@ module decoder_loader
   logic        cand_advance;
   logic [10:0] chosen;
   logic [10:0] chosen_target;
+  logic        walk_open;
   logic [9:0]  cand;
   logic [9:0]  cand_mother;
   logic        cand_free;
@@ -276,19 +306,25 @@ module decoder_loader
   assign cand = cand_reg;
   assign chosen_target = info_bits + 11'(pc_bits);
 
+  // The mother-code test runs on aligned positions, against a limit that is
+  // aligned the same way.
+  logic [9:0]  cand_aligned;
+  logic        mother_above;
+
   always_comb begin
-    cand_mother = (10'(subblock_inverse(5'(cand >> block_shift))) << block_shift)
-                | (cand & 10'((size >> 5) - 11'd1));
-    cand_free = (11'(cand) < size);
+    cand_aligned = cand << align;
+    cand_mother  = {subblock_inverse(cand_aligned[9:5]), cand_aligned[4:0]};
+    mother_above = (cand_mother >= mother_limit);
+    cand_free    = (cand & outside_mask) == '0;
     if (mode == MODE_PUNCTURE)
-      cand_free = cand_free && (13'(cand_mother) >= 13'(size) - segment_coded)
-                && (11'(cand) >= punct_limit);
+      cand_free = cand_free && mother_above && (11'(cand) >= punct_limit);
     else if (mode == MODE_SHORTEN)
-      cand_free = cand_free && (13'(cand_mother) < segment_coded);
+      cand_free = cand_free && !mother_above;
     cand_weight = 4'($countones(cand));
   end
 
-  assign cand_take    = (state == S_WALK) && cand_valid && cand_free && (chosen < chosen_target);
+  // walk_open is chosen < chosen_target, kept as a register
+  assign cand_take    = (state == S_WALK) && cand_valid && cand_free && walk_open;
   assign cand_done    = !cand_take || op_accept;
   assign cand_advance = !cand_valid || cand_done;
 
@@ -360,7 +396,7 @@ module decoder_loader
   logic [6:0] init_word;
 
   assign rel_rd_en   = (state == S_WALK) && !table_addr[10] && !skid_valid
-                       && !(table_read && !cand_advance) && (chosen < chosen_target);
+                       && !(table_read && !cand_advance) && walk_open;
   assign rel_rd_addr = table_addr[9:0];
 
   always_comb begin
@@ -455,6 +491,8 @@ module decoder_loader
       seen_last      <= 1'b0;
       pend_valid     <= 1'b0;
       mod_valid      <= 1'b0;
+      hit_last       <= 1'b0;
+      hit_prior      <= 1'b0;
       last_valid     <= 1'b0;
       prior_valid    <= 1'b0;
       job_valid      <= 1'b0;
@@ -479,6 +517,7 @@ module decoder_loader
       crc11          <= 1'b0;
       pc_bits        <= '0;
       pc_wm          <= 1'b0;
+      wm_limit       <= '0;
       n_log2         <= 4'd5;
       mode           <= MODE_REPEAT;
       punct_limit    <= '0;
@@ -489,11 +528,13 @@ module decoder_loader
       log_k_r        <= '0;
       short_e        <= 1'b0;
       walk_k         <= '0;
+      rate_aligned   <= '0;
       walk_row       <= '0;
       walk_column    <= '0;
       soft_count     <= '0;
       table_addr     <= '0;
       chosen         <= '0;
+      walk_open      <= 1'b0;
       recent         <= '0;
       wm_position    <= '0;
       wm_weight      <= '0;
@@ -548,6 +589,8 @@ module decoder_loader
         pend_value <= op_value;
       end
       mod_valid <= pend_valid;
+      hit_last  <= mod_valid && state != S_INIT && mod_half == pend_half && mod_addr == pend_addr;
+      hit_prior <= last_valid && state != S_INIT && last_half == pend_half && last_addr == pend_addr;
       if (pend_valid) begin
         mod_half  <= pend_half;
         mod_addr  <= pend_addr;
@@ -612,11 +655,13 @@ module decoder_loader
               segment_coded   <= two_segments ? (coded_bits >> 1) : coded_bits;
               segment_payload <= 10'((payload_bits + 11'(two_segments & payload_bits[0])) >> two_segments);
             end
+            // E_r - K + 3 > 192 is tested as E_r > A_r + L + 189
             3'd2: begin
               info_bits <= 11'(segment_payload) + (crc11 ? 11'd11 : 11'd6);
+              wm_limit  <= 13'(segment_payload) + (crc11 ? 13'd200 : 13'd195);
             end
             3'd3: begin
-              pc_wm   <= (pc_bits != 2'd0) && (14'(segment_coded) + 14'd3 > 14'(info_bits) + 14'd192);
+              pc_wm   <= (pc_bits != 2'd0) && (segment_coded > wm_limit);
               log_e_r <= log_e;
               log_k_r <= log_k;
             end
@@ -674,6 +719,7 @@ module decoder_loader
           if (init_word == 7'((size >> 3) - 11'd1)) begin
             table_addr  <= 11'd1023;
             chosen      <= '0;
+            walk_open   <= (chosen_target != '0);
             cand_valid  <= 1'b0;
             skid_valid  <= 1'b0;
             table_read  <= 1'b0;
@@ -698,15 +744,17 @@ module decoder_loader
             skid       <= rel_rd_data;
           end
           if (cand_take && op_accept) begin
-            chosen <= chosen + 11'd1;
+            chosen    <= chosen + 11'd1;
+            walk_open <= (chosen + 11'd1 < chosen_target);
             recent <= {recent[1:0], cand};
             if (chosen < info_bits && cand_weight < wm_weight) begin
               wm_weight   <= cand_weight;
               wm_position <= cand;
             end
           end
-          if (chosen == chosen_target && !rmw_busy) begin
+          if (!walk_open && !rmw_busy) begin
             walk_k      <= '0;
+            rate_aligned <= rate_start;
             walk_row    <= '0;
             walk_column <= '0;
             soft_count  <= '0;
@@ -724,9 +772,11 @@ module decoder_loader
               walk_column <= walk_column + 8'd1;
               walk_row    <= '0;
               walk_k      <= 13'(walk_column) + 13'd1;
+              rate_aligned <= ((10'(walk_column) + 10'd1) << align) + rate_start;
             end else begin
-              walk_row <= walk_row + 8'd1;
-              walk_k   <= next_k;
+              walk_row   <= walk_row + 8'd1;
+              walk_k     <= next_k;
+              rate_aligned <= rate_aligned + (10'(side - walk_row) << align);
             end
             if (soft_count + 13'd1 == segment_coded)
               state <= S_FLUSH;

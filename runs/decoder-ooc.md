@@ -1,13 +1,18 @@
 # Decoder out-of-context place and route
 
 The decoder (`pucch_decoder`: loader, list core, output stage and its 14 block RAMs, with the FPGA
-SRAM wrappers) was synthesized with `synth_ecp5 -nowidelut` and placed and routed alone with
+SRAM wrappers) was synthesized with `synth_ecp5 -nowidelut`, with its default ABC9 LUT mapping
+up to run 20 and the classic ABC mapper of the top-level flow from run 21, and placed and routed
+alone with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1`, with
 dec_clk constrained to 123 MHz and core_clk (table port) to 46.08 MHz. It is built with
 `make decoder-ooc` (yosys 0.69, nextpnr-ecp5 0.11.1), which prints the LUT, EBR and MULT18 counts
 and the achieved clocks and fails when a clock misses its constraint. Runs 2 to 10 used
-`make decoder-ooc DECODER_BUILD=build/decoder/runN`. The machine was shared with other
-place-and-route jobs, so a run took between 25 and 75 minutes.
+`make decoder-ooc DECODER_BUILD=build/decoder/runN` and runs 11 and up
+`DECODER_BUILD=build/decoder-t/runN`, with `DECODER_OOC_PLACER` where the table names another
+placer. Runs 20 to 23 ran the same commands from a script in the build folder. The machine was
+shared with other place-and-route jobs, so a run with ABC9 took between 25 and 120 minutes, and a
+run with the classic mapper about 10 minutes.
 
 ## Multipliers
 
@@ -47,6 +52,20 @@ Every routed run failed 123 MHz. The worst paths were cut in turn.
 | 8 | as run 7 | | | stopped in synthesis | |
 | 9 | run 7 with the loader flush and record-mark search | 13,987 | 7,074 | 56.01 | op state through the operand selects and g of a register step |
 | 10 | run 9 with the register-step select, RAM write controls and parity-check leaves registered | 14,424 | 7,079 | 56.95 | op state through the g operand (partial sum) of a register step and g |
+| 11 | run 10 netlist, heap placer | 14,424 | 7,079 | 51.15 | loader code length through the stream address and grant to a write-port register |
+| 12 | register-step partial sum from the last leaf, late u select in g, LLR bank and decision writes registered, loader forwarding matches and mother-code test on aligned positions | 14,519 | 7,335 | 61.36 | candidate compare, ranks and the parent gather |
+| 13 | run 12 with S_5 to S_9 in distributed RAM | 14,881 | 5,431 | 65.60 | candidate compare, ranks, parent gather and the leaf-1 pair select |
+| 14 | run 13 with separate elements for the RAM steps and an aligned stream address | 15,764 | 5,437 | 61.98 | candidate compare, ranks and the parent gather |
+| 15 | run 14 with candidate-indexed gathers, the active flag inside the compare, one metric adder a leaf and a registered walk bound | | | stopped in synthesis | |
+| 16 | run 15 with the next node's first step decoded in registers and a one-pass final choice | | | stopped in synthesis | |
+| 17 | run 16 without the separate RAM-step elements | | | stopped in synthesis after 120 minutes of ABC9 | |
+| 18 | run 17 with the leaf-1 g pair formed during leaf 0 and a one-hot register-step operand select | | | stopped in synthesis | |
+| 19 | run 18 with every parent gather indexed by candidate | | | stopped in synthesis | |
+| 20 | run 19, ABC9 reduced to one mapping pass | 20,329 | | 48.80 (placed, not routed) | |
+| 21 | run 19, classic ABC mapper of the top-level flow | 15,132 | 5,480 | 60.91 | pair-op select through the elements to the leaf-1 pair register |
+| 22 | run 10 RTL, classic ABC mapper | 14,195 | 7,079 | 55.03 | not read |
+| 23 | run 21 with raw g values kept for leaf 1 and the pair select registered | 15,227 | 5,480 | 63.31 | loader read-modify-write: forwarding, lane add, saturation and write data |
+| 24 | run 23 with the loader saturation read from the sum bits, `make decoder-ooc` with the classic mapper | 15,076 | 5,480 | 64.27 | loader stream step: next_k, column end, walk_k select and the aligned rate index |
 
 Run 1 reported:
 
@@ -120,19 +139,117 @@ the core's block RAM outputs costs one cycle per RAM step (126 steps for N = 1,0
 stage-2 pair cycle one per node. The 8 x (A 449, E 576) case now takes 35,508 of its 36,000
 cycles, so no further stage can be added to the core without a new parallel scheme.
 
+### Runs 11 to 19
+
+None of these runs changes a cycle. Every test in tests/decoder and tests/decoder_accept passed on
+the RTL of each run, with the full-load cases still at 32,874 and 35,508 cycles.
+
+Run 11 placed the run 10 netlist with the heap placer. It routed at 51.15 MHz, 5.8 MHz below the
+static placer, and its worst path ran through the loader's stream address with two routes of
+2.6 and 2.8 ns. The static placer stayed the default.
+
+Run 12 went after the register-step path of run 10. The partial sum of a register step is now
+registered at the last leaf of the node before (beta_node and beta_left), so the S_3 pointer
+select and the stage decode leave the path. g forms its sum and difference without u and picks
+between them last. The LLR bank write and the decision write are registered once more, which
+costs no cycle (Memories section of the specification) and frees the elements from the block RAM
+sites. In the loader, the forwarding matches of the read-modify-write are found a stage early and
+the mother-code test of the walk runs on left-aligned positions against a registered limit. The
+deepest netlist path fell from 16.5 to 14 LUT levels (levels counted with one for a carry entry),
+and the worst routed path moved to the path selection:
+
+    ERROR: Max frequency for clock 'dec_clk': 61.36 MHz (FAIL at 123.00 MHz)
+    Info: 3.58 ns logic, 12.72 ns routing
+
+Run 13 moved the partial sums S_5 to S_9 into five small RAMs addressed by the group. Their
+rings cost flip-flops rather than LUTs, so the LUT count rose by 362 while 1,904 flip-flops
+went, and the smaller core placed tighter:
+
+    ERROR: Max frequency for clock 'dec_clk': 65.60 MHz (FAIL at 123.00 MHz)
+    Info: 3.16 ns logic, 12.08 ns routing
+
+Run 14 gave the RAM steps their own 16 elements, so that the register steps lose one source
+select. It cost 883 LUTs and lost 3.6 MHz, with the path selection still worst, so the change was
+taken out again. Runs 15 and 16 were stopped in synthesis, because ABC9 took over 60 minutes a run
+on the shared machine and their changes are all contained in run 17.
+
+Runs 15 to 19 carried the changes below. Each of them passed the decoder tests, but none was
+placed and routed with ABC9. The ABC9 step of runs 17 and 18 was stopped after 120 and 80
+minutes, and run 19 was stopped to make room for the classic mapper.
+
+- The path selection gathers every piece of new path state by candidate rather than by parent.
+  State that depends on the candidate's own bit (CRC, parity register, node bits, partial sums,
+  leaf-2 operands) is formed for all eight candidates before the sort, so no logic follows the
+  gather, and the active flag is the top bit of the 17-bit compare.
+- A leaf forms metric + abs(x) once, and the hard decision picks between it and the old metric.
+- The first step of the next node (stage, group count, top flag, last-node test) is decoded into
+  registers while the leaves of the node run, and the final choice compares each pair of paths
+  once.
+- The g pair of the stage-2 node is formed during leaf 0 for both values of u_0, so the leaf-0
+  selection gathers four g values per path and b3 is no longer copied.
+- The register-step operands are an AND-OR of the sources under a registered one-hot path select.
+- In the loader, the walk bound chosen < K + n_PC is a register, and the stream position steps
+  in left-aligned form.
+
+Run 20 tried ABC9 with only its mapping pass, which took 46 seconds but gave 20,329 LUTs and
+48.80 MHz after placement, so it was stopped. The top-level flow maps LUTs with the classic ABC
+mapper (`abc -lut 4 -dress`), so runs 21 to 24 used it too, and `make decoder-ooc` now does the
+same. It takes about 80 seconds on this unit. Run 22 put the run 10 RTL through the same flow as
+a baseline, 55.03 MHz against 56.95 MHz with ABC9. The classic mapper keeps the register names,
+so the reports can be read again. Run 21 showed the pair-op select flop with a 3.05 ns route to
+the elements and four LUT levels of leaf-1 pair selection behind g:
+
+    ERROR: Max frequency for clock 'dec_clk': 60.91 MHz (FAIL at 123.00 MHz)
+    Info:   routing  3.05  3.51 Net u_core.pair_f (51,51) -> (19,27)
+
+Run 23 keeps the four raw g values and applies u_0 at leaf 1, and registers the pair-op select
+itself. The core then left the top of the report, and the loader's read-modify-write stage
+became the worst path (forward select, lane select, 10-bit add, two saturation compares, lane
+insert and channel write data):
+
+    ERROR: Max frequency for clock 'dec_clk': 63.31 MHz (FAIL at 123.00 MHz)
+    Info: 5.22 ns logic, 10.57 ns routing
+
+Run 24 reads the saturation of the read-modify-write add from the top bits of the sum, which lies
+in -254 .. 254, instead of two compares. It is the first run of `make decoder-ooc` with the
+classic mapper and the RTL as committed:
+
+    LUT4 15076 EBR 14 MULT18 0
+    ERROR: Max frequency for clock 'dec_clk': 64.27 MHz (FAIL at 123.00 MHz)
+    Info: 4.68 ns logic, 10.88 ns routing
+
+Its worst path is the loader's soft-bit stream step: next_k = k + T - row, the column-end
+compares, the walk_k select and the aligned rate index, about eight LUT levels and three carry
+chains.
+
+Against run 22, the same flow on the run 10 RTL, the decoder gained 9.24 MHz and shed 1,599
+flip-flops, at 881 more LUTs. It still misses 92.16 MHz by 30 percent.
+
 ## What closure would take
 
-Routing took 15.3 ns of the 18.9 ns of run 5, in hops of 1.5 to 2.5 ns across the core, so the
-placer spreads the core more than its logic depth needs. A region constraint that keeps the core
-and its LLR banks together was not tried. The logic itself must come down to about six LUT levels
-and one carry chain a cycle for 92.16 MHz. The leaf can reach that by computing the leaf LLRs of
-both values of the previous bit a cycle ahead, with a second set of leaf elements. The path
-selection can reach it by sorting over two cycles while the next leaf's f or g runs on every
-candidate, which holds eight candidate states. The register steps can only be cut by a stage of
-registers, which costs a cycle per node (256 for N = 1,024). That is affordable only if the
-budget is freed elsewhere, for example by decoding frozen and repetition nodes of stage 2 and 3
-in one step, which removes most leaf cycles of a low-rate code.
+After run 24 the worst paths are in the loader (soft-bit stream step, read-modify-write stage C,
+candidate test of the walk), each about eight LUT levels and two or three carry chains, with the
+core's path selection and register steps close behind. The loader paths can still be cut without
+a cycle, for example by computing the next column-end flag and the next rate index for both
+outcomes a cycle ahead. The path selection cannot: a 17-bit compare, the ranks of eight
+candidates and a gather by candidate remain in one cycle. A region constraint that keeps the core
+and its LLR banks together was not tried. The cycle-free changes left are worth about one LUT
+level each, so 92.16 MHz needs cycles, and the budget has only 492 of them left.
+
+The budget could be freed with frozen nodes. A stage-2 node whose four bits are all frozen now
+takes five cycles (pair step and four leaves), and could take two if its four leaf penalties were
+formed in one cycle and their sum added to the metric during the next node. The two full-load
+codes have 62 such nodes (N = 512, K = 230) and 129 (N = 1,024, K = 460), which frees
+3 x 62 x 16 = 2,976 and 3 x 129 x 8 = 3,096 cycles. That pays for a register stage in the
+register steps at one cycle a node, which costs 2,048 cycles in either case. A selection over two
+cycles costs one cycle an information bit, another 3,680 cycles, and would take the
+8 x (A 449, E 576) case to 38,140 cycles, 2,140 over the budget. Both changes alter the cycle
+figures that the acceptance testbench checks.
 
 ## Unchecked
+## Unchecked
 
-Only seed 1 was run. The hold report, other seeds and the routed-netlist simulation were not run.
+Only seed 1 was run, with the heap placer tried once (run 11). No region constraint was tried.
+The hold report, other seeds and the routed-netlist simulation were not run. The RTL of runs 15
+to 19 has no ABC9 figure, and the classic mapper was not run on the RTL of runs 11 to 14, so the
+two halves of the table compare only through runs 10 and 22.
