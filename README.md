@@ -84,9 +84,9 @@ that holds it and the commit that added that record.
 
 | Item | Best figure and cause | Run record |
 |---|---|---|
-| dec_clk closure | Decoder out of context 56.95 MHz against 92.16 MHz (123 MHz target); register steps of the list core | runs/decoder-ooc.md |
+| dec_clk closure | Decoder out of context 64.27 MHz against 92.16 MHz (123 MHz target), run 24; worst path in the loader's soft-bit stream step, 70 percent routing | runs/decoder-ooc.md, 167c7c9 |
 | dec_clk and core_clk margin at the top level | routed dec_clk 50.34 MHz against 92.16 MHz (decoder loader into the handoff read enable); core_clk 49.30 MHz meets 46.08 MHz without the one-third margin (scheduler state to range register); the route ran without timing constraints, seed 1 only | runs/top-pnr.md, 74d91ef |
-| Resource lines | decoder 14,424 LUTs against 9,500; scheduler and release about 7,800 plus Ethernet and registers 4,317 against 4,500 shared | runs/*-ooc.md |
+| Resource lines | decoder 15,076 LUTs against 9,500 (run 24, 167c7c9); scheduler and release about 7,800 plus Ethernet and registers 4,317 against 4,500 shared | runs/*-ooc.md |
 | eth_clk margin | 139.0 MHz out of context against the 166 MHz margin target (125 MHz closes) | runs/host-ooc.md |
 | Back-end slot budget | combiner 13,615 core clocks for a full slot against 4,608; latency is still met because the decoder sets the pace | runs/combiner-ooc.md |
 | Joint estimation gain | joint phase-linked estimation loses to per-slot estimation at 4 and 8 repetitions (R = 8, -5 dB: BLER 0.042 against 0.007) | runs/ber-linking.md |
@@ -144,13 +144,19 @@ RTL and timing
   were neither simulated nor loaded on a board.
 - router2's congestion sits in the datapath cluster around the grid (FFT, grid, estimator,
   combiner: 81 percent of the overuse), not in the decoder or scheduler that are over their lines.
-- dec_clk is not closed: the decoder alone reaches 56.95 MHz out of context against 92.16 MHz
-  required and 123 MHz targeted (runs/decoder-ooc.md, run 10). The worst path is a register step of
-  the list core (operand select, g, stage register), three quarters of it routing. Closing it needs
-  a region for the core, a leaf computed a cycle ahead, a two-cycle sort and freed cycle budget.
+- dec_clk is not closed: the decoder alone reaches 64.27 MHz out of context against 92.16 MHz
+  required and 123 MHz targeted (runs/decoder-ooc.md, run 24), 30 percent short, with about 70
+  percent of each worst path in routing. The changes left that cost no cycle are worth about one
+  LUT level each, and only 492 cycles of the 36,000-cycle budget are spare. Collapsing all-frozen
+  stage-2 nodes from 5 to 2 cycles would free about 3,000 cycles, enough for a register stage in the
+  register steps but not also for a two-cycle path selection (8 x 2 PRB would need 38,140 cycles).
+  A region constraint for the core and seeds other than 1 were not tried. Runs 15 to 19 of the
+  record were stopped in synthesis and have no figure. The whole-device route of 74d91ef (older
+  decoder) reached 50.34 MHz on dec_clk.
 - The decoder's result cycle field includes the wait in its queue under load, so it matches the
   cycle model only for a decoder that was idle.
-- The decoder (14,424 LUTs against 9,500) is over its line. The estimator (5,774 LUT4 against
+- The decoder (15,076 LUTs against 9,500, run 24) is over its line; the timing work of 167c7c9 added
+  about 880 LUTs and removed about 1,600 flip-flops. The estimator (5,774 LUT4 against
   6,000, runs/estimator-ooc.md) uses 17 multipliers against its line of 16, because the slope and
   phase products moved to a multiplier of their own. The scheduler and release (about 7,800 LUTs)
   and the Ethernet and register blocks (4,317) together exceed their shared 4,500-LUT line. The scheduler alone closes at 52.6 MHz out of
