@@ -123,7 +123,9 @@ over their lines, hold 8 percent.
 The most overused nets were the grid's buffer select (754 multiplexer inputs) and FFT stage
 enables that synthesis had merged across the four antennas (up to 2,448 loads). Commit 237e32a
 gives each antenna its own butterfly controls and grid buffer select, and commit cb2e868 brings the
-estimator from 8,487 to 5,774 LUTs. Those netlists were not routed to the end for this record.
+estimator from 8,487 to 5,774 LUTs. Those netlists were not routed to the end for this record. The
+pack of commit 16112d8, which also carries the decoder timing changes of 167c7c9, gives 63,256
+TRELLIS_COMB (75.6 percent), 40,036 flip-flops, 112 block RAMs and 101 multipliers.
 
 ## ABC9
 
