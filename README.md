@@ -139,8 +139,10 @@ RTL and timing
   and only by router1: router2 did not converge on any placement tried. The routing step ran
   without the frequency constraints, which the packer derives and a routing run of a placed
   netlist skips, so the route was not timing driven; the timing was taken afterwards with explicit
-  net constraints. The netlists after 74d91ef (per-antenna FFT controls, estimator cut) were not
-  routed to the end for the record. No hold check exists, and the routed netlist and bitstream
+  net constraints. The netlist of cb2e868 (per-antenna FFT controls, estimator cut) was also
+  routed the same way and misses core_clk (43.00 MHz, scheduler free-unit list), link_clk of group
+  L (97.87 MHz) and the RGMII receive clock (109.31 MHz), so the clocks that met on 74d91ef meet only
+  by the chance of an untimed route. The slot scheduler is the core_clk limiter in both routes. No hold check exists, and the routed netlist and bitstream
   were neither simulated nor loaded on a board.
 - router2's congestion sits in the datapath cluster around the grid (FFT, grid, estimator,
   combiner: 81 percent of the overuse), not in the decoder or scheduler that are over their lines.

@@ -123,8 +123,27 @@ over their lines, hold 8 percent.
 The most overused nets were the grid's buffer select (754 multiplexer inputs) and FFT stage
 enables that synthesis had merged across the four antennas (up to 2,448 loads). Commit 237e32a
 gives each antenna its own butterfly controls and grid buffer select, and commit cb2e868 brings the
-estimator from 8,487 to 5,774 LUTs. Those netlists were not routed to the end for this record. The
-pack of commit 16112d8, which also carries the decoder timing changes of 167c7c9, gives 63,256
+estimator from 8,487 to 5,774 LUTs.
+
+The netlist of cb2e868, which carries both, was placed the same way (62,844 TRELLIS_COMB, 75.1
+percent, 41,635 flip-flops, 101 multipliers) and routed by router1 in 7,943 s, again without
+timing constraints in the routing step. Timed with the net constraints afterwards, it is worse
+than the 74d91ef route, because nothing steered the router toward the critical paths:
+
+| Clock             | Target (MHz) | 74d91ef (MHz) | cb2e868 (MHz) | cb2e868 worst path                                      |
+|-------------------|--------------|---------------|---------------|---------------------------------------------------------|
+| core_clk          | 46.08        | 49.30         | 43.00         | scheduler free-unit list, 23.25 ns with 18.01 ns routing |
+| dec_clk           | 92.16        | 50.34         | 52.06         | decoder loader code length to walk column                |
+| link_clk, group L | 122.88       | 134.43        | 97.87         | FIFO write reset to window start, 9.19 ns routing        |
+| link_clk, group R | 122.88       | 146.61        | 123.84        | frame word to FIFO write data                            |
+| eth_clk           | 125          | 130.60        | 133.65        | receive FIFO pointer synchronizer                        |
+| RGMII receive     | 125          | 130.12        | 109.31        | receive FIFO pointer synchronizer                        |
+| sdram_clk         | 100          | 120.41        | 129.95        | SDRAM controller timer to address                        |
+
+    ERROR: Max frequency for clock                   'core_clk': 43.00 MHz (FAIL at 46.08 MHz)
+
+A routing run with the net constraints in place (timing driven) of the same netlist was still
+routing when this record was written. The pack of commit 16112d8, which also carries the decoder timing changes of 167c7c9, gives 63,256
 TRELLIS_COMB (75.6 percent), 40,036 flip-flops, 112 block RAMs and 101 multipliers.
 
 ## ABC9
@@ -136,8 +155,9 @@ for the committed flow, so it was not used.
 
 ## Not checked
 
-Only seed 1 was routed, and the routing ran without timing constraints, so a timing-driven route
-may close core_clk with more or less margin and may not converge. nextpnr has no hold analysis and
+Only seed 1 was routed, and both routing runs ran without timing constraints, so they say nothing
+of what a timing-driven route reaches or whether it converges. The two routes differ by up to 25
+MHz on the small clocks, which shows how much a route without timing pressure leaves to chance. nextpnr has no hold analysis and
 ignores `set_false_path`. The crossing delays above are the worst path per pair of domains, not a
 check of each crossing. The routed netlist was not simulated, the bitstream was not loaded on a
 board, and I/O timing of the link, RGMII and SDRAM pins is unchecked.
