@@ -66,7 +66,7 @@ that holds it and the commit that added that record.
 |---|---|---|
 | Bit-exact model from pins to results, table file shared with the host | 3GPP parts checked against py3gpp and typed known answers (209 tests) | tests/nr, 8321a4f |
 | Estimator inside its LUT line | 5,774 LUT4 against 6,000 out of context, 76.8 MHz against 61 MHz (17 MULT18 against 16) | runs/estimator-ooc.md, cb2e868 |
-| Whole design placed and routed | 65,356 LUT cells (78%), 112 EBRs, 100 MULT18; static placer and router1; every clock but dec_clk meets its target (core_clk 49.30 MHz, link_clk 134.4 and 146.6 MHz, eth_clk 130.6 MHz, RGMII 130.1 MHz, sdram_clk 120.4 MHz); bitstream made by ecppack | runs/top-pnr.md, netlist of 74d91ef |
+| Whole design placed and routed | 65,356 LUT cells (78%), 112 EBRs, 100 MULT18; static placer and router1; every clock but dec_clk meets its target (core_clk 49.30 MHz, link_clk 134.4 and 146.6 MHz, eth_clk 130.6 MHz, RGMII 130.1 MHz, sdram_clk 120.4 MHz); bitstream made by ecppack; the route was untimed, and the cb2e868 netlist routed the same way misses core_clk | runs/top-pnr.md, netlist of 74d91ef |
 | Every clock and the core reset on a primary network | plan checked on the netlist in CI, assignment read back from the routed log | runs/top-pnr.md, 74d91ef |
 | Every unit's RTL matches the model bit for bit | FFT and grid, estimator, combiner, decoder, scheduler, release, link bridge | tests/<unit>, commits of each unit |
 | Top-level cases at the pins against the model | 14 of 17 case files pass, every soft bit and payload | runs/top-cases.md, 1b82529 |
@@ -85,7 +85,7 @@ that holds it and the commit that added that record.
 | Item | Best figure and cause | Run record |
 |---|---|---|
 | dec_clk closure | Decoder out of context 64.27 MHz against 92.16 MHz (123 MHz target), run 24; worst path in the loader's soft-bit stream step, 70 percent routing | runs/decoder-ooc.md, 167c7c9 |
-| dec_clk and core_clk margin at the top level | routed dec_clk 50.34 MHz against 92.16 MHz (decoder loader into the handoff read enable); core_clk 49.30 MHz meets 46.08 MHz without the one-third margin (scheduler state to range register); the route ran without timing constraints, seed 1 only | runs/top-pnr.md, 74d91ef |
+| dec_clk and core_clk margin at the top level | routed dec_clk 50.34 MHz against 92.16 MHz (decoder loader into the handoff read enable); core_clk 49.30 MHz on 74d91ef and 43.00 MHz on cb2e868 against 46.08 MHz, limited by the slot scheduler in both; both routes ran without timing constraints, seed 1 only | runs/top-pnr.md, 74d91ef and cb2e868 |
 | Resource lines | decoder 15,076 LUTs against 9,500 (run 24, 167c7c9); scheduler and release about 7,800 plus Ethernet and registers 4,317 against 4,500 shared | runs/*-ooc.md |
 | eth_clk margin | 139.0 MHz out of context against the 166 MHz margin target (125 MHz closes) | runs/host-ooc.md |
 | Back-end slot budget | combiner 13,615 core clocks for a full slot against 4,608; latency is still met because the decoder sets the pace | runs/combiner-ooc.md |
