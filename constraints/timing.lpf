@@ -10,7 +10,7 @@
 # Reference, core and decoder clocks
 FREQUENCY PORT "ref_clk"    30.72  MHZ;
 FREQUENCY NET  "core_clk"   46.08  MHZ;
-FREQUENCY NET  "dec_clk"    92.16  MHZ;
+FREQUENCY NET  "dec_clk"    61.44  MHZ;
 
 # Link groups, forwarded clock at 245.76 MHz, link_clk from CLKDIVF
 FREQUENCY PORT "link_l_clk"                 245.76 MHZ;

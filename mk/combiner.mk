@@ -47,7 +47,7 @@ $(COMBINER_OOC)/combiner_top.json: $(COMBINER_RTL)
 		-p "tee -o $(COMBINER_OOC)/yosys_stat.txt stat"
 
 combiner-ooc: $(COMBINER_OOC)/combiner_top.json
-	printf 'create_clock -period 16.393 [get_ports clk]\ncreate_clock -period 8.197 [get_ports dec_clk]\n' > $(COMBINER_OOC)/combiner_ooc.sdc
+	printf 'create_clock -period 16.393 [get_ports clk]\ncreate_clock -period 12.195 [get_ports dec_clk]\n' > $(COMBINER_OOC)/combiner_ooc.sdc
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer $(COMBINER_PLACER) \
 		--seed $(COMBINER_SEED) --json $< --sdc $(COMBINER_OOC)/combiner_ooc.sdc \
 		--report $(COMBINER_OOC)/report.json --log $(COMBINER_OOC)/nextpnr.log

@@ -17,8 +17,8 @@ the 25 MHz board clock. The link clocks are forwarded by the front-end board.
 Clock         Frequency    Source                                             Used by
 ============  ===========  =================================================  ================================
 core_clk      46.08 MHz    PLL_CORE CLKOP                                     bridge read side, subsystem
-dec_root_clk  184.32 MHz   PLL_CORE CLKOS                                     decoder clock divider only
-dec_clk       92.16 MHz    dec_root_clk / 2 in ``clk_div2_wrap``              decoder
+dec_root_clk  122.88 MHz   PLL_CORE CLKOS                                     decoder clock divider only
+dec_clk       61.44 MHz    dec_root_clk / 2 in ``clk_div2_wrap``              decoder
 link_eclk     245.76 MHz   forwarded clock pair through ECLKSYNCB             IDDRX2F only
 link_clk      122.88 MHz   link_eclk / 2 in CLKDIVF, one per group            link receive, bridge write side
 eth_clk       125 MHz      PLL_SYS CLKOP                                      Ethernet transmit
@@ -34,7 +34,7 @@ CPHASE - (DIV - 1) VCO cycles plus FPHASE eighths of a VCO cycle.
 PLL         CLKI_DIV  CLKFB_DIV  VCO (MHz)   Output  DIV  CPHASE  FPHASE  Freq. (MHz)
 ==========  ========  =========  ==========  ======  ===  ======  ======  ===========
 PLL_CORE    2         3          737.28      CLKOP   16   15      0       46.08
-PLL_CORE                                     CLKOS   4    3       0       184.32
+PLL_CORE                                     CLKOS   6    5       0       122.88
 PLL_SYS     1         5          500.00      CLKOP   4    3       0       125
 PLL_SYS                                      CLKOS   4    4       0       125
 PLL_SYS                                      CLKOS2  5    4       0       100
@@ -48,7 +48,7 @@ every output lies inside the output range.
 The decoder divider uses ECLKSYNCB and CLKDIVF fed from CLKOS of PLL_CORE. Its two cells are
 placed on the second left edge clock and divider (``X0/Y46/ECLKSYNC1_BK7``, ``X0/Y46/CLKDIV1``),
 because the placer otherwise takes the divider that link group L needs. With that placement
-nextpnr routes the ECLKSYNCB and CLKDIVF divider, so the PLL output fallback at 92.16 MHz is not
+nextpnr routes the ECLKSYNCB and CLKDIVF divider, so the PLL output fallback at 61.44 MHz is not
 used. Every crossing between dec_clk and core_clk is asynchronous.
 
 Every clock leaves its source through a primary clock buffer (``clk_glb_wrap``, a DCCA in the FPGA

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 BUDGET = {"LUT": 8000, "EBR": 14, "MULT18": 20}
-TARGET_MHZ = {"clk": 61.0, "dec_clk": 122.0}
+TARGET_MHZ = {"clk": 61.0, "dec_clk": 82.0}
 
 
 def utilization(report):

@@ -20,7 +20,7 @@ module tb_combiner;
     logic rst_n = 1'b0, dec_rst_n = 1'b0;
 
     always #10.851 clk = !clk;
-    always #5.425 dec_clk = !dec_clk;
+    always #8.138 dec_clk = !dec_clk;
 
     // ========================================================================
     // Vectors

@@ -14,7 +14,7 @@ module tb_handoff;
     logic core_rst_n = 1'b0, dec_rst_n = 1'b0;
 
     always #10.851 core_clk = !core_clk;
-    always #5.419 dec_clk = !dec_clk;
+    always #8.138 dec_clk = !dec_clk;
 
     // ========================================================================
     // Device

@@ -11,7 +11,7 @@ module tb_reset_x;
     logic rst_n = 1'b0, dec_rst_n = 1'b0;
 
     always #10.851 clk = !clk;
-    always #5.419 dec_clk = !dec_clk;
+    always #8.138 dec_clk = !dec_clk;
 
     logic               in_ready, grid_req, grid_buffer, store_req, store_hop;
     logic [3:0]         grid_symbol, grid_column, grid_subcarrier, store_subcarrier;

@@ -16,7 +16,7 @@ VCO_RANGE    = (400.0, 800.0)
 OUTPUT_RANGE = (3.125, 400.0)
 
 PLLS = {
-    "pll_core.sv": (30.72, {"CLKOP": 46.08, "CLKOS": 184.32}),
+    "pll_core.sv": (30.72, {"CLKOP": 46.08, "CLKOS": 122.88}),
     "pll_sys.sv":  (25.0, {"CLKOP": 125.0, "CLKOS": 125.0, "CLKOS2": 100.0, "CLKOS3": 100.0}),
 }
 

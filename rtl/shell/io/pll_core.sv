@@ -9,10 +9,10 @@ module pll_core (
     output logic locked
 );
 
-    // PFD 15.36 MHz, VCO 737.28 MHz, CLKOP 46.08 MHz, CLKOS 184.32 MHz
+    // PFD 15.36 MHz, VCO 737.28 MHz, CLKOP 46.08 MHz, CLKOS 122.88 MHz
     (* FREQUENCY_PIN_CLKI  = "30.72" *)
     (* FREQUENCY_PIN_CLKOP = "46.08" *)
-    (* FREQUENCY_PIN_CLKOS = "184.32" *)
+    (* FREQUENCY_PIN_CLKOS = "122.88" *)
     EHXPLLL #(
         .PLLRST_ENA       ("DISABLED"),
         .INTFB_WAKE       ("DISABLED"),
@@ -30,8 +30,8 @@ module pll_core (
         .CLKOP_CPHASE     (15),
         .CLKOP_FPHASE     (0),
         .CLKOS_ENABLE     ("ENABLED"),
-        .CLKOS_DIV        (4),
-        .CLKOS_CPHASE     (3),
+        .CLKOS_DIV        (6),
+        .CLKOS_CPHASE     (5),
         .CLKOS_FPHASE     (0)
     ) u_pll (
         .RST          (1'b0),

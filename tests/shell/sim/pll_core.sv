@@ -21,6 +21,6 @@ module pll_core (
     end
 
     always #10851 core_clk = ~core_clk;
-    always #2713 dec_root_clk = ~dec_root_clk;
+    always #4069 dec_root_clk = ~dec_root_clk;
 
 endmodule
