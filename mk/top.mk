@@ -5,7 +5,7 @@
 TOP_BUILD := build/top
 TOP_SEED  ?= 1
 
-.PHONY: top-lint top-synth top-pack top-place top-pnr top-picture top-test top-test-slow
+.PHONY: top-lint top-synth top-pack top-pnr top-picture top-test top-test-slow
 
 # ============================================================================
 # Lint
@@ -48,38 +48,46 @@ top-pack: top-lint $(TOP_BUILD)/pucch_top.json
 # Place and route
 # ============================================================================
 
-# Placement and routing run as two steps. The placed netlist carries the
-# settings of the placement run, router choice and timing-driven mode included,
-# and the routing run takes them from there, so TOP_ROUTER is given to the
-# placement step. nextpnr exits non-zero when a clock misses its target, so the
-# global check, the report summary and the picture still run and the target
-# fails afterwards.
+# Each seed is packed, placed and routed in one nextpnr run, so the router
+# times every clock at the target of timing.lpf. A routing run of a placed
+# netlist skips the packer and its derived constraints, and an earlier flow
+# routed that way at the tool's 12 MHz default. nextpnr exits non-zero when a
+# clock misses its target, so the checks, the summary and the picture still
+# run and the target fails afterwards. Run seeds side by side with
+# `make -j4 top-pnr-seeds`, because nextpnr uses one core.
 TOP_PLACER ?= static
 TOP_ROUTER ?= router1
+TOP_SEEDS  ?= 1 2 3 4
 TOP_GLOBALS := core_clk dec_clk eth_clk sdram_clk_int rgmii_rx_clk \
                u_link.g_group[0].link_clk u_link.g_group[1].link_clk \
                u_rst_glb_core.rst_global
+TOP_IO_CLOCKS := eth_clk_90 sdram_clk_pin
 
-$(TOP_BUILD)/placed.json: $(TOP_BUILD)/pucch_top.json constraints/pins.lpf constraints/timing.lpf
+TOP_SEED_TARGETS := $(sort $(TOP_SEEDS:%=top-pnr-seed-%) top-pnr-seed-$(TOP_SEED))
+
+.PHONY: top-pnr-seeds $(TOP_SEED_TARGETS)
+
+$(TOP_SEED_TARGETS): top-pnr-seed-%: $(TOP_BUILD)/pucch_top.json constraints/pins.lpf constraints/timing.lpf
+	mkdir -p $(TOP_BUILD)/seed$*
 	$(PYTHON) scripts/plan_globals.py $(TOP_BUILD)/pucch_top.json
-	$(TOP_NEXTPNR) --placer $(TOP_PLACER) --router $(TOP_ROUTER) --seed $(TOP_SEED) --no-route \
-		--json $(TOP_BUILD)/pucch_top.json --write $@ --log $(TOP_BUILD)/place.log
-
-top-place: $(TOP_BUILD)/placed.json
-
-top-pnr: $(TOP_BUILD)/placed.json
-	status=0; $(TOP_NEXTPNR) --no-pack --no-place \
-		--json $(TOP_BUILD)/placed.json --write $(TOP_BUILD)/routed.json \
-		--textcfg $(TOP_BUILD)/pucch_top.config --report $(TOP_BUILD)/pnr_report.json \
-		--log $(TOP_BUILD)/route.log || status=$$?; \
-	$(PYTHON) scripts/check_globals.py $(TOP_BUILD)/place.log $(TOP_BUILD)/route.log \
+	status=0; $(TOP_NEXTPNR) --placer $(TOP_PLACER) --router $(TOP_ROUTER) --seed $* \
+		--json $(TOP_BUILD)/pucch_top.json --write $(TOP_BUILD)/seed$*/routed.json \
+		--textcfg $(TOP_BUILD)/seed$*/pucch_top.config --report $(TOP_BUILD)/seed$*/pnr_report.json \
+		--log $(TOP_BUILD)/seed$*/pnr.log > /dev/null 2>&1 || status=$$?; \
+	$(PYTHON) scripts/check_clock_constraints.py $(TOP_BUILD)/seed$*/pnr.log --lpf constraints/timing.lpf \
+		$(TOP_IO_CLOCKS:%=--io-only %) || status=1; \
+	$(PYTHON) scripts/check_globals.py $(TOP_BUILD)/seed$*/pnr.log \
 		$(TOP_GLOBALS:%=--require %) || status=1; \
-	$(PYTHON) scripts/pnr_summary.py $(TOP_BUILD)/pnr_report.json || status=1; \
-	$(PYTHON) tests/top/placement_picture.py $(TOP_BUILD)/routed.json runs/top-placement.png || status=1; \
+	$(PYTHON) scripts/pnr_summary.py $(TOP_BUILD)/seed$*/pnr_report.json || status=1; \
 	exit $$status
 
+top-pnr: top-pnr-seed-$(TOP_SEED)
+	$(PYTHON) tests/top/placement_picture.py $(TOP_BUILD)/seed$(TOP_SEED)/routed.json runs/top-placement.png
+
+top-pnr-seeds: $(TOP_SEEDS:%=top-pnr-seed-%)
+
 top-picture:
-	$(PYTHON) tests/top/placement_picture.py $(TOP_BUILD)/routed.json runs/top-placement.png
+	$(PYTHON) tests/top/placement_picture.py $(TOP_BUILD)/seed$(TOP_SEED)/routed.json runs/top-placement.png
 
 # ============================================================================
 # Tests
