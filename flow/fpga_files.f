@@ -13,6 +13,7 @@ rtl/shell/eth/eth_pkg.sv
 
 // Wrappers
 rtl/wrappers/fpga/sram_sp.sv
+rtl/wrappers/fpga/rom_sp.sv
 rtl/wrappers/fpga/sram_sdp.sv
 rtl/wrappers/fpga/sram_sdp_2c.sv
 rtl/wrappers/fpga/sram_tdp.sv

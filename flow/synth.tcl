@@ -30,7 +30,12 @@ if {[info exists ::env(TOP_BUILD)]} {
 
 # The LUT step uses the classic ABC mapper. The default abc9 step ran for more
 # than 15 minutes on the flat design, which the CI pack step cannot afford.
-synth_ecp5 -nowidelut -top pucch_top -run :map_luts
+synth_ecp5 -nowidelut -top pucch_top -run :map_ram
+
+# Memories with the source line of their array, read by check_memories.py
+tee -q -o $build/memories.txt printattrs t:$mem_v2
+
+synth_ecp5 -nowidelut -top pucch_top -run map_ram:map_luts
 techmap -map +/lattice/latches_map.v
 abc -lut 4 -dress
 clean

@@ -27,8 +27,8 @@ estimator-tables-check:
 
 estimator-lint: estimator-tables-check
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
-	    -I$(ESTIMATOR_DIR) --top-module pucch_estimator $(ESTIMATOR_RTL) rtl/wrappers/asic/sram_sdp.sv
-	yosys -q -p "read_slang -I $(ESTIMATOR_DIR) $(ESTIMATOR_RTL) rtl/wrappers/asic/sram_sdp.sv --top pucch_estimator"
+	    -I$(ESTIMATOR_DIR) --top-module pucch_estimator $(ESTIMATOR_RTL) rtl/wrappers/asic/sram_sdp.sv rtl/wrappers/asic/rom_sp.sv
+	yosys -q -p "read_slang -I $(ESTIMATOR_DIR) $(ESTIMATOR_RTL) rtl/wrappers/asic/sram_sdp.sv rtl/wrappers/asic/rom_sp.sv --top pucch_estimator"
 
 estimator-test: estimator-tables-check
 	$(PYTHON) -m pytest -q tests/estimator
@@ -41,7 +41,7 @@ estimator-test: estimator-tables-check
 estimator-hier: estimator-tables-check
 	mkdir -p $(ESTIMATOR_BUILD)/hier
 	yosys -q -l $(ESTIMATOR_BUILD)/hier/yosys.log \
-	    -p "read_slang --keep-hierarchy -I $(ESTIMATOR_DIR) $(ESTIMATOR_RTL) rtl/wrappers/fpga/sram_sdp.sv --top pucch_estimator; \
+	    -p "read_slang --keep-hierarchy -I $(ESTIMATOR_DIR) $(ESTIMATOR_RTL) rtl/wrappers/fpga/sram_sdp.sv rtl/wrappers/fpga/rom_sp.sv --top pucch_estimator; \
 	    synth_ecp5 -nowidelut -noflatten -top pucch_estimator; \
 	    tee -o $(ESTIMATOR_BUILD)/hier/utilization.txt stat"
 	grep -E "^=== |LUT4|CCU2C|TRELLIS_DPR16X4|MULT18X18D|DP16KD" $(ESTIMATOR_BUILD)/hier/utilization.txt
@@ -49,7 +49,7 @@ estimator-hier: estimator-tables-check
 estimator-ooc: estimator-tables-check
 	mkdir -p $(ESTIMATOR_BUILD)/ooc
 	yosys -q -l $(ESTIMATOR_BUILD)/ooc/yosys.log \
-	    -p "read_slang -I $(ESTIMATOR_DIR) $(ESTIMATOR_RTL) rtl/wrappers/fpga/sram_sdp.sv --top pucch_estimator; \
+	    -p "read_slang -I $(ESTIMATOR_DIR) $(ESTIMATOR_RTL) rtl/wrappers/fpga/sram_sdp.sv rtl/wrappers/fpga/rom_sp.sv --top pucch_estimator; \
 	    synth_ecp5 -nowidelut -top pucch_estimator -json $(ESTIMATOR_BUILD)/ooc/pucch_estimator.json; \
 	    tee -o $(ESTIMATOR_BUILD)/ooc/utilization.txt stat"
 	printf 'create_clock -period %s -name clk [get_ports clk]\n' \

@@ -29,6 +29,7 @@ RTL_FILES = [
     RTL_DIR / "est_core.sv",
     RTL_DIR / "pucch_estimator.sv",
     ROOT / "rtl" / "wrappers" / "asic" / "sram_sdp.sv",
+    ROOT / "rtl" / "wrappers" / "asic" / "rom_sp.sv",
 ]
 BENCH = Path(__file__).resolve().parent / "tb_estimator.sv"
 

@@ -25,6 +25,7 @@ BENCH = HERE / "tb_estimator_accept.sv"
 PACKAGE = ROOT / "rtl" / "subsystem" / "pucch_pkg.sv"
 RTL_DIR = ROOT / "rtl" / "subsystem" / "estimator"
 WRAPPER = ROOT / "rtl" / "wrappers" / "asic" / "sram_sdp.sv"
+ROM_WRAPPER = ROOT / "rtl" / "wrappers" / "asic" / "rom_sp.sv"
 
 GRID_LATENCY = 4
 TABLE_ORDER = ("polar_reliability", "rm_basis", "lowpapr12", "lowpapr24", "zc_prime",
@@ -41,7 +42,7 @@ def rtl_files():
     packages = [path for path in sources if path.name.endswith("_pkg.sv")]
     top = [path for path in sources if path.name == "pucch_estimator.sv"]
     rest = [path for path in sources if path not in packages and path not in top]
-    return [PACKAGE, *packages, *rest, *top, WRAPPER]
+    return [PACKAGE, *packages, *rest, *top, WRAPPER, ROM_WRAPPER]
 
 
 # ============================================================================

@@ -424,18 +424,25 @@ module est_core
   assign upper        = offset[7];
   assign octant_index = upper ? 8'(9'd256 - 9'(offset)) : offset;
 
-  // Cosine and sine over the first octant and its end point, a constant table
-  // that synthesis may place in block RAM
-  (* rom_style = "block" *) logic [29:0] octant_rom [129];
+  // Cosine and sine over the first octant and its end point
+  typedef logic [29:0] octant_table_t [129];
 
-  initial begin
+  function automatic octant_table_t octant_table();
     for (int i = 0; i < 128; i++)
-      octant_rom[i] = {COSINE_OCTANT[i], SINE_OCTANT[i]};
-    octant_rom[128] = {SINE_EIGHTH, SINE_EIGHTH};
-  end
+      octant_table[i] = {COSINE_OCTANT[i], SINE_OCTANT[i]};
+    octant_table[128] = {SINE_EIGHTH, SINE_EIGHTH};
+  endfunction
 
-  always_ff @(posedge clk)
-    rom_word <= octant_rom[octant_index];
+  rom_sp #(
+    .DEPTH   (129),
+    .WIDTH   (30),
+    .CONTENT (octant_table())
+  ) u_octant_rom (
+    .clk   (clk),
+    .en    (1'b1),
+    .addr  (octant_index),
+    .rdata (rom_word)
+  );
 
   // The phase stages carry data only, next to the op pipeline that says what
   // they mean, so they go without a reset and their zero loads map onto the

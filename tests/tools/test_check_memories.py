@@ -1,0 +1,68 @@
+# ============================================================================
+# test_check_memories.py : inferred memories above the wrappers are caught
+# ============================================================================
+
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+from conftest import ROOT
+
+SCRIPT = ROOT / "scripts" / "check_memories.py"
+CASE = ROOT / "tests" / "cases" / "memory_probe"
+
+
+def synthesize(tmp_path, top, *files):
+    if shutil.which("yosys") is None:
+        pytest.fail("yosys not found")
+    json = tmp_path / f"{top}.json"
+    listing = tmp_path / f"{top}_memories.txt"
+    sources = " ".join(str(path.relative_to(ROOT)) for path in files)
+    subprocess.run(["yosys", "-q", "-p", f"read_slang {sources} --top {top}; synth_ecp5 -top {top} -run :map_ram; "
+                    f"tee -q -o {listing} printattrs t:$mem_v2; synth_ecp5 -top {top} -run map_ram: -json {json}"],
+                   cwd=ROOT, check=True, timeout=300)
+    return json, listing
+
+
+def check(json, listing):
+    return subprocess.run([sys.executable, str(SCRIPT), str(json), str(listing)], cwd=ROOT, capture_output=True,
+                          text=True, timeout=60)
+
+
+def test_wrapped_rom_passes(tmp_path):
+    result = check(*synthesize(tmp_path, "wrapped_table", CASE / "wrapped_table.sv",
+                               ROOT / "rtl/wrappers/fpga/rom_sp.sv"))
+    assert result.returncode == 0, result.stdout
+    assert "DP16KD" in result.stdout
+
+
+def test_inferred_rom_fails(tmp_path):
+    result = check(*synthesize(tmp_path, "inferred_table", CASE / "inferred_table.sv"))
+    assert result.returncode == 1
+    assert "inferred_table.sv" in result.stdout
+
+
+def test_netlist_without_memory_fails(tmp_path):
+    json = tmp_path / "empty.json"
+    json.write_text('{"modules": {"top": {"cells": {}}}}')
+    listing = tmp_path / "memories.txt"
+    listing.write_text("")
+    assert check(json, listing).returncode == 1
+
+
+def test_unknown_origin_fails(tmp_path):
+    json = tmp_path / "one.json"
+    json.write_text('{"modules": {"top": {"cells": {"u_other.mem.0.0": {"type": "DP16KD"}}}}}')
+    listing = tmp_path / "memories.txt"
+    listing.write_text('u_rom.mem\n  (* src="rtl/wrappers/fpga/rom_sp.sv:16.49" *)\n')
+    result = check(json, listing)
+    assert result.returncode == 1
+    assert "matches no memory" in result.stdout
+
+
+def test_missing_netlist_fails(tmp_path):
+    listing = tmp_path / "memories.txt"
+    listing.write_text("")
+    assert check(tmp_path / "absent.json", listing).returncode == 1
