@@ -33,7 +33,7 @@ if {[info exists ::env(TOP_BUILD)]} {
 synth_ecp5 -nowidelut -top pucch_top -run :map_ram
 
 # Memories with the source line of their array, read by check_memories.py
-tee -q -o $build/memories.txt printattrs t:$mem_v2
+tee -q -o $build/memories.txt printattrs {t:$mem_v2}
 
 synth_ecp5 -nowidelut -top pucch_top -run map_ram:map_luts
 techmap -map +/lattice/latches_map.v

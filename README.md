@@ -47,8 +47,8 @@ check and the whole-design synthesis and pack. Longer runs are make targets outs
 | `make vectors` | testbench vectors of every case file into build/vectors |
 | `make ber` | error rates against SNR from the model (runs/ber-*.md) |
 | `make <unit>-ooc` | out-of-context synthesis and place and route of one unit (decoder, frontend, estimator, combiner, scheduler, host, trace) |
-| `make top-pack` | whole-design synthesis, primary network plan (`scripts/plan_globals.py`) and pack |
-| `make top-place`, `make top-pnr` | whole-design placement (static placer), then routing of that placement (router1 by default, `TOP_ROUTER=router2`), the primary network check, report summary and placement picture |
+| `make top-pack` | whole-design synthesis, memory origin check (`scripts/check_memories.py`), primary network plan (`scripts/plan_globals.py`) and pack |
+| `make top-pnr`, `make -j4 top-pnr-seeds` | whole-design pack, placement (static placer) and timing-driven routing (router1) in one run per seed (`TOP_SEED`, `TOP_SEEDS`), then the clock-target and hold check, the primary network check, the report summary and, for `top-pnr`, the placement picture |
 | `make estimator-hier` | estimator synthesis with the hierarchy kept, cells of each submodule |
 | `make verif-decoder-slow`, `make verif-estimator-slow` | acceptance testbenches with their slow cases, coverage and planted faults |
 | `make mutate` | the planted-fault check alone |
