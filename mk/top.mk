@@ -40,7 +40,8 @@ $(TOP_BUILD)/pucch_top.json: $(TOP_RTL_FILES) rtl/shell/io/pin_inout.sv rtl/shel
 top-synth: $(TOP_BUILD)/pucch_top.json
 
 top-pack: top-lint $(TOP_BUILD)/pucch_top.json
-	$(PYTHON) scripts/check_memories.py $(TOP_BUILD)/pucch_top.json $(TOP_BUILD)/memories.txt
+	$(PYTHON) scripts/check_memories.py $(TOP_BUILD)/pucch_top.json $(TOP_BUILD)/memories.txt \
+		--waivers constraints/memory_waivers.tsv
 	$(PYTHON) scripts/plan_globals.py $(TOP_BUILD)/pucch_top.json
 	$(TOP_NEXTPNR) --pack-only --json $(TOP_BUILD)/pucch_top.json --log $(TOP_BUILD)/pack.log
 	grep -A 40 "Device utilisation" $(TOP_BUILD)/pack.log

@@ -12,8 +12,14 @@
 # one of those memories by name, and that memory must be declared inside the
 # FPGA wrappers.
 #
-# Exit status: 0 when every memory cell comes from a wrapper, 1 otherwise,
-# including a netlist with no memory cell or a cell with no known origin.
+# A waiver file lists cell-name prefixes of memories that are known to be
+# inferred above the wrappers, each with its reason. Waived cells are printed
+# as listed misses, and a waiver that matches no cell fails the check, so the
+# list shrinks as memories move behind wrappers.
+#
+# Exit status: 0 when every memory cell comes from a wrapper or is waived, 1
+# otherwise, including a netlist with no memory cell, a cell with no known
+# origin that is not waived, and a stale waiver.
 
 import argparse
 import json
@@ -47,6 +53,20 @@ def origin(cell_name, memories):
     return max(found, key=len) if found else None
 
 
+def read_waivers(path):
+    waivers = {}
+    if path is None:
+        return waivers
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        prefix, _, reason = line.partition("\t")
+        if not reason.strip():
+            raise ValueError(f"waiver without a reason: {line!r}")
+        waivers[prefix.strip()] = reason.strip()
+    return waivers
+
+
 def memory_cells(netlist):
     for module_name, module in netlist.get("modules", {}).items():
         for cell_name, cell in module.get("cells", {}).items():
@@ -58,18 +78,30 @@ def main():
     parser = argparse.ArgumentParser(description="Check that every memory cell comes from a wrapper.")
     parser.add_argument("netlist", type=Path, help="yosys JSON netlist")
     parser.add_argument("memories", type=Path, help="printattrs listing of the $mem_v2 cells before RAM mapping")
+    parser.add_argument("--waivers", type=Path, help="cell-name prefixes and reasons of known misses")
     args = parser.parse_args()
 
-    for path in (args.netlist, args.memories):
+    for path in (args.netlist, args.memories) + ((args.waivers,) if args.waivers else ()):
         if not path.is_file():
             print(f"check_memories: {path} not found")
             return 1
     netlist = json.loads(args.netlist.read_text())
     memories = read_memories(args.memories)
+    try:
+        waivers = read_waivers(args.waivers)
+    except ValueError as error:
+        print(f"check_memories: {error}")
+        return 1
+    waived, used = {}, set()
 
     counts, failures = {}, []
     for module_name, cell_name, cell in memory_cells(netlist):
         counts[cell["type"]] = counts.get(cell["type"], 0) + 1
+        prefix = next((p for p in waivers if cell_name.lstrip("\\").startswith(p)), None)
+        if prefix is not None:
+            used.add(prefix)
+            waived[prefix] = waived.get(prefix, 0) + 1
+            continue
         memory = origin(cell_name, memories)
         files = memories.get(memory, [])
         if memory is None:
@@ -81,13 +113,18 @@ def main():
 
     for cell_type, count in sorted(counts.items()):
         print(f"{cell_type:16s} {count:5d}")
+    for prefix, count in sorted(waived.items()):
+        print(f"check_memories: listed miss: {count} cells under {prefix}: {waivers[prefix]}")
+    for prefix in sorted(set(waivers) - used):
+        failures.append(f"waiver {prefix} matches no memory cell")
     if not counts:
         failures.append("no memory cell in the netlist")
     for failure in failures:
         print(f"check_memories: FAIL: {failure}")
     if failures:
         return 1
-    print(f"check_memories: {sum(counts.values())} memory cells, all inside the FPGA wrappers")
+    print(f"check_memories: {sum(counts.values())} memory cells, {sum(waived.values())} of them waived, "
+          "every other one inside the FPGA wrappers")
     return 0
 
 

@@ -66,3 +66,24 @@ def test_missing_netlist_fails(tmp_path):
     listing = tmp_path / "memories.txt"
     listing.write_text("")
     assert check(tmp_path / "absent.json", listing).returncode == 1
+
+
+def test_waived_inferred_rom_passes_and_stale_waiver_fails(tmp_path):
+    json, listing = synthesize(tmp_path, "inferred_table", CASE / "inferred_table.sv")
+    waivers = tmp_path / "waivers.tsv"
+    waivers.write_text("# probe\ntable_rom\tprobe table written as an array\n")
+    result = subprocess.run([sys.executable, str(SCRIPT), str(json), str(listing), "--waivers", str(waivers)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout
+    assert "listed miss" in result.stdout
+
+    waivers.write_text("table_rom\tprobe table written as an array\nu_gone.mem\tno longer present\n")
+    result = subprocess.run([sys.executable, str(SCRIPT), str(json), str(listing), "--waivers", str(waivers)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "waiver u_gone.mem matches no memory cell" in result.stdout
+
+    waivers.write_text("table_rom\n")
+    result = subprocess.run([sys.executable, str(SCRIPT), str(json), str(listing), "--waivers", str(waivers)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
