@@ -19,6 +19,7 @@ ACC_BLOCK_VALUES = 72
 ACC_BLOCKS       = formats.ACCUMULATOR_VALUES // ACC_BLOCK_VALUES
 MAX_REPETITIONS  = 8
 PRB_CODES        = 65
+PRB_USER_CAP     = 18
 
 
 # ============================================================================
@@ -216,7 +217,7 @@ class Scheduler:
         self.dmrs_symbols = [int(value) for value in tables.dmrs_symbols]
         self.entries = [Entry() for _ in range(formats.USER_ENTRIES)]
         self.release = Release()
-        self.free_units = (1 << formats.STORE_UNITS) - 1
+        self.free_units = deque(range(formats.STORE_UNITS))
         self.map_bits = [0, 0]
         self.symbol_ok = [0, 0]
         self.held = [[], []]
@@ -259,15 +260,15 @@ class Scheduler:
         self._deadline(slot, buffer)
 
         self.held[buffer] = []
-        occupancy, sharing, active, blocks_used = self._rebuild(slot)
+        occupancy, sharing, load, active, blocks_used = self._rebuild(slot)
         for index, entry in enumerate(self.entries):
             if not (entry.armed and entry.cfg.first_slot == slot):
                 continue
             entry.armed = False
             if not link_ok:
                 self._report(index, slot, Status.LINK_LOST)
-            elif self._fits(entry, occupancy, sharing, active, blocks_used):
-                self._admit(entry, occupancy, sharing)
+            elif self._fits(entry, occupancy, sharing, load, active, blocks_used):
+                self._admit(entry, occupancy, sharing, load)
                 active += 1
                 blocks_used += entry.blocks
             else:
@@ -311,9 +312,10 @@ class Scheduler:
     def _rebuild(self, slot):
         """PRBs of the admitted users in each slot from n on. sharing[offset] maps a
         PRB to None when a format 3 user holds it, or to the DMRS key and OCC
-        indices of the format 4 users on it."""
+        indices of the format 4 users on it. load[offset] counts PRB-users."""
         occupancy = [0] * MAX_REPETITIONS
         sharing = [dict() for _ in range(MAX_REPETITIONS)]
+        load = [0] * MAX_REPETITIONS
         active = 0
         blocks_used = 0
         for entry in self.entries:
@@ -324,7 +326,8 @@ class Scheduler:
             repetition = entry.repetition(slot)
             for offset in range(entry.cfg.repetitions - repetition):
                 self._occupy(entry.cfg, repetition + offset, occupancy, sharing, offset)
-        return occupancy, sharing, active, blocks_used
+                load[offset] += entry.cfg.prbs
+        return occupancy, sharing, load, active, blocks_used
 
     @staticmethod
     def _occupy(cfg, repetition, occupancy, sharing, offset):
@@ -353,12 +356,12 @@ class Scheduler:
         key, indices = owner
         return key != dmrs_key(cfg) or bool((indices >> cfg.occ_index) & 1)
 
-    def _fits(self, entry, occupancy, sharing, active, blocks_used):
+    def _fits(self, entry, occupancy, sharing, load, active, blocks_used):
         if not entry_valid(entry.cfg, self.n_rb):
             return False
         if active >= formats.MAX_ACTIVE_USERS:
             return False
-        if bin(self.free_units).count("1") < entry.cfg.prbs:
+        if len(self.free_units) < entry.cfg.prbs:
             return False
         if blocks_used + entry.blocks > ACC_BLOCKS:
             return False
@@ -368,16 +371,15 @@ class Scheduler:
                 return False
             if self._shares_badly(entry.cfg, offset, sharing[offset]):
                 return False
+            if load[offset] + entry.cfg.prbs > PRB_USER_CAP:
+                return False
         return True
 
-    def _admit(self, entry, occupancy, sharing):
-        entry.units = []
-        for _ in range(entry.cfg.prbs):
-            unit = (self.free_units & -self.free_units).bit_length() - 1
-            self.free_units &= ~(1 << unit)
-            entry.units.append(unit)
+    def _admit(self, entry, occupancy, sharing, load):
+        entry.units = [self.free_units.popleft() for _ in range(entry.cfg.prbs)]
         for offset in range(entry.cfg.repetitions):
             self._occupy(entry.cfg, offset, occupancy, sharing, offset)
+            load[offset] += entry.cfg.prbs
         entry.admitted = True
         entry.cut = False
         entry.final_issued = False
@@ -510,8 +512,8 @@ class Scheduler:
     def _free(self, index, dropped):
         entry = self.entries[index]
         for unit in entry.units:
-            assert not (self.free_units >> unit) & 1, "store unit freed twice"
-            self.free_units |= 1 << unit
+            assert unit not in self.free_units, "store unit freed twice"
+            self.free_units.append(unit)
         entry.units = []
         entry.admitted = False
         if dropped:
@@ -522,7 +524,7 @@ class Scheduler:
     # ------------------------------------------------------------------------
 
     def free_unit_count(self):
-        return bin(self.free_units).count("1")
+        return len(self.free_units)
 
     def busy_entries(self):
         return [index for index, entry in enumerate(self.entries)

@@ -100,34 +100,35 @@ only if all of the following hold:
    with its own, number at most 16,
 7. in every slot of its window, none of its PRBs is held by another user, except that format 4
    users may share a PRB when all of them have the same N_SF, start_symbol, n_symb, add_dmrs,
-   hop_id and group_hopping and each has its own OCC index.
+   hop_id and group_hopping and each has its own OCC index,
+8. in every slot of its window, the PRB-users of all admitted users active in that slot, with
+   its own, number at most 18.
 
-A user that fails 2 to 7 is reported REJECTED with slot n. Users admitted earlier in the same
+A user that fails 2 to 8 is reported REJECTED with slot n. Users admitted earlier in the same
 scan count against the later ones, so of two users that cannot both fit, the lower entry index
 wins. Format 4 users on one PRB count the PRB once. Rule 7 exists because two format 4 users with
 equal DMRS fields and the same OCC index transmit identical DMRS, so each estimate becomes the sum
-of both channels. Format 3 users never share.
+of both channels. Format 3 users never share. A user of M PRBs counts M PRB-users in format 3 and
+one in format 4, also where format 4 users share a PRB, because each needs its own estimation and
+combining. Rule 8 keeps the back end's work of a slot inside the latency bound (Back-end load
+below).
 
 For rule 7 the scheduler keeps, for each of the next eight slots, the PRBs held by format 3 users
 and those held by format 4 users, and for every format 4 PRB the DMRS fields and the OCC indices
 in use. The latter sit in a 1,024-word RAM addressed by slot offset and PRB. A word is valid only
 while its PRB is set in the format 4 occupancy of that slot, so the RAM is never cleared.
 
-Store units are allocated one at a time, always the lowest free unit, and listed in PRB order in
-the work item. A user holds its units until the done event of its last item, so a user ending in
-slot n-1 can still hold units at slot n's admission.
+Store units are allocated one a clock and listed in PRB order in the work item. After a reset
+units 0 to 47 are handed out in turn, and every unit that is freed joins a list behind them, so
+units are reused in the order in which they were freed. A user holds its units until the done
+event of its last item, so a user ending in slot n-1 can still hold units at slot n's admission.
 
-The 48 units do not cover every mix that passes the other rules. A user takes M units in format 3
-and one in format 4. With at most 16 users and 16 PRBs in a slot, and at most four format 4 users
-on a PRB, the users of one slot hold at most 27 units (one format 3 user on 12 PRBs and fifteen
-format 4 users on the other 4 PRBs). Users that ended in slot n-1 and whose last item is still in
-the back end at slot n's admission hold up to 27 more, so up to 54 units can be asked for. A user
-is therefore rejected for want of units only when the users still held from slot n-1 and those
-active in slot n together need more than 48. Each side must then hold more than 21 units, which
-needs format 4 users stacked on shared PRBs. Sixteen one-PRB users ending beside sixteen starting
-need only 32 units and are always admitted. Covering 54 units would take 5,184 store words in 11
-block RAMs instead of 9, and the estimator already uses 11 of the 12 in its line, so the limit
-stays. The allocator never hands out a unit that is not free, and the RTL asserts it.
+A user takes M store units in format 3 and one in format 4, so its units equal its PRB-users.
+The users active in slot n therefore hold at most 18 units, and the users that ended in slot n-1
+and whose last item is still in the back end at slot n's admission hold at most 18 more. That is
+36 of the 48 units, so rule 4 refuses no user while the back end keeps its deadline. It can act
+after an overrun, because a user cut as FLUSHED keeps its units until its open items are done.
+The allocator never hands out a unit that is not free, and the RTL asserts it.
 
 The accumulator is counted in blocks of 72 values, 64 blocks for the 4,608 values. A user of E
 coded bits takes ceil(E / 72) blocks. The count is worked out in four clocks after word 0 of the
@@ -137,6 +138,50 @@ because items are combined in issue order and every item of slot n-1 is issued b
 item of slot n. The combiner allocates the same blocks on the first item and frees them with the
 final record or a drop. The RTL asserts that no store unit is taken from an empty free list and
 that the blocks held in issue order never exceed 64.
+
+Back-end load
+-------------
+
+The back end's time for a slot grows with its PRB-users. The combiner sets the rate. Its
+measured time for a one-PRB item is 851 core clocks (18.47 us), and wider items cost less per PRB
+(1,605 clocks for 2 PRBs, 10,497 for 16). The estimator needs at most 219 clocks for a one-PRB item
+and works on the next item while the combiner works on the one before, so only its first item
+adds to the slot. A format 4 item costs the combiner what a one-PRB format 3 item costs.
+
+The cap of rule 8 is set so that the last user of a full slot still meets the 500 us bound when
+the back end, not the decoder, sets the pace. That user is decoded after the back end has
+finished every item of the slot. It is given the largest share per codeword of the decoder's
+23,000-clock budget, 23,000 / 8 = 2,875 dec_clk cycles at 61.44 MHz (the N = 1,024 case), and the
+latency budget's 44 us margin is kept. The steps for a slot of P PRB-users are listed below.
+
+==============================================  ==============================  ==============
+Step                                            Clocks                          Time
+==============================================  ==============================  ==============
+Deserializer, deskew and bridge                                                 2 us
+Last symbol through the FFT into the grid                                       40 us
+Estimation of the first item                    219 core clocks                 4.75 us
+Combining of every item of the slot             P x 851 core clocks             P x 18.47 us
+Decoding of the last user                       2,875 dec_clk cycles            46.79 us
+Report of the last user                                                         15 us
+Margin                                                                          44 us
+==============================================  ==============================  ==============
+
+The sum must stay within 500 us, which leaves 347.45 us for combining, so P is at most
+347.45 / 18.47 = 18.8 and the cap is 18 PRB-users. A capped slot ends 440.97 us after the last
+sample, 59.0 us inside the bound, while 19 PRB-users would leave 40.6 us, less than the margin.
+When the decoder sets the pace, the latency budget of the specification applies unchanged, and
+both full-load cases (16 users of 1 PRB and 8 users of 2 PRBs) have 16 PRB-users and are
+admitted.
+
+The worst slot that passes rules 1 to 7, one format 3 user on 12 PRBs and fifteen format 4 users
+four to a PRB on 4 more, has 27 PRB-users and needs 22,977 core clocks (499 us) of combining. Of
+that mix in entry order, the 12-PRB user and the first six format 4 users reach 18 and are
+admitted, and the other nine are rejected.
+
+The arithmetic takes the two paces one at a time. A slot that starts with wide format 3 items
+and ends with users whose decoding is long is bounded by neither, and no run covers it. The
+combiner's 851 clocks were measured with every grid and store request granted at once. The
+arbiters can hold each of its requests by one clock, which is not in the figure.
 
 PRB map
 -------
@@ -158,23 +203,23 @@ Event                  Clocks
 =====================  ====================================================================
 symbol                 1, in the clock it arrives, whatever the sequencer is doing
 slot start             2 + 128 + sum of r over active users + 128
-                       + sum of (2R + M + 2) over admitted users
-                       + sum of (R + 1) over users refused by the PRB rules + 19
+                       + sum of (2R + M + 3) over admitted users
+                       + sum of (R + 2) over users refused by rules 6 to 8 + 19
 done                   3, plus M + 1 when the user's units are freed
 loss, failed check     130 + W, plus 2 + M for each user cut
 passed check           2 + W
-one item               6, plus 1 + W for a final item
+one item               7, plus 1 + W for a final item
 one status             3 + W, sent when no other event or item waits
 =====================  ====================================================================
 
-The slot start is longest with 16 users of 8 slots admitted (27 units among them) after 16 users
-refused by the PRB rules, 736 clocks. It can wait behind one operation already under way (at most
-8 + W) and a passed check (2 + W), so ``map_load`` comes at most 986 clocks after
-``smp_slot_start``, 132 clocks inside the bound. Admission statuses are queued and sent after the
+The slot start is longest with 16 users of 8 slots admitted (18 units among them) after 16 users
+refused by rules 6 to 8, 759 clocks. It can wait behind one operation already under way (at most
+9 + W) and a passed check (2 + W), so ``map_load`` comes at most 1,010 clocks after
+``smp_slot_start``, 108 clocks inside the bound. Admission statuses are queued and sent after the
 map, and items are issued only when no event waits, so neither a burst of items nor a busy
 release unit delays the map. A loss event handled just ahead of the slot start adds up to
 130 + W + 64 + 48 = 362 clocks (32 users cut, 48 units freed). The bound is therefore not shown
-for a relock slot start that follows its loss event by less than about 230 clocks.
+for a relock slot start that follows its loss event by less than about 250 clocks.
 
 Work items
 ----------
@@ -190,11 +235,11 @@ that slot had ``sym_link_ok`` set, otherwise the user is cut as LINK_LOST. Issue
 the back end in a 32-item queue, which holds the items of two slots, so issue never waits for
 ``item_ready``. The estimator and the combiner finish items in issue order.
 
-With seven 2-PRB format 3 users finishing at symbol 13 and eight format 4 users in a non-final
-repetition ending at symbol 12 of the same slot, and a back end that takes 1,605 clocks for a
-2-PRB item and 849 for a 1-PRB item, the last final item ends 11,235 clocks (244 us) after the
-symbol 13 event. Issued in symbol order, the eight non-final items went first and it ended
-16,383 clocks (356 us) after.
+With five 2-PRB format 3 users finishing at symbol 13 and eight format 4 users in a non-final
+repetition ending at symbol 12 of the same slot (18 PRB-users), and a back end that takes 1,605
+clocks for a 2-PRB item and 849 for a 1-PRB item, the last final item ends 8,025 clocks (174 us)
+after the symbol 13 event. Issued in symbol order, the eight non-final items would go first and
+it would end 13,173 clocks (286 us) after.
 
 Work for slot n must be done before slot n+2 starts to overwrite its grid buffer. At the start of
 slot n+2 the scheduler checks every admitted user. A user that still has an item of that buffer in
@@ -226,6 +271,20 @@ first slot skipped by the relock jump       LINK_LOST with its first slot, at th
                                             after the jump
 first slot at or after the relock slot      served normally
 ==========================================  ==================================================
+
+Work items and the cut are applied in the order in which their events reach the scheduler. In the
+top-level testbench (case link_drop_start) a symbol event arrives 1,122 samples after the end of its
+FFT window for symbols 0 to 12 and 1,137 samples after it for symbol 13, and a loss event up to 16
+samples after its loss point. A loss event that arrives first cuts its users before the items of
+that symbol are issued, so a cut user gets no item from the symbol even though all of its samples
+were received. The usual case is a loss point early in slot s, which arrives before the symbol 13
+event of slot s-1, so the users that it cuts get no slot s-1 item. An item issued before the cut is
+still combined and accumulated. A failed boundary check arrives with the end of its slot, after the
+symbol events of symbols 0 to 12 of that slot, although its loss point is sample 0.
+
+The model places every symbol event 1,120 samples after the end of its window and every loss event
+at its loss point. A loss point from 1,100 to 1,140 samples after the end of a window can fall on
+either side of that symbol's event, and no case file uses one.
 
 A jump is a slot start whose number is not the previous one plus 1. A forward gap below 10,240
 slots reports every armed entry whose first slot lies in the gap, and a backward jump reports
@@ -313,24 +372,38 @@ An access in the first cycle after a reset is handled normally. An entry write i
 core_clk cycle after core_rst_n is released is stored, and a decoder word offered in the first
 dec_clk cycle after dec_rst_n is released waits for ``dec_res_ready``.
 
+The receiver model applies a domain reset at a point (slot, sample) of the bridge output, in
+order with the loss events. A core or pin reset replaces the scheduler and the release unit, so
+users in flight and pending users get no result, and entries written after the reset are
+admitted as usual. A decoder reset reports every pending user FLUSHED. The other domains do not
+change the model's results. The model decodes a record as soon as its final item is combined, so a
+user is pending in the model only while its decoded result waits for a boundary check. A decoder
+reset that meets a record still being decoded flushes that user in the RTL and not in the model,
+and the reset cases place decoder resets where the pending users wait for their check.
+
 Resources and timing
 --------------------
 
-The figures of ``slot_scheduler`` alone from ``make scheduler-ooc`` and ``make scheduler-pnr``
-(seed 1, router2, out of context) are given in the following table. The sharing RAM takes the
-two block RAMs. The scheduler's share of the line for Ethernet, register bus, scheduler and
-tables (4,500 LUTs, 10 block RAMs) is not met.
+Both units are placed and routed alone by ``make scheduler-ooc`` with core_clk constrained to
+61.4 MHz and dec_clk to 81.9 MHz, a third above each clock. The figures of seed 1 are given in
+the following table. The sharing RAM of the scheduler and the result FIFO of the release unit
+take the block RAMs.
 
-====================  ==========
-Figure                Value
-====================  ==========
-LUT4                  6,906
-Flip-flops            2,952
-Distributed RAM       179 (DPR16X4)
-Block RAM             2
-Carry cells           322
-Fmax, routed          52.62 MHz
-====================  ==========
+====================  ================  ================
+Figure                slot_scheduler    result_release
+====================  ================  ================
+LUTs (TRELLIS_COMB)   7,048             1,211
+Flip-flops            3,145             444
+Distributed RAM       191 (DPR16X4)     38 (DPR16X4)
+Block RAM             2                 2
+MULT18X18D            0                 0
+core_clk Fmax         79.19 MHz         92.20 MHz
+dec_clk Fmax                            186.67 MHz
+====================  ================  ================
+
+Together with the Ethernet and register blocks (4,317 LUTs) the two units take 12,576 LUTs
+against the 4,500 of the line for Ethernet, register bus, slot scheduler and tables, which is
+not met.
 
 Verification
 ------------
@@ -340,10 +413,11 @@ including sixteen users ending in slot n-1 beside sixteen starting in slot n (al
 failed boundary check on a Reed-Muller user's last slot (LINK_LOST, never OK), a clock stop
 400 us into the slot of a 4-symbol final repetition (one OK result), a 24,000-slot outage
 (LINK_LOST, not served after relock), the final-first order of the mixed case above, the sharing
-rule in each of its fields and across a user's window, and the 54-unit mix (the six last entries
-REJECTED, every unit held once). The RTL is compared with the model on random event sequences
-played through a Verilator testbench, with resets of core_clk and dec_clk in mid-traffic and an
-access in the first cycle after each, and on the directed final-first, sharing and unit cases.
+rule in each of its fields and across a user's window, the 27-PRB-user slot (entries 7 to 15
+REJECTED at the cap) and that slot ending beside the same mix starting (36 units held, each once).
+The RTL is compared with the model on random event sequences played through a Verilator
+testbench, with resets of core_clk and dec_clk in mid-traffic and an access in the first cycle
+after each, and on the directed final-first, sharing and PRB-user cases.
 Maps, work items, drops and the slot-start time are compared in order, and result records per
 entry.
 
@@ -356,13 +430,16 @@ following table. The symbol event comes 9 clocks after the slot start at one sam
 =============================================  ==========  ===========  =========
 Run                                            Rate        map_load     Bound
 =============================================  ==========  ===========  =========
-symbol 12 burst, then 16 admissions            1 a clock   579          1,118
-symbol 12 burst, then 16 admissions            2 in 3      586          1,655
-16 admissions with 27 units, 16 refused        1 a clock   590          1,118
+symbol 12 burst, then 16 admissions            1 a clock   595          1,118
+symbol 12 burst, then 16 admissions            2 in 3      595          1,655
+16 admissions with 18 units, 16 refused        1 a clock   597          1,118
 =============================================  ==========  ===========  =========
 
 The test requires the map of the burst slot at the nominal rate to come no more than 16 clocks
 after the one at the fastest rate, so that a symbol event never holds up a slot start.
+
+The case file ``case_r11_mixed_slot`` holds the 27-PRB-user slot for the top-level testbench,
+with entries 0 to 6 expected OK and entries 7 to 15 REJECTED. All sixteen users transmit.
 
 The case files in ``tests/cases`` run through the model receiver, and ``make vectors`` writes the
 pin streams, host writes, soft bits, handoff records and results of every case into
@@ -375,14 +452,17 @@ File             Content
 ===============  ============================================================================
 link_L.bin,      one byte per DDR bit time, bits 0 to 3 the data pairs, bit 4 the frame pair,
 link_R.bin       bit 7 set while the forwarded clock runs
+gaps.txt         outages, one a line, as a stream bit index and the bit times of stopped clock
 host.txt         N_RB, then entry word writes as ``entry <e> <word> <hex>``, arm last
 soft.txt         per work item: entry, slot, repetition, then the accumulated soft bits
 records.txt      handoff records, one per line, 36-bit words in hex
 results.txt      result records in output order, one per line, 32-bit words in hex
-events.txt       the bridge's loss and check events
+events.txt       the bridge's loss, check and reset events
 summary.json     counts and any mismatch against the case's expected statuses and payloads
 ===============  ============================================================================
 
-A 24,000-slot outage cannot be played at the pins in the model. The outage case splices
-substitute slots into the slot stream at a slot boundary instead, with the slot numbers advanced
-as the bridge would.
+An outage of up to 64 slots is played at the link pins, as a clock and frame stop of both groups
+with the frame's slot count running on (see the link model in the shell section). A longer outage
+is spliced into the slot stream at a slot boundary instead, with substitute slots and the slot
+numbers advanced as the bridge would, because the bridge model and the testbench both run through
+every substitute slot in real time. The 24,000-slot case is spliced for that reason.

@@ -96,28 +96,46 @@ def test_users_ending_in_previous_slot_count_as_gone(tables):
     assert drive.sched.free_unit_count() == 32
 
 
-def test_store_units_exhausted(tables):
+def mixed_slot(first, prb=0):
+    """One format 3 user on 12 PRBs and fifteen format 4 users stacked four to a
+    PRB on the next 4 PRBs, 27 PRB-users in 16 PRBs."""
+    users = [user(first, prb=prb, n_prb=12)]
+    users += [user(first, prb=prb + 12 + k // 4, format4=1, occ_len4=1, occ_index=k % 4)
+              for k in range(15)]
+    return users
+
+
+def test_prb_user_cap_rejects_mixed_slot(tables):
     drive = Driver(tables)
-    first = [user(0, prb=0, n_prb=12)]
-    first += [user(0, prb=12 + k // 4, format4=1, occ_len4=1, occ_index=k % 4) for k in range(15)]
-    for entry, cfg in enumerate(first):
+    for entry, cfg in enumerate(mixed_slot(0)):
+        drive.sched.write_entry(entry, cfg)
+    drive.sched.slot_start(0)
+    # 12 + 6 PRB-users reach the cap, entry 7 is the first user over it
+    assert drive.statuses() == [(entry, 0, Status.REJECTED) for entry in range(7, 16)]
+    assert [entry for entry in range(16) if drive.sched.entries[entry].admitted] == list(range(7))
+    assert drive.sched.free_unit_count() == 48 - 18
+
+
+def test_store_units_never_exhausted(tables):
+    """The mix ends in slot 1 with its items still in the back end while the same
+    mix starts in slot 2. The cap leaves each side at 18 units."""
+    drive = Driver(tables)
+    for entry, cfg in enumerate(mixed_slot(0)):
         drive.sched.write_entry(entry, cfg)
     drive.slot(0)
     drive.sched.slot_start(1)
     drive.symbols(1, finish=False)
-    assert drive.sched.free_unit_count() == 48 - 27
-    second = [user(2, prb=30, n_prb=12)]
-    second += [user(2, prb=42 + k // 4, format4=1, occ_len4=1, occ_index=k % 4) for k in range(15)]
-    for offset, cfg in enumerate(second):
+    assert drive.sched.free_unit_count() == 48 - 18
+    for offset, cfg in enumerate(mixed_slot(2, prb=30)):
         drive.sched.write_entry(16 + offset, cfg)
     drive.sched.slot_start(2)
     rejected = [s[0] for s in drive.statuses() if s[2] == Status.REJECTED]
-    assert rejected == list(range(16 + 1 + 9, 32))
-    assert drive.sched.free_unit_count() == 0
+    assert rejected == list(range(7, 16)) + list(range(16 + 7, 32))
+    assert drive.sched.free_unit_count() == 48 - 36
     held = [unit for entry in drive.sched.entries if entry.admitted for unit in entry.units]
-    assert sorted(held) == list(range(48))
+    assert sorted(held) == list(range(36))
     drive.finish_items()
-    assert drive.sched.free_unit_count() == 27
+    assert drive.sched.free_unit_count() == 48 - 18
 
 
 # ============================================================================

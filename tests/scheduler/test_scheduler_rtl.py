@@ -110,7 +110,7 @@ def test_rtl_matches_model_long(binary, tables, seed):
 def test_check_sees_planted_fault(tables):
     """The comparison must fail on an RTL copy with the deadline test removed."""
     source = (ROOT / "rtl/subsystem/scheduler/slot_scheduler.sv").read_text()
-    planted = source.replace("(out_mask[scan_entry][scan_buffer]\n", "(1'b0\n", 1)
+    planted = source.replace("(entry_out[scan_buffer] || ", "(1'b0 || ", 1)
     assert planted != source
     folder = BUILD / "planted"
     folder.mkdir(parents=True, exist_ok=True)
@@ -145,11 +145,11 @@ def play_slot(rec, slot, finish=True):
 
 def test_rtl_final_items_first(binary, tables):
     rec = Recorder(tables)
-    for entry in range(7):
+    for entry in range(5):
         rec.cfg(entry, user(300, prb=2 * entry, n_prb=2))
-    for entry in range(7, 15):
-        rec.cfg(entry, user(301, prb=14 + (entry - 7) // 4, format4=1, occ_len4=1,
-                            occ_index=(entry - 7) % 4, n_symb=13, reps_log2=2, payload_bits=11))
+    for entry in range(5, 13):
+        rec.cfg(entry, user(301, prb=10 + (entry - 5) // 4, format4=1, occ_len4=1,
+                            occ_index=(entry - 5) % 4, n_symb=13, reps_log2=2, payload_bits=11))
     play_slot(rec, 300)
     play_slot(rec, 301, finish=False)
     while rec.drive.in_flight:
@@ -158,7 +158,7 @@ def test_rtl_final_items_first(binary, tables):
     actual = simulate(binary, rec, "final_first")
     assert compare(expected, actual) == []
     slot_items = [(item[0], item[5]) for item in actual["items"] if item[1] == 301]
-    assert slot_items == [(entry, 1) for entry in range(7)] + [(entry, 0) for entry in range(7, 15)]
+    assert slot_items == [(entry, 1) for entry in range(5)] + [(entry, 0) for entry in range(5, 13)]
 
 
 def test_rtl_prb_sharing_rule(binary, tables):
@@ -192,7 +192,9 @@ def test_rtl_prb_sharing_rule(binary, tables):
     assert compare(expected_outputs(rec), simulate(binary, rec, "sharing")) == []
 
 
-def test_rtl_store_units_refused(binary, tables):
+def test_rtl_prb_user_cap(binary, tables):
+    """The 27-PRB-user slot is cut at its first user over the cap, entry 7, while
+    the same mix of slot 700 is still in the back end at slot 702."""
     rec = Recorder(tables)
     mix = [user(700, prb=0, n_prb=12)]
     mix += [user(700, prb=12 + k // 4, format4=1, occ_len4=1, occ_index=k % 4, payload_bits=11)
@@ -209,5 +211,5 @@ def test_rtl_store_units_refused(binary, tables):
     expected = expected_outputs(rec)
     rejected = sorted(words[0] & 0x1F for records in expected["results"].values()
                       for words in records if (words[0] >> 20) & 7 == Status.REJECTED)
-    assert rejected == list(range(26, 32))
-    assert compare(expected, simulate(binary, rec, "store_units")) == []
+    assert rejected == list(range(7, 16)) + list(range(23, 32))
+    assert compare(expected, simulate(binary, rec, "prb_user_cap")) == []

@@ -126,12 +126,13 @@ def test_symbol_burst_does_not_hold_slot_start(binary, tables):  # noqa: F811
 
 
 def admission_sequence(tables, first=900):
-    """Sixteen eight-slot users admitted in one slot start, 27 store units among
-    them, and sixteen more entries for the same slot rejected on the user count."""
+    """Sixteen eight-slot users admitted in one slot start, 18 PRB-users and store
+    units among them, and sixteen more entries for the same slot rejected on the
+    user count."""
     rec = Recorder(tables)
-    rec.cfg(0, user(first, prb=0, hop=0, n_prb=12, reps_log2=3))
+    rec.cfg(0, user(first, prb=0, hop=0, n_prb=3, reps_log2=3))
     for entry in range(1, 16):
-        prb = 12 + (entry - 1) // 4
+        prb = 3 + (entry - 1) // 4
         rec.cfg(entry, user(first, prb=prb, hop=prb, format4=1, occ_len4=1,
                             occ_index=(entry - 1) % 4, reps_log2=3, payload_bits=11))
     for entry in range(16, 32):

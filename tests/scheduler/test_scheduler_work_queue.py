@@ -109,14 +109,14 @@ SYMBOL_CLOCKS = 1644
 
 
 def mixed_finish(tables):
-    """Seven 2-PRB users in their last repetition end at symbol 13, eight format 4
-    users in their first of four end at symbol 12, all in slot 1."""
+    """Five 2-PRB users in their last repetition end at symbol 13, eight format 4
+    users in their first of four end at symbol 12, all in slot 1 (18 PRB-users)."""
     drive = Driver(tables)
-    for entry in range(7):
+    for entry in range(5):
         drive.sched.write_entry(entry, user(0, prb=2 * entry, n_prb=2))
-    for entry in range(7, 15):
-        drive.sched.write_entry(entry, user(1, prb=14 + (entry - 7) // 4, format4=1, occ_len4=1,
-                                            occ_index=(entry - 7) % 4, n_symb=13, reps_log2=2,
+    for entry in range(5, 13):
+        drive.sched.write_entry(entry, user(1, prb=10 + (entry - 5) // 4, format4=1, occ_len4=1,
+                                            occ_index=(entry - 5) % 4, n_symb=13, reps_log2=2,
                                             payload_bits=11))
     drive.slot(0)
     drive.sched.slot_start(1)
@@ -142,7 +142,7 @@ def last_final_done(issued):
 def test_final_items_ahead_of_non_final(tables):
     issued = mixed_finish(tables)
     order = [(item.context, item.final) for _, item in issued]
-    assert order == [(entry, True) for entry in range(7)] + [(entry, False) for entry in range(7, 15)]
+    assert order == [(entry, True) for entry in range(5)] + [(entry, False) for entry in range(5, 13)]
     # the non-final items wait for the finals although their symbol came first
     assert all(symbol == 13 for symbol, _ in issued)
-    assert last_final_done(issued) == 7 * ITEM_CLOCKS[2]
+    assert last_final_done(issued) == 5 * ITEM_CLOCKS[2]

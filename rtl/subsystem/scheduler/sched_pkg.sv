@@ -11,6 +11,7 @@ package sched_pkg;
   localparam int ACC_BLOCKS       = 64;
   localparam int ACC_BLOCK_VALUES = 72;
   localparam int PRB_CODES        = 65;
+  localparam int PRB_USER_CAP     = 18;
 
   typedef enum logic [2:0] {
     REL_STATUS = 3'd0,
@@ -88,17 +89,30 @@ package sched_pkg;
   // PRB bitmaps
   // ==========================================================================
 
-  // Bits first .. end-1 of the carrier's PRB space, as two thermometer codes so that
-  // synthesis builds decoders and not one comparator per bit
+  // Bits 0 .. limit-1 of the carrier's PRB space. The thermometer code is
+  // built from equality decodes of the upper and lower bits, because synthesis
+  // turns each magnitude compare into a carry chain.
   function automatic logic [PRB_CODES-1:0] prb_below(input logic [7:0] limit);
-    logic [PRB_CODES:0] one_hot;
-    one_hot = '0;
-    one_hot[7'(limit > 8'(PRB_CODES) ? 8'(PRB_CODES) : limit)] = 1'b1;
-    return PRB_CODES'(one_hot - 1'b1);
-  endfunction
-
-  function automatic logic [PRB_CODES-1:0] prb_range(input logic [7:0] first, input logic [7:0] last_end);
-    return prb_below(last_end) & ~prb_below(first);
+    logic [PRB_CODES-1:0] mask;
+    logic [8:0]           upper_equal, upper_above;
+    logic [7:0]           lower_above;
+    logic                 seen;
+    for (int upper = 0; upper < 9; upper++)
+      upper_equal[upper] = limit[7:3] == 5'(upper);
+    seen = 1'b0;
+    for (int upper = 0; upper < 9; upper++) begin
+      seen               = seen | upper_equal[upper];
+      upper_above[upper] = !seen;
+    end
+    seen = 1'b0;
+    for (int lower = 0; lower < 8; lower++) begin
+      seen               = seen | (limit[2:0] == 3'(lower));
+      lower_above[lower] = !seen;
+    end
+    for (int bit_index = 0; bit_index < PRB_CODES; bit_index++)
+      mask[bit_index] = upper_above[bit_index / 8]
+                        || (upper_equal[bit_index / 8] && lower_above[bit_index % 8]);
+    return mask;
   endfunction
 
   // Counted in nibbles and then summed pairwise, because one long chain of increments
@@ -117,15 +131,6 @@ package sched_pkg;
     for (int index = 0; index < 5; index++)
       quad[index] = 5'(pair[2*index]) + 5'(pair[2*index+1]);
     return 8'(quad[0]) + 8'(quad[1]) + 8'(quad[2]) + 8'(quad[3]) + 8'(quad[4]);
-  endfunction
-
-  function automatic logic [6:0] lowest_prb(input logic [PRB_CODES-1:0] mask);
-    logic [6:0] position;
-    position = 7'd127;
-    for (int bit_index = PRB_CODES - 1; bit_index >= 0; bit_index--)
-      if (mask[bit_index])
-        position = 7'(bit_index);
-    return position;
   endfunction
 
 endpackage

@@ -248,6 +248,8 @@ module slot_scheduler
   logic        take_slot, take_loss, take_check, take_done, take_issue, take_notice;
 
   logic [15:0][5:0] done_queue;
+  logic [3:0]       done_read, done_write;
+  logic [5:0]       done_head;
   logic [4:0]       done_count;
   logic             done_lost, held_lost;
 
@@ -292,24 +294,28 @@ module slot_scheduler
   end
 
   // Done events come at the back end's item rate, so they queue.
+  assign done_head = done_queue[done_read];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_queue <= '0;
+      done_read  <= '0;
+      done_write <= '0;
       done_count <= '0;
       done_lost  <= 1'b0;
     end else begin
       logic [4:0] count;
       count = done_count;
       if (take_done) begin
-        for (int slot_index = 0; slot_index < 15; slot_index++)
-          done_queue[slot_index] <= done_queue[slot_index + 1];
+        done_read <= done_read + 1'b1;
         count = count - 1'b1;
       end
       if (item_done) begin
         if (count == 5'd16) begin
           done_lost <= 1'b1;
         end else begin
-          done_queue[count[3:0]] <= {item_done_final, item_done_context};
+          done_queue[done_write] <= {item_done_final, item_done_context};
+          done_write <= done_write + 1'b1;
           count = count + 1'b1;
         end
       end
@@ -397,20 +403,19 @@ module slot_scheduler
   logic        slot_ok;
 
   logic [31:0]       armed, admitted, cut, final_issued, combiner_held;
-  logic [1:0][31:0]  active_in, final_in, due_final, held;
+  logic [1:0][31:0]  active_in, final_in, marked;
   logic [1:0][14:0]  buffer_slot;
   logic              flag_set, flag_admit, flag_final, flag_clear;
   logic [3:0]        end_symbol [32];
-  logic [3:0]        next_rep [32];
-  logic [1:0]        out_mask [32];
-  logic [31:0]       out_oldest;
 
-  logic [47:0]                 free_units;
+  logic [5:0]                  free_total;
+  logic [7:0][4:0]             prb_load;
   logic [7:0]                  occ_live;
   logic [2:0]                  occ_offset;
   logic [3:0]                  occ_count;
   logic                        occ_parity;
   logic [1:0][PRB_CODES-1:0]   map_bits;
+  logic [1:0][PRB_CODES-1:0]   below_first, below_end;
   logic [1:0][13:0]            symbol_ok;
   logic [PRB_CODES-1:0]        map_work;
   logic [4:0]                  active_users;
@@ -430,43 +435,190 @@ module slot_scheduler
   logic [4:0]        done_entry;
   logic              done_final;
 
+  logic                  issue_push;
+  desc_t                 issue_desc;
+  logic [5:0]            issue_wptr, issue_rptr;
+  logic                  issue_rd_en;
+  logic [DESC_BITS-1:0]  issue_rdata;
+  logic                  issue_full, issue_empty;
+  logic                  column_wait, issue_go;
+
   // ==========================================================================
   // Decode of the entry under scan
   // ==========================================================================
 
   user_cfg_t             cfg_q;
   user_cfg_t             cfg_reg;
+  user_cfg_t             cfg_next;
+  logic                  load_cfg;
   logic [3:0]            reps;
   logic [4:0]            prbs;
   logic [14:0]           rep_now;
-  logic [14:0]           rep_old;
+  logic                  rep_open;
+  logic                  rep_last;
+  logic                  late_window;
+  logic [3:0]            rep_old;
   logic [14:0]           entry_last_slot;
   logic [13:0]           entry_last_index;
+  logic                  entry_ended;
   logic [3:0]            last_symbol;
+  logic [1:0][6:0]       hop_first;
+  logic                  gap_hit;
   logic [PRB_CODES-1:0]  range_mask;
   logic [PRB_CODES-1:0]  range_q;
   logic                  column_mode;
   logic [6:0]            range_first, range_first_q;
   logic                  range_odd;
-  logic [PRB_CODES-1:0]  count_input;
+  logic [PRB_CODES-1:0]  count_bits;
   logic [7:0]            prb_count;
+  logic                  window_bad;
   logic [13:0]           user_symbols;
-  logic [6:0]            hop_prb;
-  logic [5:0]            free_count;
-  logic [5:0]            first_free;
   logic [6:0]            entry_blocks;
   logic                  entry_valid;
 
-  assign cfg_q            = cfg_reg;
-  assign reps             = 4'd1 << cfg_q.reps_log2;
-  assign prbs             = cfg_q.format4 ? 5'd1 : cfg_q.n_prb;
-  assign rep_now          = slot_sub(scan_slot, cfg_q.first_slot);
-  assign rep_old          = slot_sub(slot_sub(scan_slot, 15'd2), cfg_q.first_slot);
-  assign entry_last_slot  = slot_add(cfg_q.first_slot, 15'(reps) - 15'd1);
-  assign entry_last_index = end_sample(5'(cfg_q.start_symbol) + 5'(cfg_q.n_symb));
-  assign last_symbol      = cfg_q.start_symbol + cfg_q.n_symb - 4'd1;
-  assign user_symbols     = 14'(((15'd1 << cfg_q.n_symb) - 15'd1) << cfg_q.start_symbol);
-  assign hop_prb          = rep_now[0] ? cfg_q.second_hop_prb : cfg_q.start_prb;
+  assign cfg_q    = cfg_reg;
+  assign cfg_next = unpack_words(cfg_a_rdata);
+  assign load_cfg = state == ST_SCAN_LATCH || state == ST_DONE_LATCH;
+
+  // The entry under scan is decoded as it leaves the RAM, so that the slot
+  // arithmetic and the PRB bounds reach the sequencer from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_reg          <= '0;
+      reps             <= '0;
+      prbs             <= '0;
+      rep_now          <= '0;
+      entry_last_slot  <= '0;
+      entry_last_index <= '0;
+      last_symbol      <= '0;
+      user_symbols     <= '0;
+      hop_first        <= '0;
+      below_first      <= '0;
+      below_end        <= '0;
+      gap_hit          <= 1'b0;
+      entry_blocks     <= '0;
+      entry_valid      <= 1'b0;
+    end else if (load_cfg) begin
+      logic [3:0] next_reps;
+      logic [4:0] next_prbs;
+      next_reps = 4'd1 << cfg_next.reps_log2;
+      next_prbs = cfg_next.format4 ? 5'd1 : cfg_next.n_prb;
+
+      cfg_reg          <= cfg_next;
+      reps             <= next_reps;
+      prbs             <= next_prbs;
+      rep_now          <= slot_sub(scan_slot, cfg_next.first_slot);
+      entry_last_slot  <= slot_add(cfg_next.first_slot, 15'(next_reps) - 15'd1);
+      entry_last_index <= end_sample(5'(cfg_next.start_symbol) + 5'(cfg_next.n_symb));
+      last_symbol      <= cfg_next.start_symbol + cfg_next.n_symb - 4'd1;
+      user_symbols     <= 14'(((15'd1 << cfg_next.n_symb) - 15'd1) << cfg_next.start_symbol);
+      hop_first[0]     <= cfg_next.start_prb;
+      hop_first[1]     <= cfg_next.second_hop_prb;
+      below_first[0]   <= prb_below(8'(cfg_next.start_prb));
+      below_first[1]   <= prb_below(8'(cfg_next.second_hop_prb));
+      below_end[0]     <= prb_below(8'(cfg_next.start_prb) + 8'(next_prbs));
+      below_end[1]     <= prb_below(8'(cfg_next.second_hop_prb) + 8'(next_prbs));
+      gap_hit          <= slot_sub(cfg_next.first_slot, gap_first) < gap_length;
+      entry_blocks     <= blocks[scan_entry];
+
+      entry_valid <= cfg_next.n_symb >= 4'd4 && cfg_next.n_symb <= 4'd14
+                     && 5'(cfg_next.start_symbol) + 5'(cfg_next.n_symb) <= 5'd14
+                     && cfg_next.reps_log2 != 2'd0
+                     && cfg_next.payload_bits >= 11'd3 && cfg_next.payload_bits <= 11'd1706
+                     && 8'(cfg_next.start_prb) + 8'(next_prbs) <= 8'(n_rb)
+                     && 8'(cfg_next.second_hop_prb) + 8'(next_prbs) <= 8'(n_rb)
+                     && (cfg_next.format4
+                         ? cfg_next.n_prb == 5'd1 && (cfg_next.occ_len4 || !cfg_next.occ_index[1])
+                         : cfg_next.n_prb inside {5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd8, 5'd9,
+                                                  5'd10, 5'd12, 5'd15, 5'd16});
+    end
+  end
+
+  // The entry's own flags are sampled with its words. Only the sequencer
+  // changes them, and it does not between the latch and the next state.
+  // The next repetition and the slots with an item in the back end are
+  // kept in a RAM beside the words and written back by the state that
+  // changes them. The RAM is not reset, and it is read only for an admitted
+  // entry, whose admission wrote it.
+  typedef struct packed {
+    logic [3:0] next_rep;
+    logic [1:0] out;
+    logic       oldest;
+  } entry_state_t;
+
+  logic         entry_armed, entry_admitted, entry_cut, entry_final, entry_held, entry_oldest;
+  logic [1:0]   entry_out;
+  logic [3:0]   entry_next_rep;
+  logic [4:0]   flag_index;
+  logic         state_we;
+  entry_state_t state_wdata, state_rdata;
+
+  assign flag_index = state == ST_DONE_LATCH ? done_entry : scan_entry;
+
+  sram_sdp #(.DEPTH(32), .WIDTH($bits(entry_state_t))) u_entry_state_ram (
+    .clk     (clk),
+    .wr_en   (state_we),
+    .wr_addr (scan_entry),
+    .wr_data (state_wdata),
+    .rd_en   (cfg_a_en),
+    .rd_addr (cfg_a_addr),
+    .rd_data (state_rdata)
+  );
+
+  always_comb begin
+    state_we    = 1'b0;
+    state_wdata = '{next_rep: entry_next_rep, out: entry_out, oldest: entry_oldest};
+    case (state)
+      ST_ADMIT_WRITE: begin
+        state_we    = 1'b1;
+        state_wdata = '0;
+      end
+      ST_ISSUE: begin
+        state_we             = issue_go;
+        state_wdata.next_rep = rep_now[3:0] + 4'd1;
+        state_wdata.out      = entry_out | (2'b01 << scan_buffer);
+        state_wdata.oldest   = entry_out == 2'b00 ? scan_buffer : entry_oldest;
+      end
+      ST_DONE_EVAL: begin
+        state_we           = 1'b1;
+        state_wdata.out    = entry_out & ~(2'b01 << entry_oldest);
+        state_wdata.oldest = !entry_oldest;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_armed    <= 1'b0;
+      entry_admitted <= 1'b0;
+      entry_cut      <= 1'b0;
+      entry_final    <= 1'b0;
+      entry_held     <= 1'b0;
+      entry_oldest   <= 1'b0;
+      entry_out      <= '0;
+      entry_next_rep <= '0;
+    end else if (load_cfg) begin
+      entry_armed    <= armed[flag_index];
+      entry_admitted <= admitted[flag_index];
+      entry_cut      <= cut[flag_index];
+      entry_final    <= final_issued[flag_index];
+      entry_held     <= combiner_held[flag_index];
+      entry_oldest   <= state_rdata.oldest;
+      entry_out      <= state_rdata.out;
+      entry_next_rep <= state_rdata.next_rep;
+    end
+  end
+
+  // Repetition tests on the registered offset. The slot two back is in the
+  // window when rep_now is 2 .. reps + 1, and the loss point is after the
+  // user's last sample when its last slot is earlier by less than half a wrap.
+  assign rep_open    = rep_now < 15'(reps);
+  assign rep_last    = rep_now == 15'(reps) - 15'd1;
+  assign late_window = rep_now >= 15'd2 && rep_now <= 15'(reps) + 15'd1;
+  assign rep_old     = rep_now[3:0] - 4'd2;
+  assign entry_ended = (rep_last && entry_last_index < scan_index)
+                       || (!rep_open && rep_now < 15'(HALF_WRAP) + 15'(reps));
 
   // ==========================================================================
   // Slot occupancy
@@ -581,53 +733,81 @@ module slot_scheduler
       ST_OCC_UPDATE:  range_odd = occ_parity ^ !occ_offset[0];
       default:        range_odd = 1'b0;
     endcase
-    range_first = range_odd ? cfg_q.second_hop_prb : cfg_q.start_prb;
-    if (column_mode)
-      range_mask = prb_range(8'd0, 8'(hop_prb));
-    else
-      range_mask = prb_range(8'(range_first), 8'(range_first) + 8'(prbs));
-    count_input = state == ST_ADMIT_CHECK ? occ_value | range_q
-                                          : (scan_buffer ? map_bits[1] : map_bits[0]) & range_q;
-    prb_count = popcount_prb(count_input);
+    range_first = hop_first[range_odd];
+    range_mask  = column_mode ? below_first[rep_now[0]] : below_end[range_odd] & ~below_first[range_odd];
+    prb_count = popcount_prb(count_bits);
   end
 
+  // The PRB count works on a registered set. In the admission check that is
+  // the slot's PRBs joined with the user's, one step behind the sharing and
+  // load verdicts, and at issue the map PRBs below the user's hop, so an item
+  // waits one clock in ST_ISSUE for its column.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_q       <= '0;
       range_first_q <= '0;
+      count_bits    <= '0;
+      window_bad    <= 1'b0;
     end else begin
       range_q       <= range_mask;
       range_first_q <= range_first;
+      count_bits    <= state == ST_ADMIT_CHECK ? occ_value | range_q
+                                               : (scan_buffer ? map_bits[1] : map_bits[0]) & range_q;
+      window_bad    <= share_bad || 6'(prb_load[step[2:0]]) + 6'(prbs) > 6'(PRB_USER_CAP);
     end
   end
 
-  always_comb begin
-    free_count = '0;
-    first_free = '0;
-    for (int unit = 47; unit >= 0; unit--) begin
-      free_count = free_count + 6'(free_units[unit]);
-      if (free_units[unit])
-        first_free = 6'(unit);
-    end
-  end
+  // Free store units. Units 0 to 47 are handed out in turn after a reset and
+  // every freed unit joins a list behind them, so no search is needed. The
+  // list RAM holds the head of the list on its output. It is not reset,
+  // because nothing is read from it before the first unit is freed.
+  logic       unit_fresh, unit_pop, unit_push;
+  logic [5:0] fresh_unit, unit_taken;
+  logic [5:0] list_read, list_write, list_head;
 
-  assign entry_blocks = blocks[scan_entry];
+  assign unit_fresh = fresh_unit != 6'(STORE_UNITS);
+  assign unit_pop   = state == ST_ADMIT_ALLOC && !unit_fresh;
+  assign unit_push  = state == ST_FREE_LOOP && step < prbs;
+  assign unit_taken = unit_fresh ? fresh_unit : list_head;
 
-  always_comb begin
-    entry_valid = cfg_q.n_symb >= 4'd4 && cfg_q.n_symb <= 4'd14
-                  && 5'(cfg_q.start_symbol) + 5'(cfg_q.n_symb) <= 5'd14
-                  && cfg_q.reps_log2 != 2'd0
-                  && cfg_q.payload_bits >= 11'd3 && cfg_q.payload_bits <= 11'd1706
-                  && 8'(cfg_q.start_prb) + 8'(prbs) <= 8'(n_rb)
-                  && 8'(cfg_q.second_hop_prb) + 8'(prbs) <= 8'(n_rb);
-    if (cfg_q.format4) begin
-      if (cfg_q.n_prb != 5'd1 || (!cfg_q.occ_len4 && cfg_q.occ_index[1]))
-        entry_valid = 1'b0;
+  sram_sdp #(.DEPTH(64), .WIDTH(6)) u_free_ram (
+    .clk     (clk),
+    .wr_en   (unit_push),
+    .wr_addr (list_write),
+    .wr_data (unit_list[step[3:0]]),
+    .rd_en   (1'b1),
+    .rd_addr (unit_pop ? list_read + 1'b1 : list_read),
+    .rd_data (list_head)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_unit <= '0;
+      list_read  <= '0;
+      list_write <= '0;
     end else begin
-      case (cfg_q.n_prb)
-        5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd8, 5'd9, 5'd10, 5'd12, 5'd15, 5'd16: ;
-        default: entry_valid = 1'b0;
-      endcase
+      if (state == ST_ADMIT_ALLOC && unit_fresh)
+        fresh_unit <= fresh_unit + 1'b1;
+      if (unit_pop)
+        list_read <= list_read + 1'b1;
+      if (unit_push)
+        list_write <= list_write + 1'b1;
+    end
+  end
+
+  // The map takes the lowest set PRB of the work set each clock. The bit is
+  // isolated with one decrement and encoded by OR trees, which is shorter
+  // than a 65-bit priority search.
+  logic [PRB_CODES-1:0] map_low_bit;
+  logic [6:0]           map_lowest;
+
+  always_comb begin
+    map_low_bit = map_work & ~(map_work - 1'b1);
+    for (int position = 0; position < 7; position++) begin
+      logic [PRB_CODES-1:0] select;
+      for (int bit_index = 0; bit_index < PRB_CODES; bit_index++)
+        select[bit_index] = bit_index[position];
+      map_lowest[position] = (map_low_bit & select) != '0 || map_work == '0;
     end
   end
 
@@ -635,14 +815,8 @@ module slot_scheduler
   // Issue queue
   // ==========================================================================
 
-  logic                  issue_push;
-  desc_t                 issue_desc;
-  logic [5:0]            issue_wptr, issue_rptr;
-  logic                  issue_rd_en;
-  logic [DESC_BITS-1:0]  issue_rdata;
-  logic                  issue_full, issue_empty;
-
   assign issue_full  = (issue_wptr - issue_rptr) == 6'(ISSUE_DEPTH);
+  assign issue_go    = !issue_full && !issue_push && !column_wait;
   assign issue_empty = issue_wptr == issue_rptr;
 
   sram_sdp #(.DEPTH(ISSUE_DEPTH), .WIDTH(DESC_BITS)) u_issue_ram (
@@ -690,12 +864,12 @@ module slot_scheduler
   // issuer drains the marks whenever the sequencer has no other event.
   logic [31:0]      symbol_match, mark;
   logic [1:0][31:0] final_ready, held_ready;
-  logic [1:0]       finals_open;
+  logic [1:0]       finals_open, any_final, any_held;
   logic             older;
   logic             pick_valid, pick_final, pick_buffer;
-  logic [31:0]      pick_set;
+  logic [31:0]      pick_set, pick_set_q;
   logic [4:0]       pick_entry;
-  logic             pick_valid_q, pick_final_q, pick_buffer_q;
+  logic             pick_valid_q, pick_final_q, pick_buffer_q, set_final_q, set_buffer_q;
   logic [4:0]       pick_entry_q;
 
   always_comb begin
@@ -706,83 +880,84 @@ module slot_scheduler
 
   // Non-final items of a slot wait until every final item of that slot is out
   always_comb begin
+    older = !current_slot[0];
     for (int buffer = 0; buffer < 2; buffer++) begin
       finals_open[buffer] = (final_in[buffer] & admitted & ~cut & ~final_issued) != '0;
-      final_ready[buffer] = due_final[buffer] & admitted & ~cut;
-      held_ready[buffer]  = finals_open[buffer] ? '0 : held[buffer] & admitted & ~cut;
+      final_ready[buffer] = marked[buffer] & final_in[buffer] & admitted & ~cut;
+      held_ready[buffer]  = finals_open[buffer] ? '0 : marked[buffer] & ~final_in[buffer] & admitted & ~cut;
+      any_final[buffer]   = final_ready[buffer] != '0;
+      any_held[buffer]    = held_ready[buffer] != '0;
     end
-  end
 
-  always_comb begin
-    older = !current_slot[0];
-    pick_valid  = 1'b1;
     pick_final  = 1'b1;
     pick_buffer = older;
     pick_set    = final_ready[older];
-    if (final_ready[!older] != '0 && final_ready[older] == '0) begin
+    if (!any_final[older] && any_final[!older]) begin
       pick_buffer = !older;
       pick_set    = final_ready[!older];
-    end else if (final_ready == '0) begin
+    end else if (any_final == '0) begin
       pick_final = 1'b0;
-      if (held_ready[older] != '0) begin
-        pick_set = held_ready[older];
-      end else begin
+      if (!any_held[older]) begin
         pick_buffer = !older;
         pick_set    = held_ready[!older];
-        pick_valid  = held_ready[!older] != '0;
+      end else begin
+        pick_set = held_ready[older];
       end
     end
+  end
+
+  // The pick is made in two registered steps, the set to draw from and then
+  // the 32-entry search, to keep both off the sequencer's paths. A pick is up
+  // to two clocks old when taken. That is safe because both steps are cleared
+  // on a take, the sequencer spends at least five clocks on an item, and the
+  // scan checks the entry again.
+  always_comb begin
+    pick_valid = pick_set_q != '0;
     pick_entry = '0;
     for (int entry = 31; entry >= 0; entry--)
-      if (pick_set[entry])
+      if (pick_set_q[entry])
         pick_entry = 5'(entry);
   end
 
-  // The pick is registered to keep the 32-entry search off the sequencer's
-  // paths. It is one clock old when taken, which is safe because the sequencer
-  // spends at least five clocks on an item and checks the entry again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pick_set_q    <= '0;
+      set_final_q   <= 1'b0;
+      set_buffer_q  <= 1'b0;
       pick_valid_q  <= 1'b0;
       pick_final_q  <= 1'b0;
       pick_buffer_q <= 1'b0;
       pick_entry_q  <= '0;
     end else begin
+      pick_set_q    <= take_issue ? '0 : pick_set;
+      set_final_q   <= pick_final;
+      set_buffer_q  <= pick_buffer;
       pick_valid_q  <= pick_valid && !take_issue;
-      pick_final_q  <= pick_final;
-      pick_buffer_q <= pick_buffer;
+      pick_final_q  <= set_final_q;
+      pick_buffer_q <= set_buffer_q;
       pick_entry_q  <= pick_entry;
     end
   end
 
+  // A mark is final or held by the entry's final_in bit of that buffer, which
+  // does not change while the mark is set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      due_final   <= '0;
-      held        <= '0;
+      marked      <= '0;
       buffer_slot <= '0;
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
-        logic [31:0] next_final, next_held;
-        next_final = due_final[buffer];
-        next_held  = held[buffer];
-        if (take_issue && pick_buffer_q == 1'(buffer)) begin
-          next_final[pick_entry_q] = next_final[pick_entry_q] & !pick_final_q;
-          next_held[pick_entry_q]  = next_held[pick_entry_q] & pick_final_q;
-        end
-        if (take_slot && ev_slot[0] == 1'(buffer)) begin
-          next_final = '0;
-          next_held  = '0;
-        end
-        if (state == ST_ADMIT_WRITE) begin
-          next_final[scan_entry] = 1'b0;
-          next_held[scan_entry]  = 1'b0;
-        end
-        if (sym_done && sym_buffer == 1'(buffer)) begin
-          next_final = next_final | (mark & final_in[buffer]);
-          next_held  = next_held | (mark & ~final_in[buffer]);
-        end
-        due_final[buffer] <= next_final;
-        held[buffer]      <= next_held;
+        logic [31:0] next_mark;
+        next_mark = marked[buffer];
+        if (take_issue && pick_buffer_q == 1'(buffer))
+          next_mark[pick_entry_q] = 1'b0;
+        if (take_slot && ev_slot[0] == 1'(buffer))
+          next_mark = '0;
+        if (state == ST_ADMIT_WRITE)
+          next_mark[scan_entry] = 1'b0;
+        if (sym_done && sym_buffer == 1'(buffer))
+          next_mark = next_mark | mark;
+        marked[buffer] <= next_mark;
       end
       if (sym_done)
         buffer_slot[sym_buffer] <= sym_slot;
@@ -799,19 +974,25 @@ module slot_scheduler
     scan_match = 1'b0;
     case (scan)
       SCAN_FINISHING, SCAN_CONTINUING:
-        scan_match = admitted[scan_entry] && !cut[scan_entry] && !final_issued[scan_entry]
-                     && rep_now < 15'(reps) && rep_now == 15'(next_rep[scan_entry])
-                     && ((rep_now == 15'(reps) - 15'd1) == (scan == SCAN_FINISHING));
+        scan_match = entry_admitted && !entry_cut && !entry_final
+                     && rep_open && rep_now[3:0] == entry_next_rep
+                     && rep_last == (scan == SCAN_FINISHING);
       SCAN_LOSS:
-        scan_match = admitted[scan_entry] && !cut[scan_entry] && !final_issued[scan_entry]
-                     && !point_before(entry_last_slot, entry_last_index, scan_slot, scan_index);
+        scan_match = entry_admitted && !entry_cut && !entry_final && !entry_ended;
       default:
         scan_match = 1'b0;
     endcase
   end
 
-  assign busy        = state != ST_IDLE || ev_loss_pending || ev_check_pending || ev_slot_pending
-                       || done_count != '0 || pick_valid || pick_valid_q || !notice_empty;
+  // Registered, because the ready sets behind it are wide reductions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      busy <= 1'b0;
+    else
+      busy <= state != ST_IDLE || ev_loss_pending || ev_check_pending || ev_slot_pending
+              || done_count != '0 || any_final != '0 || any_held != '0
+              || pick_valid || pick_valid_q || !notice_empty;
+  end
   assign notice_rd_en = take_notice;
   assign user_armed  = armed;
   assign user_active = admitted | rel_pending;
@@ -839,9 +1020,9 @@ module slot_scheduler
       ST_IDLE: begin
         if (take_done) begin
           cfg_a_en    = 1'b1;
-          cfg_a_addr  = done_queue[0][4:0];
+          cfg_a_addr  = done_head[4:0];
           unit_a_en   = 1'b1;
-          unit_a_addr = done_queue[0][4:0];
+          unit_a_addr = done_head[4:0];
         end
       end
       ST_SCAN_READ: begin
@@ -861,7 +1042,6 @@ module slot_scheduler
       state           <= ST_IDLE;
       resume          <= ST_IDLE;
       free_return     <= ST_IDLE;
-      cfg_reg         <= '0;
       scan            <= SCAN_SLOT;
       scan_entry      <= '0;
       scan_slot       <= '0;
@@ -877,12 +1057,8 @@ module slot_scheduler
       flag_admit      <= 1'b0;
       flag_final      <= 1'b0;
       flag_clear      <= 1'b0;
-      for (int entry = 0; entry < 32; entry++) begin
-        next_rep[entry] <= '0;
-        out_mask[entry] <= '0;
-      end
-      out_oldest      <= '0;
-      free_units      <= '1;
+      free_total      <= 6'(STORE_UNITS);
+      prb_load        <= '0;
       occ_live        <= '0;
       occ_offset      <= '0;
       occ_count       <= '0;
@@ -912,6 +1088,7 @@ module slot_scheduler
       drop_context    <= '0;
       overrun         <= 1'b0;
       issue_push      <= 1'b0;
+      column_wait     <= 1'b0;
       issue_desc      <= '0;
       issue_wptr      <= '0;
       notice_push     <= 1'b0;
@@ -967,12 +1144,13 @@ module slot_scheduler
             gap_length  <= have_slot ? slot_sub(ev_slot, slot_add(current_slot, 15'd1)) : '0;
             flag_clear  <= 1'b1;
             occ_live    <= '0;
+            prb_load    <= '0;
             active_users <= '0;
             blocks_used <= '0;
             state       <= ST_SCAN_READ;
           end else if (take_done) begin
-            done_entry <= done_queue[0][4:0];
-            done_final <= done_queue[0][5];
+            done_entry <= done_head[4:0];
+            done_final <= done_head[5];
             state      <= ST_DONE_LATCH;
           end else if (take_notice) begin
             state <= ST_NOTICE;
@@ -993,7 +1171,6 @@ module slot_scheduler
         end
 
         ST_SCAN_LATCH: begin
-          cfg_reg   <= unpack_words(cfg_a_rdata);
           unit_list <= unit_a_rdata;
           state     <= ST_SCAN_EVAL;
         end
@@ -1003,18 +1180,16 @@ module slot_scheduler
           case (scan)
 
             SCAN_SLOT: begin
-              if (armed[scan_entry] && gap_length != '0 && gap_length < 15'(HALF_WRAP)
-                  && slot_sub(cfg_q.first_slot, gap_first) < gap_length) begin
+              if (entry_armed && gap_length != '0 && gap_length < 15'(HALF_WRAP) && gap_hit) begin
                 armed[scan_entry] <= 1'b0;
                 notice_push <= 1'b1;
                 notice_data <= '{kind: REL_STATUS, entry: scan_entry, slot: cfg_q.first_slot,
                                  index: '0, status: STATUS_LINK_LOST,
                                  payload_bits: cfg_q.payload_bits};
-              end else if (admitted[scan_entry] && !cut[scan_entry]
-                           && (out_mask[scan_entry][scan_buffer]
-                               || (rep_old < 15'(reps) && 15'(next_rep[scan_entry]) <= rep_old))) begin
+              end else if (entry_admitted && !entry_cut
+                           && (entry_out[scan_buffer] || (late_window && entry_next_rep <= rep_old))) begin
                 overrun <= 1'b1;
-                if (final_issued[scan_entry]) begin
+                if (entry_final) begin
                   rel_q  <= '{kind: REL_FLUSH, entry: scan_entry, slot: '0, index: '0,
                               status: STATUS_FLUSHED, payload_bits: '0};
                   resume <= ST_SCAN_NEXT;
@@ -1024,27 +1199,27 @@ module slot_scheduler
                   cut_status <= STATUS_FLUSHED;
                   state      <= ST_CUT;
                 end
-              end else if (admitted[scan_entry] && !cut[scan_entry] && rep_now < 15'(reps)) begin
+              end else if (entry_admitted && !entry_cut && rep_open) begin
                 flag_set     <= 1'b1;
                 flag_admit   <= 1'b0;
-                flag_final   <= rep_now == 15'(reps) - 15'd1;
+                flag_final   <= rep_last;
                 active_users <= active_users + 1'b1;
                 blocks_used  <= blocks_used + 8'(entry_blocks);
                 occ_offset   <= '0;
-                occ_count    <= 4'(15'(reps) - rep_now);
+                occ_count    <= reps - rep_now[3:0];
                 occ_parity   <= rep_now[0];
                 state        <= ST_OCC_UPDATE;
               end
             end
 
             SCAN_ADMIT: begin
-              if (armed[scan_entry] && cfg_q.first_slot == scan_slot) begin
+              if (entry_armed && rep_now == '0) begin
                 armed[scan_entry] <= 1'b0;
                 if (!slot_ok) begin
                   notice_push <= 1'b1;
                   notice_data <= '{kind: REL_STATUS, entry: scan_entry, slot: scan_slot, index: '0,
                                    status: STATUS_LINK_LOST, payload_bits: cfg_q.payload_bits};
-                end else if (!entry_valid || active_users >= 5'(MAX_ACTIVE_USERS) || free_count < 6'(prbs)
+                end else if (!entry_valid || active_users >= 5'(MAX_ACTIVE_USERS) || free_total < 6'(prbs)
                              || blocks_used + 8'(entry_blocks) > 8'(ACC_BLOCKS)) begin
                   notice_push <= 1'b1;
                   notice_data <= '{kind: REL_STATUS, entry: scan_entry, slot: scan_slot, index: '0,
@@ -1065,9 +1240,10 @@ module slot_scheduler
                 end else begin
                   issue_desc <= '{entry: scan_entry, slot: scan_slot, buffer: scan_buffer,
                                   repetition: rep_now[2:0], first: rep_now == '0,
-                                  final_rep: rep_now == 15'(reps) - 15'd1,
+                                  final_rep: rep_last,
                                   column: '0};
-                  state <= ST_ISSUE;
+                  column_wait <= 1'b1;
+                  state       <= ST_ISSUE;
                 end
               end
             end
@@ -1086,6 +1262,7 @@ module slot_scheduler
 
         ST_OCC_UPDATE: begin
           occ_live[occ_offset] <= 1'b1;
+          prb_load[occ_offset] <= prb_load[occ_offset] + prbs;
           occ_offset <= occ_offset + 1'b1;
           if (4'(occ_offset) + 4'd1 == occ_count)
             state <= ST_SCAN_NEXT;
@@ -1121,11 +1298,10 @@ module slot_scheduler
         // --------------------------------------------------------------------
         // Admission of one user
         // --------------------------------------------------------------------
-        // The verdict of each slot of the window is registered and the user is
-        // decided one clock after the last, which keeps the PRB count off the
-        // sequencer's enables.
+        // Step d reads slot offset d of the window and counts the PRBs of offset
+        // d - 1, and the user is decided one clock after the last count.
         ST_ADMIT_CHECK: begin
-          if (step == 5'(reps)) begin
+          if (step == 5'(reps) + 5'd1) begin
             step <= '0;
             if (check_bad) begin
               notice_push <= 1'b1;
@@ -1137,14 +1313,14 @@ module slot_scheduler
               state     <= ST_ADMIT_ALLOC;
             end
           end else begin
-            check_bad <= (step != '0 && check_bad) || prb_count > 8'(GRID_COLUMNS) || share_bad;
+            check_bad <= step != '0 && (check_bad || prb_count > 8'(GRID_COLUMNS) || window_bad);
             step      <= step + 1'b1;
           end
         end
 
         ST_ADMIT_ALLOC: begin
-          unit_list[step[3:0]]   <= first_free;
-          free_units[first_free] <= 1'b0;
+          unit_list[step[3:0]] <= unit_taken;
+          free_total           <= free_total - 1'b1;
           if (step + 5'd1 == prbs)
             state <= ST_ADMIT_WRITE;
           else
@@ -1159,8 +1335,6 @@ module slot_scheduler
           cut[scan_entry]           <= 1'b0;
           final_issued[scan_entry]  <= 1'b0;
           combiner_held[scan_entry] <= 1'b0;
-          next_rep[scan_entry]      <= '0;
-          out_mask[scan_entry]      <= '0;
           flag_set   <= 1'b1;
           flag_admit <= 1'b1;
           flag_final <= 1'b0;
@@ -1184,9 +1358,8 @@ module slot_scheduler
         end
 
         ST_MAP: begin
-          map_prb[step[3:0]] <= lowest_prb(map_work);
-          if (map_work != '0)
-            map_work[lowest_prb(map_work)] <= 1'b0;
+          map_prb[step[3:0]] <= map_lowest;
+          map_work           <= map_work & (map_work - 1'b1);
           if (step == 5'd15) begin
             map_load     <= 1'b1;
             map_buffer   <= scan_buffer;
@@ -1204,12 +1377,9 @@ module slot_scheduler
         // --------------------------------------------------------------------
         ST_ISSUE: begin
           issue_desc.column <= prb_count[3:0];
-          if (!issue_full && !issue_push) begin
+          column_wait <= 1'b0;
+          if (issue_go) begin
             issue_push <= 1'b1;
-            next_rep[scan_entry] <= 4'(rep_now) + 4'd1;
-            out_mask[scan_entry][scan_buffer] <= 1'b1;
-            if (out_mask[scan_entry] == 2'b00)
-              out_oldest[scan_entry] <= scan_buffer;
             if (issue_desc.first) begin
               combiner_held[scan_entry] <= 1'b1;
               combiner_blocks <= combiner_blocks + 8'(entry_blocks);
@@ -1234,7 +1404,7 @@ module slot_scheduler
         // --------------------------------------------------------------------
         ST_CUT: begin
           cut[scan_entry] <= 1'b1;
-          if (combiner_held[scan_entry]) begin
+          if (entry_held) begin
             combiner_held[scan_entry] <= 1'b0;
             combiner_blocks <= combiner_blocks - 8'(entry_blocks);
           end
@@ -1243,13 +1413,12 @@ module slot_scheduler
                            status: cut_status, payload_bits: cfg_q.payload_bits};
           free_return <= ST_SCAN_NEXT;
           step        <= '0;
-          state       <= out_mask[scan_entry] == 2'b00 ? ST_FREE_LOOP : ST_SCAN_NEXT;
+          state       <= entry_out == 2'b00 ? ST_FREE_LOOP : ST_SCAN_NEXT;
         end
 
         ST_FREE_LOOP: begin
           if (step < prbs) begin
-            free_units[unit_list[0]] <= 1'b1;
-            unit_list <= unit_list >> 6;
+            free_total <= free_total + 1'b1;
             step <= step + 1'b1;
           end else begin
             admitted[scan_entry] <= 1'b0;
@@ -1266,16 +1435,12 @@ module slot_scheduler
         // --------------------------------------------------------------------
         ST_DONE_LATCH: begin
           scan_entry <= done_entry;
-          cfg_reg    <= unpack_words(cfg_a_rdata);
           unit_list  <= unit_a_rdata;
           state      <= ST_DONE_EVAL;
         end
 
         ST_DONE_EVAL: begin
-          out_mask[done_entry][out_oldest[done_entry]] <= 1'b0;
-          out_oldest[done_entry] <= !out_oldest[done_entry];
-          if (out_mask[done_entry] == (2'b01 << out_oldest[done_entry])
-              && (done_final || cut[done_entry])) begin
+          if (entry_out == (2'b01 << entry_oldest) && (done_final || entry_cut)) begin
             step        <= '0;
             free_return <= ST_IDLE;
             state       <= ST_FREE_LOOP;
@@ -1413,13 +1578,28 @@ module slot_scheduler
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  logic [47:0] unit_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      unit_held <= '0;
+    else begin
+      if (state == ST_ADMIT_ALLOC)
+        unit_held[unit_taken] <= 1'b1;
+      if (unit_push)
+        unit_held[unit_list[step[3:0]]] <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (state == ST_ADMIT_ALLOC)
-        assert (free_units != '0) else $error("store unit allocation failed after admission");
+        assert (free_total != '0 && !unit_held[unit_taken]) else $error("store unit allocation failed after admission");
+      if (unit_push)
+        assert (unit_held[unit_list[step[3:0]]]) else $error("store unit freed twice");
       assert (combiner_blocks <= 8'(ACC_BLOCKS)) else $error("accumulator allocation failed after admission");
       if (state == ST_DONE_EVAL)
-        assert (admitted[done_entry] && out_mask[done_entry] != 2'b00) else $error("item_done without an item");
+        assert (entry_admitted && entry_out != 2'b00) else $error("item_done without an item");
       if (notice_push)
         assert (!notice_full) else $error("status queue overflow");
     end

@@ -14,11 +14,11 @@ module scheduler_tb;
   logic rst_n = 1'b0;
   logic dec_rst_n = 1'b0;
 
-  // core_clk 46.08 MHz, dec_clk 92.16 MHz with an unrelated phase
+  // core_clk 46.08 MHz, dec_clk 61.44 MHz with an unrelated phase
   always #10.85 clk = ~clk;
   initial begin
     #3.1;
-    forever #5.425 dec_clk = ~dec_clk;
+    forever #8.138 dec_clk = ~dec_clk;
   end
 
   // ==========================================================================
