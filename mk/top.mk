@@ -69,10 +69,11 @@ TOP_SEED_TARGETS := $(sort $(TOP_SEEDS:%=top-pnr-seed-%) top-pnr-seed-$(TOP_SEED
 
 .PHONY: top-pnr-seeds $(TOP_SEED_TARGETS)
 
-$(TOP_SEED_TARGETS): top-pnr-seed-%: $(TOP_BUILD)/pucch_top.json constraints/pins.lpf constraints/timing.lpf
+$(TOP_SEED_TARGETS): top-pnr-seed-%: $(TOP_BUILD)/pucch_top.json constraints/pins.lpf constraints/timing.lpf \
+                                       flow/floorplan.py
 	mkdir -p $(TOP_BUILD)/seed$*
 	$(PYTHON) scripts/plan_globals.py $(TOP_BUILD)/pucch_top.json
-	status=0; $(TOP_NEXTPNR) --placer $(TOP_PLACER) --router $(TOP_ROUTER) --seed $* \
+	status=0; $(TOP_NEXTPNR) --placer $(TOP_PLACER) --router $(TOP_ROUTER) --seed $* --pre-place flow/floorplan.py \
 		--json $(TOP_BUILD)/pucch_top.json --write $(TOP_BUILD)/seed$*/routed.json \
 		--textcfg $(TOP_BUILD)/seed$*/pucch_top.config --report $(TOP_BUILD)/seed$*/pnr_report.json \
 		--log $(TOP_BUILD)/seed$*/pnr.log > /dev/null 2>&1 || status=$$?; \
