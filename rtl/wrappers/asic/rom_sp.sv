@@ -3,9 +3,9 @@
 // ============================================================================
 
 module rom_sp #(
-    parameter int               DEPTH = 512,
-    parameter int               WIDTH = 36,
-    parameter logic [WIDTH-1:0] CONTENT [DEPTH] = '{default: '0}
+    parameter int                     DEPTH   = 512,
+    parameter int                     WIDTH   = 36,
+    parameter logic [DEPTH*WIDTH-1:0] CONTENT = '0
 ) (
     input  logic                     clk,
     input  logic                     en,
@@ -16,7 +16,7 @@ module rom_sp #(
     // Stands in for a compiled ROM macro with the same one-cycle read
     always_ff @(posedge clk) begin
         if (en)
-            rdata <= CONTENT[addr];
+            rdata <= CONTENT[addr*WIDTH +: WIDTH];
     end
 
 endmodule

@@ -3,9 +3,9 @@
 // ============================================================================
 
 module rom_sp #(
-    parameter int               DEPTH = 512,
-    parameter int               WIDTH = 36,
-    parameter logic [WIDTH-1:0] CONTENT [DEPTH] = '{default: '0}
+    parameter int                     DEPTH   = 512,
+    parameter int                     WIDTH   = 36,
+    parameter logic [DEPTH*WIDTH-1:0] CONTENT = '0
 ) (
     input  logic                     clk,
     input  logic                     en,
@@ -17,7 +17,7 @@ module rom_sp #(
 
     initial begin
         for (int i = 0; i < DEPTH; i++)
-            mem[i] = CONTENT[i];
+            mem[i] = CONTENT[i*WIDTH +: WIDTH];
     end
 
     always_ff @(posedge clk) begin

@@ -8,11 +8,9 @@ module wrapped_table (
     output logic [35:0] rdata
 );
 
-    typedef logic [35:0] table_t [512];
-
-    function automatic table_t table_content();
+    function automatic logic [512*36-1:0] table_content();
         for (int i = 0; i < 512; i++)
-            table_content[i] = 36'(i * 40503);
+            table_content[i*36 +: 36] = 36'(i * 40503);
     endfunction
 
     rom_sp #(
