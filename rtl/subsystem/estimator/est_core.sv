@@ -425,12 +425,12 @@ module est_core
   assign octant_index = upper ? 8'(9'd256 - 9'(offset)) : offset;
 
   // Cosine and sine over the first octant and its end point
-  typedef logic [29:0] octant_table_t [129];
-
-  function automatic octant_table_t octant_table();
+  // Word i at bits 30 i + 29 .. 30 i, flat so that every simulator takes it
+  function automatic logic [129*30-1:0] octant_table();
+    octant_table = '0;
     for (int i = 0; i < 128; i++)
-      octant_table[i] = {COSINE_OCTANT[i], SINE_OCTANT[i]};
-    octant_table[128] = {SINE_EIGHTH, SINE_EIGHTH};
+      octant_table[i*30 +: 30] = {COSINE_OCTANT[i], SINE_OCTANT[i]};
+    octant_table[128*30 +: 30] = {SINE_EIGHTH, SINE_EIGHTH};
   endfunction
 
   rom_sp #(
