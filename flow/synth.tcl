@@ -13,8 +13,20 @@ set datdir [exec yosys-config --datdir]
 # Tristate pins go through the Verilog frontend, everything else through slang
 read_verilog -sv rtl/shell/io/pin_inout.sv
 read_verilog -sv rtl/shell/io/sdram_io.sv
-read_slang -v $datdir/lattice/cells_bb_ecp5.v --empty-blackboxes -I rtl/subsystem/estimator \
+
+# DP16KD is declared only in the simulation library, which slang cannot read
+# whole, so its declaration is cut out for the output-register RAMs
+set dp16kd_text [exec sed -n {/^module DP16KD(/,/^endmodule/p} $datdir/lattice/cells_sim_ecp5.v]
+if {![string match "*endmodule" $dp16kd_text]} {
+    error "no DP16KD declaration in $datdir/lattice/cells_sim_ecp5.v"
+}
+set dp16kd_file [file tempfile dp16kd_path dp16kd_cell.v]
+puts $dp16kd_file "(* blackbox *)\n$dp16kd_text"
+close $dp16kd_file
+
+read_slang -v $datdir/lattice/cells_bb_ecp5.v -v $dp16kd_path --empty-blackboxes -I rtl/subsystem/estimator \
     -f flow/fpga_files.f --top pucch_top
+file delete $dp16kd_path
 
 # ----------------------------------------------------------------------------
 # Synthesize

@@ -193,11 +193,20 @@ def build_report(sequence, words, kind=TYPE_REPORT):
 
 
 # ============================================================================
-# Ethernet, IPv4, UDP and ARP
+# Ethernet, IPv4, UDP, ICMP and ARP
 # ============================================================================
 
 ETHERTYPE_IPV4 = 0x0800
 ETHERTYPE_ARP  = 0x0806
+
+PROTOCOL_ICMP = 1
+PROTOCOL_UDP  = 17
+
+ICMP_ECHO_REPLY   = 0
+ICMP_ECHO_REQUEST = 8
+
+# Longest echo data the device answers; longer requests are dropped
+ECHO_MAX_DATA = 64
 
 
 def crc32(data):
@@ -227,13 +236,31 @@ def ethernet(destination, source, ethertype, payload):
     return destination + source + struct.pack(">H", ethertype) + payload
 
 
+def ipv4_frame(source_mac, destination_mac, source_ip, destination_ip, protocol, payload,
+               identification=0):
+    header = struct.pack(">BBHHHBBH4s4s", 0x45, 0, 20 + len(payload), identification & 0xFFFF,
+                         0x4000, 64, protocol, 0, source_ip, destination_ip)
+    header = header[:10] + struct.pack(">H", ipv4_checksum(header)) + header[12:]
+    return add_fcs(ethernet(destination_mac, source_mac, ETHERTYPE_IPV4, header + payload))
+
+
 def udp_frame(source_mac, destination_mac, source_ip, destination_ip, source_port,
               destination_port, payload, identification=0):
     udp = struct.pack(">HHHH", source_port, destination_port, 8 + len(payload), 0) + payload
-    header = struct.pack(">BBHHHBBH4s4s", 0x45, 0, 20 + len(udp), identification & 0xFFFF,
-                         0x4000, 64, 17, 0, source_ip, destination_ip)
-    header = header[:10] + struct.pack(">H", ipv4_checksum(header)) + header[12:]
-    return add_fcs(ethernet(destination_mac, source_mac, ETHERTYPE_IPV4, header + udp))
+    return ipv4_frame(source_mac, destination_mac, source_ip, destination_ip, PROTOCOL_UDP, udp,
+                      identification)
+
+
+def icmp_message(kind, identifier, sequence, data, code=0):
+    message = struct.pack(">BBHHH", kind, code, 0, identifier, sequence) + data
+    return message[:2] + struct.pack(">H", ipv4_checksum(message)) + message[4:]
+
+
+def echo_request(source_mac, source_ip, identifier, sequence, data,
+                 destination_mac=DEVICE_MAC, destination_ip=DEVICE_IP):
+    """Ping frame as a host sends it to the device."""
+    return ipv4_frame(source_mac, destination_mac, source_ip, destination_ip, PROTOCOL_ICMP,
+                      icmp_message(ICMP_ECHO_REQUEST, identifier, sequence, data))
 
 
 def arp_request(source_mac, source_ip, target_ip):
@@ -251,6 +278,7 @@ class Frame:
     arp: dict = field(default_factory=dict)
     ip: dict = field(default_factory=dict)
     udp: dict = field(default_factory=dict)
+    icmp: dict = field(default_factory=dict)
 
 
 def parse_frame(data, check_fcs=True):
@@ -282,4 +310,11 @@ def parse_frame(data, check_fcs=True):
                 raise ProtocolError("UDP length disagrees with the IPv4 length")
             frame.udp = dict(source=source_port, destination=destination_port, length=length,
                              checksum=checksum, payload=frame.payload[28:20 + length])
+        elif protocol == PROTOCOL_ICMP:
+            message = frame.payload[20:total]
+            if len(message) < 8 or ones_complement_sum(message) != 0xFFFF:
+                raise ProtocolError("bad ICMP checksum or short ICMP message")
+            kind, code, checksum, identifier, sequence = struct.unpack(">BBHHH", message[:8])
+            frame.icmp = dict(type=kind, code=code, checksum=checksum, identifier=identifier,
+                              sequence=sequence, data=message[8:])
     return frame

@@ -48,11 +48,17 @@ host-coverage:
 # The RGMII DDR cells need package pins, so the out-of-context netlist uses
 # the simulation cells of rgmii_io and leaves the pin timing to the full flow.
 # Clocks are given in SDC because an LPF would ask for a pin on every port.
+# DP16KD is declared only in the simulation library, which slang cannot read
+# whole, so its declaration is cut out for the output-register RAMs.
 host-ooc:
 	mkdir -p $(HOST_BUILD)/ooc
+	printf '(* blackbox *)\n' > $(HOST_BUILD)/ooc/dp16kd_cell.v
+	sed -n '/^module DP16KD(/,/^endmodule/p' $$(yosys-config --datdir)/lattice/cells_sim_ecp5.v \
+		>> $(HOST_BUILD)/ooc/dp16kd_cell.v
+	grep -q '^endmodule' $(HOST_BUILD)/ooc/dp16kd_cell.v
 	yosys -q -l $(HOST_BUILD)/ooc/synth_eth.log -p " \
-		read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-		read_slang -DRGMII_BEHAVIORAL --top pucch_eth $(HOST_ETH_SOURCES) \
+		read_slang -v $(HOST_BUILD)/ooc/dp16kd_cell.v --empty-blackboxes -DRGMII_BEHAVIORAL \
+			--top pucch_eth $(HOST_ETH_SOURCES) \
 			rtl/wrappers/fpga/sram_sdp.sv rtl/wrappers/fpga/sram_sdp_2c.sv; \
 		synth_ecp5 -top pucch_eth -json $(HOST_BUILD)/ooc/eth.json; \
 		tee -o $(HOST_BUILD)/ooc/eth_stat.txt stat"

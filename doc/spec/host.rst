@@ -17,8 +17,9 @@ Block               Clock        Function
 rgmii_io            rx, eth      DDR input and output cells
 eth_mac_rx          rgmii_rxc    preamble, FCS check, address filter
 receive buffer      rx to eth    2,048 x 9 dual-clock FIFO with frame commit
-eth_rx_parser       eth_clk      ARP, IPv4, UDP, batch engine
+eth_rx_parser       eth_clk      ARP, IPv4, UDP, ICMP echo, batch engine
 reply buffer        eth_clk      1,024 x 32, replies of the last 8 batches
+echo buffer         eth_clk      16 x 32 LUT RAM, data of one echo request
 trace crossing      eth to core  trace readout request, 128 x 32 word buffer
 eth_reg_bridge      eth to core  toggle handshake, register bus master
 pucch_regs          core_clk     register file, user entries, table port
@@ -35,17 +36,40 @@ transmitter can start a report as soon as its first word is visible and never
 runs dry within a frame. A commit is published to the read side one word per
 cycle to keep the Gray-coded pointer moving by one bit at a time.
 
+Every block RAM read on eth_clk uses the RAM's output register (OUTPUT_REG of
+the SRAM wrappers), so read data arrives two clocks after the address. The
+reply and trace word buffers are read continuously and feed the transmitter
+with the same latency as before. The two FIFOs move each fetched word into a
+queue at their read side, whose entry 0 is the FIFO head. A fetch claims an
+entry and the pop returns it, and a word holds its entry for four clocks. The
+receive buffer has four entries and delivers one byte a clock, and the report
+buffer has two and delivers one word every two clocks.
+
+Echo requests
+-------------
+
+An ICMP echo request leaves the header at byte 41 for a state that takes its
+data bytes. An echo unit in the parser takes each byte a cycle after the
+parser, adds the data in 16-bit words into a 24-bit sum and writes it four
+bytes to a word into the echo buffer. After the frame's last byte the
+identifier and sequence are added, and the sum is checked against the
+request's ICMP checksum and folded into the reply's over four cycles. The reply is then
+flagged like a register reply, and the transmitter builds its 42 header bytes
+from the same tables as a UDP reply, with protocol 1 and the ICMP fields in
+place of the UDP ports, length and checksum. The echo buffer is read with the
+same two-clock latency as the reply buffer. A request with more than 64 data
+bytes is not stored and gives a pulse that is counted on eth_clk and added to
+ETH_RX_DROPPED after a Gray-coded crossing.
+
 Batch history and trace readout
 -------------------------------
 
 The parser files every executed batch under its source address, source port
 and sequence in one of 8 history entries, oldest first out, and writes its
-reply into the reply buffer slot of that entry. The source address and port
-are compared with all 8 entries when the UDP length arrives, and the sequence
-two cycles after the header, so the duplicate decision starts from
-registers. A repeat is sent from the slot it matched with status DUPLICATE.
-The history costs 8 x 64 key bits and 8 counts in flip-flops, and the reply
-buffer grows from one EBR to two.
+reply into the reply buffer slot of that entry. After the header the keys are
+read from a LUT RAM one entry a clock and compared in 16-bit parts, which
+takes 10 clocks a batch. A repeat is sent from the slot it matched with status
+DUPLICATE. The reply buffer takes two EBRs.
 
 The parser also keeps the report destination. It takes REPORT_* values
 from the register writes it passes to the bus once they are acknowledged
@@ -73,6 +97,7 @@ trace request          eth to core     toggle, two flops, held data
 trace answer           core to eth     toggle, two flops, held data
 trace words            core to eth     dual-clock RAM, read after answer
 receive counters       rxc to core     Gray-coded counters, two flops
+echo drop counter      eth to core     Gray-coded counter, two flops
 receive reset          eth to rxc      reset synchronizer
 =====================  ==============  ======================================
 
@@ -148,7 +173,8 @@ listed in the next table.
 Module           Content
 ===============  ============================================================
 host.protocol    application header, batches, reports, events, Ethernet,
-                 IPv4, UDP and ARP frames, CRC-32 and header checksum
+                 IPv4, UDP, ICMP echo and ARP frames, CRC-32 and header
+                 and ICMP checksums
 host.rgmii       RGMII nibble streams (encode, decode, testbench files)
 host.registers   register addresses, user entry packing from UserConfig
 host.tables      table file parsing and the register writes that load it
@@ -166,25 +192,26 @@ Resources and timing
 --------------------
 
 The port was placed and routed alone (runs/host-ooc.md). Its resources and
-clock figures from the last run are given in the next table. Every clock is
-constrained in SDC, the eth clocks to 166.25 MHz (125 MHz with a margin of
+clock figures from run 32 on seed 1 are given in the next table. Every clock
+is constrained in SDC, the eth clocks to 166.25 MHz (125 MHz with a margin of
 1.33) and the register bus to 61 MHz.
 
 ==========  ============  ==========  ======  ==========================
 Block       TRELLIS_COMB  TRELLIS_FF  DP16KD  Fmax (MHz)
 ==========  ============  ==========  ======  ==========================
-pucch_eth   3,404         2,600       5       eth_clk 139.0, rxc 192.8,
-                                              core_clk 145.9
+pucch_eth   4,281         3,174       5       eth_clk 150.3, rxc 191.9,
+                                              core_clk 152.6
 pucch_regs  913           386         0       177.8
 ==========  ============  ==========  ======  ==========================
 
-eth_clk closes at 125 MHz but misses the 166.25 MHz margin target. Its
-critical path is a block RAM read into the first flip-flop, where the RAM
-alone takes 5.05 ns of the 6.015 ns period because the wrappers read
-without the RAM's output register. Where a run reports a fabric path as
-the worst, it reaches about 143 MHz. The two blocks
-use 4,317 of the 4,500 LUTs and 5 of the 10 EBRs that the resource plan
-gives to the Ethernet port, register bus, slot scheduler and tables.
+eth_clk closes at 125 MHz but misses the 166.25 MHz margin target on each of
+seeds 1 to 7, where it reaches 150.3 MHz to 163.0 MHz (mean 156.2 MHz). Its
+worst paths run from the receive buffer's head or a parser register into
+parser registers, with about 70 percent of the delay in routing. Before the
+echo responder, eth_clk met on seeds 1 and 2 and averaged 161.0 MHz (run 29).
+rgmii_rxc and core_clk meet on every seed. The two blocks use 5,194 LUTs and
+5 EBRs, against a line of 4,500 LUTs and 10 EBRs that they share with the
+slot scheduler and tables.
 
 Verification
 ------------
@@ -224,4 +251,8 @@ test_trace_readout_and_registers                    trace requests not read
 test_bus_reset_during_trace_request                 lost request never
                                                     answered, port hangs
 test_bad_ip_checksum_is_discarded                   checksum verdict ignored
+test_frames_for_other_addresses_are_ignored         one byte of the IPv4 or ARP
+                                                    target address not compared
+test_other_icmp_frames_are_ignored                  ICMP checksum verdict
+                                                    ignored
 ==================================================  ===========================

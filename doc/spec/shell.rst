@@ -295,8 +295,12 @@ Wrappers
 --------
 
 The SRAM wrappers have the parameters DEPTH and WIDTH and the ports of the formats section. Read
-data appears one clock after a read enable and holds until the next read. The read-during-write
-behaviour is listed below.
+data appears one clock after a read enable and holds until the next read. With OUTPUT_REG set
+(default off) it passes one more register on the read port's clock, so it appears two clocks after
+the read enable and follows the unregistered data by exactly one clock. The FPGA set then
+instantiates DP16KD with REGMODE OUTREG, tied as yosys ties the inferred block, in 36-bit mode up
+to 512 words in a simple dual-port wrapper and in 18-bit or narrower modes otherwise, up to 16,384
+words. The read-during-write behaviour is listed below.
 
 ==============  =============================================================================
 Wrapper         Read during write
@@ -400,13 +404,23 @@ VREF pins, which is allowed because no bank with a link group uses a reference v
 Link Model
 ----------
 
-``model.link.serialize(samples, first_slot, drops, slips)`` turns antenna samples into the bit
-streams of both groups, one entry per bit period with bit p for data pair p and bit 4 for the
-frame pair, and a clock-present mask per group. A drop removes the forwarded clock for a whole
-number of clock cycles, and a slip removes it for exactly one sample period of one group.
+``model.link.serialize(samples, first_slot, drops, slips, outages)`` turns antenna samples into
+the bit streams of both groups, one entry per bit period with bit p for data pair p and bit 4 for
+the frame pair, and a clock-present mask per group. A drop removes the forwarded clock for a whole
+number of clock cycles, and a slip removes it for exactly one sample period of one group. An
+outage stops clock, frame and data of both groups for a number of sample periods, and the frame's
+slot count runs on through it, as at the sending end. The stopped time of an outage is not held in
+the streams. It is listed in ``gaps`` as a stream bit index and a number of bit times, which the
+bridge model and the testbench's pin driver insert. An outage of one group alone is a drop of
+that group's clock, because the other group still needs the samples of that time.
 
-``model.bridge.Bridge(...).run(bits_L, bits_R, masks)`` returns the slot blocks and the loss and
-check events. Besides slot, samples, link_ok and cut_short, a slot block gives the number of
+``model.bridge.Bridge(...).run(bits_L, bits_R, masks, gaps, resets)`` returns the slot blocks and
+the loss, check and reset events. A domain reset is given by its bit time, domain and length. A
+core, link or pin reset holds both crossings for its length (18 core clocks for a soft reset),
+drops the words in flight and retrains both groups, and a core or pin reset also restarts the
+bridge lost at slot 0. A link reset of a locked bridge gives a clock-lost loss event. Every reset
+gives a reset event at the bridge's output position, where the receiver model applies the outcome
+that the scheduler section gives for the domain. Besides slot, samples, link_ok and cut_short, a slot block gives the number of
 samples that the bridge emitted in it (count), which is below 15,360 only for a cut-short block
 and for the last block of a run. It follows the received bits of each group, the word alignment and write rules,
 and then the bridge cycle by cycle at the core clock period. It matches the RTL exactly on every
@@ -415,7 +429,9 @@ good sample, every loss event and every check event, with these exceptions:
 - the length of a substitute slot cut short by a relock, which depends on the clock phases,
 - the loss point of an underflow or overflow, which is known to within a few samples,
 - a link that comes up within about 16 samples of a slot start, where the first relock may fall
-  one slot later in one of the two.
+  one slot later in one of the two,
+- the loss point of a link reset, which the RTL places up to 4 samples earlier, because the
+  samples in the pointer synchronizers are dropped with the crossing.
 
 The time from a clock return to the start of word search is a model parameter (``up_bits``),
 made of 64 monitor cycles and the training time.

@@ -9,8 +9,8 @@ import pytest
 from host import protocol, registers, tables
 from host.registers import entry_address
 from hostbench import (ALL_DOMAINS, BUS, CORE, CORE_PERIOD_NS, ETH, HOST_IP, HOST_MAC,
-                       HOST_PORT, build, build_icarus, core_cycle_after, destination_frame,
-                       request_frame, run, shared_folder)
+                       HOST_PORT, RXC_PERIOD_NS, build, build_icarus, core_cycle_after,
+                       destination_frame, request_frame, run, shared_folder)
 from model import formats
 
 READY = (5, "release", ALL_DOMAINS)
@@ -78,6 +78,29 @@ def test_arp_and_register_batch(testbench, tmp_path):
     assert len(outcome.bus) == 7
 
 
+def test_frames_for_other_addresses_are_ignored(testbench, tmp_path):
+    # One address for each byte of the device's own that can differ
+    others = [bytes(protocol.DEVICE_IP[:position]) + bytes([protocol.DEVICE_IP[position] ^ 0x01])
+              + bytes(protocol.DEVICE_IP[position + 1:]) for position in range(4)]
+    batch = protocol.build_request(1, [protocol.write(registers.SCRATCH, 1)])
+    fragment = bytearray(request_frame(2, [protocol.write(registers.SCRATCH, 2)]))
+    fragment[20] |= 0x20
+    frames = [protocol.arp_request(HOST_MAC, HOST_IP, other) for other in others]
+    frames += [protocol.udp_frame(HOST_MAC, protocol.DEVICE_MAC, HOST_IP, other, HOST_PORT,
+                                  protocol.REG_PORT, batch) for other in others]
+    frames += [
+        protocol.add_fcs(bytes(fragment[:-4])),
+        protocol.arp_request(HOST_MAC, HOST_IP, protocol.DEVICE_IP),
+        request_frame(3, [protocol.read(registers.SCRATCH)]),
+    ]
+    outcome = run(testbench, tmp_path, frames, [READY, (8000, "end")], gap=400)
+
+    assert [reply.arp["tpa"] for reply in outcome.arp()] == [HOST_IP]
+    (datagram, operations), = replies(outcome)
+    assert datagram.sequence == 3 and operations[0].data == 0
+    assert [(entry[0], entry[1]) for entry in outcome.bus] == [(0, registers.SCRATCH)]
+
+
 def test_header_errors_and_duplicate(testbench, tmp_path):
     good = [protocol.write(registers.SCRATCH, 1)]
     frames = [
@@ -124,6 +147,37 @@ def test_bad_frames_are_counted_and_dropped(testbench, tmp_path):
     assert [datagram.sequence for datagram, _ in replies_seen] == [1, 3]
     operations = replies_seen[1][1]
     assert [item.data for item in operations] == [2, 1, 1, 0x1234]
+
+
+def batch_port_time_us(operations):
+    """Time a batch holds the register port, as the interface document states it."""
+    return 1.06 + 0.281 * operations
+
+
+def test_batch_port_time(testbench, tmp_path):
+    for operations in (1, 64):
+        frames = [request_frame(sequence, [protocol.read(registers.SCRATCH)] * operations)
+                  for sequence in range(1, 4)]
+        outcome = run(testbench, tmp_path / str(operations), frames, [READY, (6000, "end")],
+                      gap=12)
+        starts = outcome.times
+        assert len(starts) == 3
+        for earlier, later in zip(starts, starts[1:]):
+            assert abs((later - earlier) / 1000 - batch_port_time_us(operations)) < 0.05
+
+
+def test_batch_spacing_limit(testbench, tmp_path):
+    def answered(spacing_us):
+        frames = [request_frame(sequence, [protocol.read(registers.SCRATCH)] * 64)
+                  for sequence in range(1, 25)]
+        gap = int(spacing_us * 1000 / RXC_PERIOD_NS) - len(frames[0]) - 8
+        end = int(25 * spacing_us * 1000 / CORE_PERIOD_NS) + 3000
+        outcome = run(testbench, tmp_path / str(spacing_us), frames, [READY, (end, "end")],
+                      gap=gap)
+        return [datagram.sequence for datagram, _ in replies(outcome)]
+
+    assert answered(batch_port_time_us(64) + 0.5) == list(range(1, 25))
+    assert len(answered(16)) < 24
 
 
 def test_frames_that_overflow_the_buffer_are_dropped(testbench, tmp_path):

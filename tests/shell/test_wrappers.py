@@ -98,7 +98,8 @@ def test_wrapper_check_catches_late_read(tmp_path):
     for name in ("sram_sp", "sram_tdp", "cg_wrap"):
         shutil.copy(ASIC / f"{name}.sv", broken)
     text = (ASIC / "sram_sdp.sv").read_text()
-    text = text.replace("rd_data <= mem[rd_addr];", "rd_data <= mem[rd_addr ^ 1'b1];")
+    assert "read_word <= mem[rd_addr];" in text
+    text = text.replace("read_word <= mem[rd_addr];", "read_word <= mem[rd_addr ^ 1'b1];")
     (broken / "sram_sdp.sv").write_text(text)
     match = simulate(broken, "broken")
     assert int(match.group(1)) > 0

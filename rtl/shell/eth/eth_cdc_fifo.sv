@@ -3,8 +3,9 @@
 // ============================================================================
 
 module eth_cdc_fifo #(
-  parameter int DEPTH_LOG2 = 9,
-  parameter int WIDTH      = 36
+  parameter int DEPTH_LOG2  = 9,
+  parameter int WIDTH       = 36,
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -112,28 +113,37 @@ module eth_cdc_fifo #(
   // Read side
   // ==========================================================================
 
-  // The RAM output is slow, so the head of the FIFO is a register loaded from
-  // it. ram_valid marks a word waiting at the RAM output, and available a word
-  // not yet fetched, compared for both outcomes of the fetch so that no adder
-  // feeds it.
-  logic             ram_valid;
-  logic             to_output;
+  // The RAM uses its output register, so a word reaches ram_data two clocks
+  // after its fetch and is overwritten two clocks after the next one. Every
+  // fetched word is therefore moved into a small queue whose entry 0 is the
+  // FIFO head. A fetch claims a queue entry in advance and the pop returns it.
+  // A word holds its credit for four clocks, so four entries sustain one word
+  // a clock and two entries one word every two clocks. Both terms of the
+  // fetch are registers.
+
   logic             fetch;
+  logic             pop;
   logic             available;
+  logic [2:0]       credits;
+  logic [1:0]       fetch_age;
+  logic [2:0]       queue_count;
+  logic [WIDTH-1:0] queue [QUEUE_DEPTH];
   logic [WIDTH-1:0] ram_data;
 
-  assign rd_valid  = out_valid;
-  assign to_output = ram_valid && (!out_valid || rd_ready);
-  assign fetch     = available && (!ram_valid || to_output);
+  assign rd_valid = out_valid;
+  assign rd_data  = queue[0];
+  assign pop      = out_valid && rd_ready;
+  assign fetch    = available && credits != 3'd0;
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n)
     if (!rd_side_rst_n) begin
       rd_ptr       <= '0;
       rd_gray      <= '0;
       out_valid    <= 1'b0;
-      rd_data      <= '0;
-      ram_valid    <= 1'b0;
       available    <= 1'b0;
+      credits      <= 3'(QUEUE_DEPTH);
+      fetch_age    <= '0;
+      queue_count  <= '0;
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
       wr_ptr_seen  <= '0;
@@ -146,14 +156,29 @@ module eth_cdc_fifo #(
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
       end
-      ram_valid <= fetch || (ram_valid && !to_output);
       available <= fetch ? pointer_t'(rd_ptr + 1'b1) != wr_ptr_seen : rd_ptr != wr_ptr_seen;
+      credits   <= credits - 3'(fetch) + 3'(pop);
+      fetch_age <= {fetch_age[0], fetch};
 
-      if (to_output) begin
-        rd_data   <= ram_data;
-        out_valid <= 1'b1;
-      end else if (rd_ready) begin
-        out_valid <= 1'b0;
+      queue_count <= queue_count + 3'(fetch_age[1]) - 3'(pop);
+      out_valid   <= queue_count + 3'(fetch_age[1]) - 3'(pop) != 3'd0;
+    end
+
+  // Queue entries, shifted towards the head on a pop
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n)
+    if (!rd_side_rst_n) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+        queue[entry] <= '0;
+    end else begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (pop) begin
+          if (fetch_age[1] && 3'(entry + 1) == queue_count)
+            queue[entry] <= ram_data;
+          else if (entry < QUEUE_DEPTH - 1)
+            queue[entry] <= queue[entry + 1];
+        end else if (fetch_age[1] && 3'(entry) == queue_count) begin
+          queue[entry] <= ram_data;
+        end
       end
     end
 
@@ -161,7 +186,7 @@ module eth_cdc_fifo #(
   // Storage
   // ==========================================================================
 
-  sram_sdp_2c #(.DEPTH(DEPTH), .WIDTH(WIDTH)) storage (
+  sram_sdp_2c #(.DEPTH(DEPTH), .WIDTH(WIDTH), .OUTPUT_REG(1'b1)) storage (
     .wr_clk  (wr_clk),
     .wr_en   (write),
     .wr_addr (wr_ptr[DEPTH_LOG2-1:0]),

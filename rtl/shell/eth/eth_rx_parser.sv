@@ -1,5 +1,5 @@
 // ============================================================================
-// eth_rx_parser.sv : ARP, IPv4, UDP and register batch engine
+// eth_rx_parser.sv : ARP, ICMP echo, UDP and register batch engine
 // ============================================================================
 
 module eth_rx_parser #(
@@ -29,6 +29,15 @@ module eth_rx_parser #(
   output logic [31:0] reply_wdata,
   output logic [2:0]  reply_slot,
   output logic        reply_trace,
+  output logic        reply_echo,
+
+  output logic        echo_we,
+  output logic [3:0]  echo_addr,
+  output logic [31:0] echo_wdata,
+  output logic [15:0] echo_checksum,
+  output logic [15:0] echo_identifier,
+  output logic [15:0] echo_sequence,
+  output logic        echo_dropped,
 
   output logic        trace_start,
   output logic [22:0] trace_address,
@@ -64,11 +73,16 @@ module eth_rx_parser #(
 
   typedef enum logic [3:0] {
     WAIT_FRAME, HEADER, CHECK, MATCH, DECIDE, OPERATION, EXECUTE, WRITE_HIGH, WRITE_LOW, DRAIN,
-    TRACE_ARGUMENTS, TRACE_CHECK, TRACE_WAIT
+    TRACE_ARGUMENTS, TRACE_CHECK, TRACE_WAIT, ECHO_DATA, ECHO_CHECK
   } state_t;
 
   localparam int HISTORY = 8;
+
+  // Hardware type, protocol type, address lengths and operation of an
+  // Ethernet and IPv4 ARP request
+  localparam logic [63:0] ARP_FIELDS = 64'h0001_0800_0604_0001;
   localparam int TRACE_MAX_WORDS = 128;
+  localparam int ECHO_MAX_BYTES  = 64;
 
   state_t      state;
   logic [5:0]  index;
@@ -83,6 +97,10 @@ module eth_rx_parser #(
   logic [15:0] source_port;
   logic [15:0] destination_port;
   logic        arp_fields_good;
+  logic        arp_target;
+  logic        protocol_udp;
+  logic        protocol_icmp;
+  logic [15:0] ip_length;
   logic        ip_good;
   logic [19:0] checksum;
   logic [15:0] udp_length;
@@ -100,6 +118,11 @@ module eth_rx_parser #(
   logic        type_trace;
   logic        too_long;
   logic        length_bad;
+  logic        trace_shape_bad;
+  logic        no_operations;
+  logic        op_known;
+  logic        op_write;
+  logic        op_final;
 
   // Executed batches, kept with their replies so that a resend is answered
   // from here and never runs twice
@@ -113,12 +136,17 @@ module eth_rx_parser #(
   logic                     scan_valid;
   logic [2:0]               scan_slot;
   logic [3:0]               scan_step;
+  logic [3:0]               part_equal;
+  logic                     part_valid;
+  logic [2:0]               part_slot;
   logic                     match_duplicate;
   logic [2:0]               match_slot;
   logic                     batch_open;
 
   logic        trace_length_high;
   logic [7:0]  trace_length_low;
+  logic        trace_length_bad;
+  logic [15:0] expected_length;
 
   logic [6:0]  op_total;
   logic [6:0]  op_count;
@@ -126,9 +154,25 @@ module eth_rx_parser #(
   logic [2:0]  op_byte;
   logic [7:0]  op_code;
   logic [7:0]  op_status;
-  logic [31:0] op_result;
+  logic        op_read_done;
 
   logic        last_was_end;
+  logic        at_byte_41;
+  logic        at_byte_49;
+  logic        echo_frame;
+
+  // Echo request
+  logic        echo_request;
+  logic [15:0] echo_length;
+  logic        echo_too_long;
+  logic [15:0] request_checksum;
+  logic [2:0]  echo_step;
+  logic [16:0] label_sum;
+  logic [23:0] message_sum;
+  logic [23:0] verify_sum;
+  logic [16:0] verify_fold;
+  logic [16:0] reply_fold;
+  logic        header_sum_good;
 
   // The reply is addressed from the request's own fields, which stay still
   // because no frame is taken while a reply waits.
@@ -159,21 +203,44 @@ module eth_rx_parser #(
   assign folded_checksum = partial_fold[15:0] + 16'(partial_fold[16]);
 
   // The byte strobe fans out to most of the parser, so rx_ready is a
-  // decode of the state alone. Waiting for a reply to leave is a state.
+  // register. It is loaded from ready_next, which gives the next state's
+  // byte-taking decode from the current state and the few inputs that end a
+  // byte-taking state, so that the FIFO head does not pass through the whole
+  // next-state logic. Waiting for a reply to leave is a state.
+  function automatic logic takes_bytes(input state_t value);
+    return value == HEADER || value == OPERATION || value == TRACE_ARGUMENTS || value == DRAIN
+           || value == ECHO_DATA;
+  endfunction
+
+  logic ready_next;
+
   always_comb
     case (state)
-      HEADER:          rx_ready = 1'b1;
-      OPERATION:       rx_ready = 1'b1;
-      TRACE_ARGUMENTS: rx_ready = 1'b1;
-      DRAIN:           rx_ready = 1'b1;
-      default:         rx_ready = 1'b0;
+      WAIT_FRAME:      ready_next = !reply_pending && !arp_pending;
+      HEADER:          ready_next = !(rx_valid && (last || at_byte_49));
+      DECIDE:          ready_next = !frame_ended;
+      OPERATION:       ready_next = !(rx_valid && (last || op_byte == 3'd7));
+      WRITE_LOW:       ready_next = !last_was_end;
+      TRACE_ARGUMENTS: ready_next = !(rx_valid && (last || op_byte == 3'd7));
+      TRACE_CHECK:     ready_next = (trace_length_high || trace_length_bad || !trace_up) && !last_was_end;
+      TRACE_WAIT:      ready_next = ((!trace_up && !trace_start) || trace_done) && !last_was_end;
+      ECHO_DATA:       ready_next = !(rx_valid && last);
+      DRAIN:           ready_next = !(rx_valid && last);
+      default:         ready_next = 1'b0;
     endcase
 
+  // Flags for the bytes that end a header, set a byte ahead because index
+  // moves only on a taken byte
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       last_was_end <= 1'b0;
-    else if (take)
+      at_byte_41   <= 1'b0;
+      at_byte_49   <= 1'b0;
+    end else if (take) begin
       last_was_end <= last;
+      at_byte_41   <= !last && index == 6'd40;
+      at_byte_49   <= !last && index == 6'd48;
+    end
 
   // ==========================================================================
   // Reply buffer writes
@@ -181,15 +248,94 @@ module eth_rx_parser #(
 
   assign reply_we    = state == WRITE_HIGH || state == WRITE_LOW;
   assign reply_addr  = {reply_slot, op_count[5:0], state == WRITE_LOW};
-  assign reply_wdata = state == WRITE_HIGH ? {op_code, op_status, op_addr} : op_result;
+  // The bridge holds a read's data until the next operation ends, so the
+  // reply takes it from there instead of from a copy
+  assign reply_wdata = state == WRITE_HIGH ? {op_code, op_status, op_addr}
+                       : op_read_done ? op_rdata : op_wdata;
+
+  // ==========================================================================
+  // Echo unit
+  // ==========================================================================
+
+  // Data bytes are taken a cycle after the parser takes them, so the unit
+  // adds no logic behind the receive buffer. They are summed in 16-bit words
+  // and written to the echo buffer four to a word, with the last word padded
+  // with zeros. The unit is cleared whenever no echo request is in progress,
+  // seen a cycle late, which is early enough because the first data byte
+  // reaches the unit two cycles after the state is entered.
+  logic        echo_byte_valid;
+  logic [7:0]  echo_byte;
+  logic [23:0] echo_shift;
+  logic [6:0]  echo_left;
+  logic        echo_final;
+  logic [5:0]  echo_count;
+  logic [15:0] echo_pair;
+  logic        echo_pair_valid;
+  logic [23:0] echo_sum;
+  logic        echo_active;
+  logic [31:0] echo_word;
+
+  always_comb
+    case (echo_count[1:0])
+      2'd0:    echo_word = {echo_byte, 24'd0};
+      2'd1:    echo_word = {echo_shift[7:0], echo_byte, 16'd0};
+      2'd2:    echo_word = {echo_shift[15:0], echo_byte, 8'd0};
+      default: echo_word = {echo_shift[23:0], echo_byte};
+    endcase
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      echo_byte_valid <= 1'b0;
+      echo_byte       <= '0;
+      echo_shift      <= '0;
+      echo_left       <= '0;
+      echo_final      <= 1'b0;
+      echo_count      <= '0;
+      echo_pair       <= '0;
+      echo_pair_valid <= 1'b0;
+      echo_sum        <= '0;
+      echo_active     <= 1'b0;
+      echo_we         <= 1'b0;
+      echo_addr       <= '0;
+      echo_wdata      <= '0;
+    end else begin
+      echo_byte_valid <= take && state == ECHO_DATA;
+      echo_active     <= state == ECHO_DATA || state == ECHO_CHECK;
+      echo_byte       <= data;
+      echo_pair_valid <= 1'b0;
+      echo_we         <= 1'b0;
+
+      if (!echo_active) begin
+        echo_left  <= 7'(echo_length);
+        echo_final <= echo_length == 16'd1;
+        echo_count <= '0;
+        echo_sum   <= '0;
+      end else begin
+        if (echo_pair_valid)
+          echo_sum <= echo_sum + 24'(echo_pair);
+
+        if (echo_byte_valid && echo_left != '0 && !echo_too_long) begin
+          echo_shift      <= {echo_shift[15:0], echo_byte};
+          echo_left       <= echo_left - 1'b1;
+          echo_final      <= echo_left == 7'd2;
+          echo_count      <= echo_count + 1'b1;
+          echo_pair       <= echo_count[0] ? {echo_shift[7:0], echo_byte} : {echo_byte, 8'h00};
+          echo_pair_valid <= echo_count[0] || echo_final;
+          echo_we         <= echo_count[1:0] == 2'd3 || echo_final;
+          echo_addr       <= echo_count[5:2];
+          echo_wdata      <= echo_word;
+        end
+      end
+    end
 
   // ==========================================================================
   // Batch history
   // ==========================================================================
 
   // The keys sit in a small RAM and are compared one entry a cycle in the
-  // MATCH state, which costs 9 cycles a batch instead of 8 wide comparators.
-  // At most one entry matches, because a repeat is never filed again.
+  // MATCH state, which costs 10 cycles a batch instead of 8 wide comparators.
+  // Each key is compared in 16-bit parts that are registered before they are
+  // combined. At most one entry matches, because a repeat is never filed again.
   assign request_key = {source_ip, source_port, app_sequence};
 
   // The key is filed a cycle after the decision, from fields that stay still
@@ -201,7 +347,7 @@ module eth_rx_parser #(
       history_write <= 1'b0;
       history_slot  <= '0;
     end else begin
-      history_write <= state == DECIDE && is_ipv4 && ip_good && magic_good && to_reg_port
+      history_write <= state == DECIDE && is_ipv4 && ip_good && protocol_udp && magic_good && to_reg_port
                        && type_register && !too_long && !length_bad && !match_duplicate;
       history_slot  <= history_head;
     end
@@ -218,10 +364,17 @@ module eth_rx_parser #(
       scan_key   <= '0;
       scan_valid <= 1'b0;
       scan_slot  <= '0;
+      part_equal <= '0;
+      part_valid <= 1'b0;
+      part_slot  <= '0;
     end else begin
       scan_key   <= history_key[scan_step[2:0]];
       scan_valid <= history_valid[scan_step[2:0]] && state == MATCH && !scan_step[3];
       scan_slot  <= scan_step[2:0];
+      for (int part = 0; part < 4; part++)
+        part_equal[part] <= scan_key[16*part +: 16] == request_key[16*part +: 16];
+      part_valid <= scan_valid;
+      part_slot  <= scan_slot;
     end
 
   // ==========================================================================
@@ -293,6 +446,7 @@ module eth_rx_parser #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state               <= WAIT_FRAME;
+      rx_ready            <= 1'b0;
       index               <= '0;
       window              <= '0;
       source_mac          <= '0;
@@ -300,6 +454,27 @@ module eth_rx_parser #(
       source_port         <= '0;
       destination_port    <= '0;
       arp_fields_good     <= 1'b0;
+      arp_target          <= 1'b0;
+      protocol_udp        <= 1'b0;
+      protocol_icmp       <= 1'b0;
+      echo_frame          <= 1'b0;
+      ip_length           <= '0;
+      reply_echo          <= 1'b0;
+      echo_request        <= 1'b0;
+      echo_length         <= '0;
+      echo_too_long       <= 1'b0;
+      request_checksum    <= '0;
+      echo_step           <= '0;
+      label_sum           <= '0;
+      message_sum         <= '0;
+      verify_sum          <= '0;
+      verify_fold         <= '0;
+      reply_fold          <= '0;
+      header_sum_good     <= 1'b0;
+      echo_checksum       <= '0;
+      echo_identifier     <= '0;
+      echo_sequence       <= '0;
+      echo_dropped        <= 1'b0;
       ip_good             <= 1'b0;
       checksum            <= '0;
       udp_length          <= '0;
@@ -315,6 +490,11 @@ module eth_rx_parser #(
       type_trace          <= 1'b0;
       too_long            <= 1'b0;
       length_bad          <= 1'b0;
+      trace_shape_bad     <= 1'b0;
+      no_operations       <= 1'b0;
+      op_known            <= 1'b0;
+      op_write            <= 1'b0;
+      op_final            <= 1'b0;
       history_valid       <= '0;
       scan_step           <= '0;
       history_head        <= '0;
@@ -326,6 +506,8 @@ module eth_rx_parser #(
       trace_words         <= '0;
       trace_length_high   <= 1'b0;
       trace_length_low    <= '0;
+      trace_length_bad    <= 1'b0;
+      expected_length     <= '0;
       match_duplicate     <= 1'b0;
       checksum_good       <= 1'b0;
       match_slot          <= '0;
@@ -335,7 +517,7 @@ module eth_rx_parser #(
       op_byte             <= '0;
       op_code             <= '0;
       op_status           <= '0;
-      op_result           <= '0;
+      op_read_done        <= 1'b0;
       op_start            <= 1'b0;
       op_we               <= 1'b0;
       op_addr             <= '0;
@@ -347,9 +529,13 @@ module eth_rx_parser #(
       arp_pending         <= 1'b0;
       arp_mac             <= '0;
       arp_ip              <= '0;
-    end else begin
-      op_start    <= 1'b0;
-      trace_start <= 1'b0;
+    end else begin : step
+      state_t next_state;
+
+      next_state = state;
+      op_start     <= 1'b0;
+      trace_start  <= 1'b0;
+      echo_dropped <= 1'b0;
 
       if (batch_open && reply_pending)
         batch_open <= 1'b0;
@@ -371,7 +557,7 @@ module eth_rx_parser #(
 
         WAIT_FRAME:
           if (!reply_pending && !arp_pending)
-            state <= HEADER;
+            next_state = HEADER;
 
         // --------------------------------------------------------------------
         // Ethernet, ARP, IPv4, UDP and application headers
@@ -388,24 +574,73 @@ module eth_rx_parser #(
                 is_ipv4 <= shifted[15:0] == 16'h0800;
                 is_arp  <= shifted[15:0] == 16'h0806;
               end
-              6'd14: ip_good <= data == 8'h45;
-              6'd21: begin
-                arp_fields_good <= shifted == 64'h0001_0800_0604_0001;
-                if (shifted[13:0] != '0)
+              6'd14: begin
+                ip_good         <= data == 8'h45;
+                arp_fields_good <= data == ARP_FIELDS[63:56];
+              end
+              6'd15: if (data != ARP_FIELDS[55:48]) arp_fields_good <= 1'b0;
+              6'd16: if (data != ARP_FIELDS[47:40]) arp_fields_good <= 1'b0;
+              6'd17: begin
+                ip_length <= shifted[15:0];
+                if (data != ARP_FIELDS[39:32])
+                  arp_fields_good <= 1'b0;
+              end
+              6'd18: if (data != ARP_FIELDS[31:24]) arp_fields_good <= 1'b0;
+              6'd19: if (data != ARP_FIELDS[23:16]) arp_fields_good <= 1'b0;
+              6'd20: begin
+                if (data != ARP_FIELDS[15:8])
+                  arp_fields_good <= 1'b0;
+                if (data[5:0] != '0)
                   ip_good <= 1'b0;
               end
-              6'd23: if (data != 8'd17) ip_good <= 1'b0;
+              6'd21: begin
+                if (data != ARP_FIELDS[7:0])
+                  arp_fields_good <= 1'b0;
+                if (data != '0)
+                  ip_good <= 1'b0;
+              end
+              6'd23: begin
+                protocol_udp  <= data == 8'd17;
+                protocol_icmp <= data == 8'd1;
+              end
+              6'd24: begin
+                echo_length <= ip_length - 16'd28;
+                echo_frame  <= is_ipv4 && protocol_icmp;
+              end
               6'd27: arp_mac <= shifted[47:0];
               6'd29: source_ip <= shifted[31:0];
-              6'd31: arp_ip <= shifted[31:0];
-              6'd33: if (shifted[31:0] != IP_ADDRESS) ip_good <= 1'b0;
-              6'd35: source_port <= shifted[15:0];
+              6'd30: if (data != IP_ADDRESS[31:24]) ip_good <= 1'b0;
+              6'd31: begin
+                arp_ip <= shifted[31:0];
+                if (data != IP_ADDRESS[23:16])
+                  ip_good <= 1'b0;
+              end
+              6'd32: if (data != IP_ADDRESS[15:8]) ip_good <= 1'b0;
+              6'd33: if (data != IP_ADDRESS[7:0]) ip_good <= 1'b0;
+              6'd34: begin
+                echo_request  <= data == 8'd8;
+                echo_too_long <= echo_length > 16'(ECHO_MAX_BYTES) && ip_length >= 16'd28;
+              end
+              6'd35: begin
+                source_port <= shifted[15:0];
+                if (data != 8'd0)
+                  echo_request <= 1'b0;
+              end
               6'd37: begin
+                request_checksum <= shifted[15:0];
                 destination_port <= shifted[15:0];
                 to_reg_port      <= shifted[15:0] == REG_PORT;
                 to_trace_port    <= shifted[15:0] == TRACE_PORT;
               end
-              6'd39: udp_length <= shifted[15:0];
+              6'd38: arp_target <= data == IP_ADDRESS[31:24];
+              6'd39: begin
+                udp_length      <= shifted[15:0];
+                echo_identifier <= shifted[15:0];
+                if (data != IP_ADDRESS[23:16])
+                  arp_target <= 1'b0;
+              end
+              6'd40: if (data != IP_ADDRESS[15:8]) arp_target <= 1'b0;
+              6'd41: echo_sequence <= shifted[15:0];
               6'd43: magic_good <= shifted[15:0] == APP_MAGIC;
               6'd44: begin
                 type_register <= data == TYPE_REG_REQUEST;
@@ -416,19 +651,24 @@ module eth_rx_parser #(
             endcase
 
 
-            if (index == 6'd41 && is_arp) begin
-              if (arp_fields_good && shifted[31:0] == IP_ADDRESS)
+            if (at_byte_41 && echo_frame) begin
+              if (!last)
+                next_state = ECHO_DATA;
+              else
+                next_state = WAIT_FRAME;
+            end else if (at_byte_41 && is_arp) begin
+              if (arp_fields_good && arp_target && data == IP_ADDRESS[7:0])
                 arp_pending <= 1'b1;
               if (!last)
-                state <= DRAIN;
+                next_state = DRAIN;
               else
-                state <= WAIT_FRAME;
-            end else if (index == 6'd49) begin
+                next_state = WAIT_FRAME;
+            end else if (at_byte_49) begin
               app_count   <= shifted[15:0];
               frame_ended <= last;
-              state       <= CHECK;
+              next_state   = CHECK;
             end else if (last) begin
-              state <= WAIT_FRAME;
+              next_state = WAIT_FRAME;
             end
           end
 
@@ -437,43 +677,48 @@ module eth_rx_parser #(
         // from registers
         // --------------------------------------------------------------------
         CHECK: begin
-          state           <= MATCH;
+          next_state       = MATCH;
           checksum_good   <= folded_checksum == 16'hFFFF;
           too_long        <= app_count > 16'(MAX_OPS);
-          length_bad      <= udp_length != 16'd16 + {app_count[12:0], 3'b000};
+          expected_length <= 16'd16 + {app_count[12:0], 3'b000};
+          trace_shape_bad <= app_count != 16'd2 || udp_length != 16'd24;
+          no_operations   <= app_count[6:0] == '0;
+          op_final        <= app_count[6:0] == 7'd1;
           scan_step       <= '0;
           match_duplicate <= 1'b0;
         end
 
-        // Entry scan_step is read in this cycle and compared in the next
+        // Entry scan_step is read in this cycle and decided two cycles later
         MATCH: begin
-          ip_good   <= ip_good && checksum_good;
-          scan_step <= scan_step + 1'b1;
-          if (scan_valid && scan_key == request_key) begin
+          ip_good    <= ip_good && checksum_good;
+          length_bad <= udp_length != expected_length;
+          scan_step  <= scan_step + 1'b1;
+          if (part_valid && &part_equal) begin
             match_duplicate <= 1'b1;
-            match_slot      <= scan_slot;
+            match_slot      <= part_slot;
           end
-          if (scan_step == 4'd8)
-            state <= DECIDE;
+          if (scan_step == 4'd9)
+            next_state = DECIDE;
         end
 
         DECIDE: begin
           reply_count <= '0;
           reply_trace <= 1'b0;
+          reply_echo  <= 1'b0;
           if (frame_ended)
-            state <= WAIT_FRAME;
+            next_state = WAIT_FRAME;
           else
-            state <= DRAIN;
-          if (is_ipv4 && ip_good && magic_good) begin
+            next_state = DRAIN;
+          if (is_ipv4 && ip_good && protocol_udp && magic_good) begin
             if (to_trace_port && type_trace) begin
               reply_type  <= TYPE_TRACE_REPLY;
               reply_trace <= 1'b1;
-              if (app_count != 16'd2 || udp_length != 16'd24 || frame_ended) begin
+              if (trace_shape_bad || frame_ended) begin
                 reply_pending <= 1'b1;
                 reply_status  <= REPLY_MALFORMED;
               end else begin
                 op_byte <= '0;
-                state   <= TRACE_ARGUMENTS;
+                next_state = TRACE_ARGUMENTS;
               end
             end else if (to_reg_port && type_register) begin
               reply_type <= TYPE_REG_REPLY;
@@ -498,13 +743,13 @@ module eth_rx_parser #(
                 ops_left            <= app_count[6:0];
                 op_count            <= '0;
                 op_byte             <= '0;
-                if (app_count[6:0] == '0) begin
+                if (no_operations) begin
                   reply_pending <= 1'b1;
                 end else if (frame_ended) begin
                   reply_pending <= 1'b1;
                   reply_status  <= REPLY_MALFORMED;
                 end else begin
-                  state <= OPERATION;
+                  next_state = OPERATION;
                 end
               end
             end
@@ -517,29 +762,32 @@ module eth_rx_parser #(
         OPERATION:
           if (take) begin
             op_byte <= op_byte + 1'b1;
-            if (op_byte == 3'd0)
-              op_code <= data;
+            if (op_byte == 3'd0) begin
+              op_code  <= data;
+              op_known <= data == OP_READ || data == OP_WRITE;
+              op_write <= data == OP_WRITE;
+            end
             if (op_byte == 3'd3)
               op_addr <= shifted[15:0];
             if (op_byte == 3'd7) begin
-              op_wdata  <= shifted[31:0];
-              op_result <= shifted[31:0];
-              op_we     <= op_code == OP_WRITE;
-              if (op_code != OP_READ && op_code != OP_WRITE) begin
+              op_wdata     <= shifted[31:0];
+              op_read_done <= 1'b0;
+              op_we        <= op_write;
+              if (!op_known) begin
                 op_status <= OP_BAD_OP;
-                state     <= WRITE_HIGH;
+                next_state = WRITE_HIGH;
               end else if (!bridge_up) begin
                 op_status <= OP_RESET;
-                state     <= WRITE_HIGH;
+                next_state = WRITE_HIGH;
               end else begin
                 op_start <= 1'b1;
-                state    <= EXECUTE;
+                next_state = EXECUTE;
               end
             end else if (last) begin
               reply_pending <= 1'b1;
               reply_status  <= REPLY_MALFORMED;
               reply_count   <= 16'(op_count);
-              state         <= WAIT_FRAME;
+              next_state     = WAIT_FRAME;
             end
           end
 
@@ -547,33 +795,34 @@ module eth_rx_parser #(
           if (op_done) begin
             op_status <= op_err ? OP_BUS_ERROR : OP_OK;
             if (!op_we)
-              op_result <= op_rdata;
-            state <= WRITE_HIGH;
+              op_read_done <= 1'b1;
+            next_state = WRITE_HIGH;
           end else if (!bridge_up && !op_start) begin
             op_status <= OP_RESET;
-            state     <= WRITE_HIGH;
+            next_state = WRITE_HIGH;
           end
 
         WRITE_HIGH:
-          state <= WRITE_LOW;
+          next_state = WRITE_LOW;
 
         WRITE_LOW: begin
           op_count <= op_count + 1'b1;
           ops_left <= ops_left - 1'b1;
-          if (ops_left == 7'd1) begin
+          op_final <= ops_left == 7'd2;
+          if (op_final) begin
             reply_pending <= 1'b1;
             reply_count   <= 16'(op_total);
             if (last_was_end)
-              state <= WAIT_FRAME;
+              next_state = WAIT_FRAME;
             else
-              state <= DRAIN;
+              next_state = DRAIN;
           end else if (last_was_end) begin
             reply_pending <= 1'b1;
             reply_status  <= REPLY_MALFORMED;
             reply_count   <= 16'(op_count + 1'b1);
-            state         <= WAIT_FRAME;
+            next_state     = WAIT_FRAME;
           end else begin
-            state <= OPERATION;
+            next_state = OPERATION;
           end
         end
 
@@ -595,27 +844,27 @@ module eth_rx_parser #(
 
             if (op_byte == 3'd7) begin
               trace_length_low <= data;
-              state            <= TRACE_CHECK;
+              trace_length_bad <= data == 8'd0 || data > 8'(TRACE_MAX_WORDS);
+              next_state        = TRACE_CHECK;
             end else if (last) begin
               reply_pending <= 1'b1;
               reply_status  <= REPLY_MALFORMED;
-              state         <= WAIT_FRAME;
+              next_state     = WAIT_FRAME;
             end
           end
 
         TRACE_CHECK:
-          if (trace_length_high || trace_length_low == 8'd0
-              || trace_length_low > 8'(TRACE_MAX_WORDS) || !trace_up) begin
+          if (trace_length_high || trace_length_bad || !trace_up) begin
             reply_pending <= 1'b1;
             reply_status  <= trace_up ? REPLY_MALFORMED : REPLY_TRACE_BUSY;
             if (last_was_end)
-              state <= WAIT_FRAME;
+              next_state = WAIT_FRAME;
             else
-              state <= DRAIN;
+              next_state = DRAIN;
           end else begin
             trace_words <= trace_length_low;
             trace_start <= 1'b1;
-            state       <= TRACE_WAIT;
+            next_state   = TRACE_WAIT;
           end
 
         // A reset of the crossing loses the request, which is then refused
@@ -624,26 +873,80 @@ module eth_rx_parser #(
             reply_pending <= 1'b1;
             reply_status  <= REPLY_TRACE_BUSY;
             if (last_was_end)
-              state <= WAIT_FRAME;
+              next_state = WAIT_FRAME;
             else
-              state <= DRAIN;
+              next_state = DRAIN;
           end else if (trace_done) begin
             reply_pending <= 1'b1;
             reply_status  <= trace_status;
             reply_count   <= 16'(trace_count);
             if (last_was_end)
-              state <= WAIT_FRAME;
+              next_state = WAIT_FRAME;
             else
-              state <= DRAIN;
+              next_state = DRAIN;
           end
+
+        // --------------------------------------------------------------------
+        // ICMP echo request
+        // --------------------------------------------------------------------
+
+        // The echo unit below takes the data bytes. Bytes after the IPv4
+        // length are padding and the FCS.
+        ECHO_DATA:
+          if (take && last) begin
+            echo_step  <= '0;
+            next_state = ECHO_CHECK;
+          end
+
+        // The message sums are added and folded over four cycles, then the
+        // request is answered or dropped
+        ECHO_CHECK: begin
+          echo_step <= echo_step + 1'b1;
+          case (echo_step)
+            3'd0: begin
+              label_sum       <= 17'(echo_identifier) + 17'(echo_sequence);
+              header_sum_good <= folded_checksum == 16'hFFFF;
+            end
+            3'd1: message_sum <= echo_sum + 24'(label_sum);
+            3'd2: begin
+              verify_sum <= message_sum + 24'h0800 + 24'(request_checksum);
+              reply_fold <= 17'(message_sum[15:0]) + 17'(message_sum[23:16]);
+            end
+            3'd3: begin
+              verify_fold   <= 17'(verify_sum[15:0]) + 17'(verify_sum[23:16]);
+              echo_checksum <= ~(reply_fold[15:0] + 16'(reply_fold[16]));
+            end
+            default: begin
+              next_state = WAIT_FRAME;
+              if (is_ipv4 && ip_good && header_sum_good && echo_request) begin
+                if (echo_too_long) begin
+                  echo_dropped <= 1'b1;
+                end else if (echo_left == '0
+                             && verify_fold[15:0] + 16'(verify_fold[16]) == 16'hFFFF) begin
+                  reply_pending <= 1'b1;
+                  reply_echo    <= 1'b1;
+                  reply_trace   <= 1'b0;
+                  reply_count   <= echo_length;
+                end
+              end
+            end
+          endcase
+        end
 
         DRAIN:
           if (take && last)
-            state <= WAIT_FRAME;
+            next_state = WAIT_FRAME;
 
         default:
-          state <= WAIT_FRAME;
+          next_state = WAIT_FRAME;
       endcase
+
+`ifndef SYNTHESIS
+      if (ready_next != takes_bytes(next_state))
+        $error("eth_rx_parser: ready_next disagrees with the next state");
+`endif
+      state    <= next_state;
+      rx_ready <= ready_next;
     end
 
 endmodule

@@ -29,6 +29,10 @@ module eth_tx #(
   input  logic [15:0] reply_sequence,
   input  logic [15:0] reply_count,
   input  logic        reply_trace,
+  input  logic        reply_echo,
+  input  logic [15:0] echo_checksum,
+  input  logic [15:0] echo_identifier,
+  input  logic [15:0] echo_sequence,
   output logic        reply_sent,
   output logic [6:0]  reply_raddr,
   input  logic [31:0] reply_rdata,
@@ -46,6 +50,9 @@ module eth_tx #(
 
   localparam logic [19:0] FIXED_SUM = 20'h4500 + 20'h4000 + 20'h4011
                                       + 20'(IP_ADDRESS[31:16]) + 20'(IP_ADDRESS[15:0]);
+
+  // An echo reply carries protocol 1 in place of 17
+  localparam logic [19:0] ECHO_FIXED_SUM = FIXED_SUM - 20'd16;
 
   typedef enum logic [3:0] {
     IDLE, FETCH, SETUP, SUM, LOAD, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP, DROP, DISCARD
@@ -72,14 +79,23 @@ module eth_tx #(
   logic [15:0] ip_length;
   logic [15:0] identification;
   logic [15:0] report_sequence;
+  logic [16:0] address_sum;
+  logic [19:0] length_sum;
+  logic        echo;
+  logic [6:0]  echo_bytes;
+  logic [19:0] field_sum;
   logic [19:0] header_sum;
   logic [15:0] header_checksum;
   logic [16:0] partial_fold;
-  logic [5:0]  byte_index;
-  logic [5:0]  header_end;
+  logic [5:0]  header_left;
+  logic        header_last;
+  logic        payload_present;
+  logic        word_last;
   logic [1:0]  byte_in_word;
   logic [7:0]  words_left;
   logic [4:0]  pad_left;
+  logic        pad_present;
+  logic        pad_last;
   logic [6:0]  read_index;
   logic [1:0]  word_number;
   logic [31:0] payload;
@@ -117,8 +133,8 @@ module eth_tx #(
     else
       reply_word <= reply_rdata;
 
-  assign load_word = (state == HEADER && byte_index == header_end && payload_words != '0)
-                     || (state == PAYLOAD && byte_in_word == 2'd3 && words_left != 8'd1);
+  assign load_word = (state == HEADER && header_last && payload_present)
+                     || (state == PAYLOAD && byte_in_word == 2'd3 && !word_last);
 
   always_comb
     if (kind == KIND_REPLY)
@@ -203,7 +219,7 @@ module eth_tx #(
     udp_bytes[20] = 8'h40;
     udp_bytes[21] = 8'h00;
     udp_bytes[22] = 8'd64;
-    udp_bytes[23] = 8'd17;
+    udp_bytes[23] = echo ? 8'd1 : 8'd17;
     udp_bytes[24] = header_checksum[15:8];
     udp_bytes[25] = header_checksum[7:0];
     udp_bytes[26] = IP_ADDRESS[31:24];
@@ -214,12 +230,14 @@ module eth_tx #(
     udp_bytes[31] = destination_ip[23:16];
     udp_bytes[32] = destination_ip[15:8];
     udp_bytes[33] = destination_ip[7:0];
-    udp_bytes[34] = source_port[15:8];
-    udp_bytes[35] = source_port[7:0];
-    udp_bytes[36] = destination_port[15:8];
-    udp_bytes[37] = destination_port[7:0];
-    udp_bytes[38] = udp_length[15:8];
-    udp_bytes[39] = udp_length[7:0];
+    udp_bytes[34] = echo ? 8'd0 : source_port[15:8];
+    udp_bytes[35] = echo ? 8'd0 : source_port[7:0];
+    udp_bytes[36] = echo ? echo_checksum[15:8] : destination_port[15:8];
+    udp_bytes[37] = echo ? echo_checksum[7:0] : destination_port[7:0];
+    udp_bytes[38] = echo ? echo_identifier[15:8] : udp_length[15:8];
+    udp_bytes[39] = echo ? echo_identifier[7:0] : udp_length[7:0];
+    udp_bytes[40] = echo ? echo_sequence[15:8] : 8'd0;
+    udp_bytes[41] = echo ? echo_sequence[7:0] : 8'd0;
     udp_bytes[42] = APP_MAGIC[15:8];
     udp_bytes[43] = APP_MAGIC[7:0];
     udp_bytes[44] = app_type;
@@ -271,25 +289,33 @@ module eth_tx #(
     arp_bytes[41] = destination_ip[7:0];
   end
 
-  // The 64-way byte select is split over two registered stages, eight bytes
-  // a group, so fetch_index runs two bytes ahead of the wire.
+  // The 64-way byte select is split over three registered stages of four
+  // ways each, so fetch_index runs three bytes ahead of the wire.
   logic [5:0] fetch_index;
-  logic [2:0] fetch_group;
-  logic [7:0] group_byte [8];
+  logic [3:0] quad_select;
+  logic [1:0] block_select;
+  logic [7:0] quad_byte [16];
+  logic [7:0] block_byte [4];
   logic [7:0] header_byte_next;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fetch_group      <= '0;
+      quad_select      <= '0;
+      block_select     <= '0;
       header_byte_next <= '0;
-      for (int g = 0; g < 8; g++)
-        group_byte[g] <= '0;
+      for (int quad = 0; quad < 16; quad++)
+        quad_byte[quad] <= '0;
+      for (int block = 0; block < 4; block++)
+        block_byte[block] <= '0;
     end else begin
-      fetch_group      <= fetch_index[5:3];
-      header_byte_next <= group_byte[fetch_group];
-      for (int g = 0; g < 8; g++)
-        group_byte[g] <= kind == KIND_ARP ? arp_bytes[{3'(g), fetch_index[2:0]}]
-                                          : udp_bytes[{3'(g), fetch_index[2:0]}];
+      quad_select      <= fetch_index[5:2];
+      block_select     <= quad_select[3:2];
+      header_byte_next <= block_byte[block_select];
+      for (int quad = 0; quad < 16; quad++)
+        quad_byte[quad] <= kind == KIND_ARP ? arp_bytes[{4'(quad), fetch_index[1:0]}]
+                                            : udp_bytes[{4'(quad), fetch_index[1:0]}];
+      for (int block = 0; block < 4; block++)
+        block_byte[block] <= quad_byte[{2'(block), quad_select[1:0]}];
     end
 
   assign header_byte = header_byte_next;
@@ -319,14 +345,23 @@ module eth_tx #(
       ip_length        <= '0;
       identification   <= '0;
       report_sequence  <= '0;
+      address_sum      <= '0;
+      length_sum       <= '0;
+      echo             <= 1'b0;
+      echo_bytes       <= '0;
+      field_sum        <= '0;
       header_sum       <= '0;
       header_checksum  <= '0;
-      byte_index       <= '0;
+      header_left      <= '0;
+      header_last      <= 1'b0;
+      payload_present  <= 1'b0;
+      word_last        <= 1'b0;
       fetch_index      <= '0;
-      header_end       <= '0;
       byte_in_word     <= '0;
       words_left       <= '0;
       pad_left         <= '0;
+      pad_present      <= 1'b0;
+      pad_last         <= 1'b0;
       read_index       <= '0;
       word_number      <= '0;
       payload          <= '0;
@@ -402,11 +437,14 @@ module eth_tx #(
         // Header fields
         // --------------------------------------------------------------------
         SETUP: begin
-          state <= SUM;
+          state      <= SUM;
+          echo       <= kind == KIND_REPLY && reply_echo;
+          echo_bytes <= reply_count[6:0];
           case (kind)
             KIND_REPORT: payload_words <= 8'(record_length);
             KIND_EVENT:  payload_words <= 8'd2;
-            KIND_REPLY:  payload_words <= reply_trace ? reply_count[7:0] : {reply_count[6:0], 1'b0};
+            KIND_REPLY:  payload_words <= reply_echo  ? 8'((reply_count[6:0] + 7'd3) >> 2)
+                                        : reply_trace ? reply_count[7:0] : {reply_count[6:0], 1'b0};
             default:     payload_words <= 8'd0;
           endcase
 
@@ -437,55 +475,70 @@ module eth_tx #(
         SUM: begin
           state      <= LOAD;
           udp_length <= 16'd16 + {6'd0, payload_words, 2'b00};
-          ip_length  <= 16'd36 + {6'd0, payload_words, 2'b00};
-          header_sum <= FIXED_SUM + 20'd36 + 20'({payload_words, 2'b00}) + 20'(identification)
-                        + 20'(destination_ip[31:16]) + 20'(destination_ip[15:0]);
+          ip_length  <= echo ? 16'd28 + 16'(echo_bytes) : 16'd36 + {6'd0, payload_words, 2'b00};
+          address_sum <= 17'(destination_ip[31:16]) + 17'(destination_ip[15:0]);
         end
 
-        // Padding to 60 bytes after 42 ARP bytes, or 50 header bytes and 4 a word
+        // Padding to 60 bytes after 42 ARP bytes, or after 42 echo or 50 UDP
+        // header bytes and 4 a word
         LOAD: begin
           state           <= PREAMBLE;
           step            <= '0;
-          byte_index      <= '0;
+          header_last     <= 1'b0;
+          payload_present <= payload_words != '0;
+          word_last       <= payload_words == 8'd1;
           fetch_index     <= '0;
           read_index      <= '0;
           word_number     <= '0;
           words_left      <= payload_words;
           crc             <= '1;
-          header_checksum <= ~(partial_fold[15:0] + 16'(partial_fold[16]));
+          length_sum      <= (echo ? ECHO_FIXED_SUM : FIXED_SUM) + 20'(ip_length);
           if (kind == KIND_ARP) begin
-            header_end <= 6'd42;
-            pad_left   <= 5'd18;
+            header_left <= 6'd41;
+            pad_left    <= 5'd18;
+            pad_present <= 1'b1;
+          end else if (echo) begin
+            header_left <= 6'd41;
+            pad_left    <= payload_words > 8'd4 ? 5'd0 : 5'(5'd18 - {payload_words[2:0], 2'b00});
+            pad_present <= payload_words < 8'd5;
           end else begin
-            header_end <= 6'd50;
+            header_left <= 6'd49;
             pad_left    <= payload_words > 8'd2 ? 5'd0 : 5'(5'd10 - {payload_words[2:0], 2'b00});
+            pad_present <= payload_words < 8'd3;
           end
+          // Every padding run is at least two bytes long
+          pad_last <= 1'b0;
         end
 
         // --------------------------------------------------------------------
         // Wire
         // --------------------------------------------------------------------
+        // The header checksum is summed and folded over the preamble, well
+        // before its bytes are fetched at header byte 21
         PREAMBLE: begin
-          tx_en   <= 1'b1;
-          if (step >= 4'd6)
+          tx_en           <= 1'b1;
+          field_sum       <= length_sum + 20'(identification);
+          header_sum      <= field_sum + 20'(address_sum);
+          header_checksum <= ~(partial_fold[15:0] + 16'(partial_fold[16]));
+          if (step >= 4'd5)
             fetch_index <= fetch_index + 1'b1;
           tx_data <= step == 4'd7 ? 8'hD5 : 8'h55;
           step    <= step + 1'b1;
           if (step == 4'd7) begin
-            state      <= HEADER;
-            step       <= '0;
-            byte_index <= 6'd1;
+            state <= HEADER;
+            step  <= '0;
           end
         end
 
         HEADER: begin
           tx_data     <= header_byte;
-          byte_index  <= byte_index + 1'b1;
+          header_left <= header_left - 1'b1;
+          header_last <= header_left == 6'd1;
           fetch_index <= fetch_index + 1'b1;
-          if (byte_index == header_end) begin
-            if (payload_words != '0)
+          if (header_last) begin
+            if (payload_present)
               state <= PAYLOAD;
-            else if (pad_left != '0)
+            else if (pad_present)
               state <= PAD;
             else
               state <= FCS;
@@ -498,8 +551,9 @@ module eth_tx #(
           byte_in_word <= byte_in_word + 1'b1;
           if (byte_in_word == 2'd3) begin
             words_left <= words_left - 1'b1;
-            if (words_left == 8'd1) begin
-              if (pad_left != '0)
+            word_last  <= words_left == 8'd2;
+            if (word_last) begin
+              if (pad_present)
                 state <= PAD;
               else
                 state <= FCS;
@@ -510,7 +564,8 @@ module eth_tx #(
         PAD: begin
           tx_data  <= 8'h00;
           pad_left <= pad_left - 1'b1;
-          if (pad_left == 5'd1)
+          pad_last <= pad_left == 5'd2;
+          if (pad_last)
             state <= FCS;
         end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// pucch_eth.sv : host Ethernet port, UDP protocol and MDIO
+// pucch_eth.sv : host Ethernet port, UDP protocol, ping and MDIO
 // ============================================================================
 
 module pucch_eth #(
@@ -177,6 +177,16 @@ module pucch_eth #(
   logic [31:0] reply_wdata;
   logic [2:0]  reply_slot;
   logic        reply_trace;
+  logic        reply_echo;
+  logic        echo_we;
+  logic [3:0]  echo_addr;
+  logic [31:0] echo_wdata;
+  logic [31:0] echo_rdata;
+  logic [31:0] echo_word;
+  logic [15:0] echo_checksum;
+  logic [15:0] echo_identifier;
+  logic [15:0] echo_sequence;
+  logic        echo_dropped;
   logic [6:0]  reply_raddr;
   logic [31:0] reply_rdata;
   logic [31:0] batch_rdata;
@@ -231,6 +241,14 @@ module pucch_eth #(
     .reply_wdata       (reply_wdata),
     .reply_slot        (reply_slot),
     .reply_trace       (reply_trace),
+    .reply_echo        (reply_echo),
+    .echo_we           (echo_we),
+    .echo_addr         (echo_addr),
+    .echo_wdata        (echo_wdata),
+    .echo_checksum     (echo_checksum),
+    .echo_identifier   (echo_identifier),
+    .echo_sequence     (echo_sequence),
+    .echo_dropped      (echo_dropped),
     .trace_start       (trace_start),
     .trace_address     (trace_address),
     .trace_words       (trace_words),
@@ -258,8 +276,11 @@ module pucch_eth #(
     .host_port         (host_port)
   );
 
-  // One reply slot for each batch the parser remembers
-  sram_sdp #(.DEPTH(1024), .WIDTH(32)) reply_buffer (
+  // One reply slot for each batch the parser remembers. Both reply RAMs use
+  // their output registers, because a block RAM read without one takes most
+  // of an eth_clk period. The transmitter reads a word four cycles before it
+  // is needed, so the extra cycle is free.
+  sram_sdp #(.DEPTH(1024), .WIDTH(32), .OUTPUT_REG(1'b1)) reply_buffer (
     .clk     (eth_clk),
     .wr_en   (reply_we),
     .wr_addr (reply_waddr),
@@ -269,18 +290,21 @@ module pucch_eth #(
     .rd_data (batch_rdata)
   );
 
-  // Both RAM outputs are registered before the select, because a block RAM
-  // output alone takes most of an eth_clk period. The transmitter reads a
-  // word four cycles before it is needed, so the extra cycle is free.
-  logic [31:0] batch_word;
-  logic [31:0] trace_word;
+  // Echo data of one ping, read with the same two-clock latency
+  sram_sdp #(.DEPTH(16), .WIDTH(32)) echo_buffer (
+    .clk     (eth_clk),
+    .wr_en   (echo_we),
+    .wr_addr (echo_addr),
+    .wr_data (echo_wdata),
+    .rd_en   (1'b1),
+    .rd_addr (reply_raddr[3:0]),
+    .rd_data (echo_rdata)
+  );
 
-  always_ff @(posedge eth_clk) begin
-    batch_word <= batch_rdata;
-    trace_word <= trace_rdata;
-  end
+  always_ff @(posedge eth_clk)
+    echo_word <= echo_rdata;
 
-  assign reply_rdata = reply_trace ? trace_word : batch_word;
+  assign reply_rdata = reply_trace ? trace_rdata : reply_echo ? echo_word : batch_rdata;
 
   eth_reg_bridge bridge (
     .eth_clk    (eth_clk),
@@ -475,7 +499,7 @@ module pucch_eth #(
   // Trace word buffer
   // ==========================================================================
 
-  sram_sdp_2c #(.DEPTH(128), .WIDTH(32)) trace_word_buffer (
+  sram_sdp_2c #(.DEPTH(128), .WIDTH(32), .OUTPUT_REG(1'b1)) trace_word_buffer (
     .wr_clk  (core_clk),
     .wr_en   (trace_word_we),
     .wr_addr (trace_word_index),
@@ -527,7 +551,9 @@ module pucch_eth #(
     .record_malformed    (stat_record_malformed)
   );
 
-  eth_cdc_fifo #(.DEPTH_LOG2(9), .WIDTH(36)) report_buffer (
+  // The transmitter sends a report word every four clocks, so two queue
+  // entries are enough. Only a dropped record drains more slowly.
+  eth_cdc_fifo #(.DEPTH_LOG2(9), .WIDTH(36), .QUEUE_DEPTH(2)) report_buffer (
     .wr_clk    (core_clk),
     .wr_rst_n  (bus_rst_n),
     .wr_valid  (report_write_valid),
@@ -570,6 +596,10 @@ module pucch_eth #(
     .reply_sequence    (reply_sequence),
     .reply_count       (reply_count),
     .reply_trace       (reply_trace),
+    .reply_echo        (reply_echo),
+    .echo_checksum     (echo_checksum),
+    .echo_identifier   (echo_identifier),
+    .echo_sequence     (echo_sequence),
     .reply_sent        (reply_sent),
     .reply_raddr       (reply_raddr),
     .reply_rdata       (reply_rdata),
@@ -585,7 +615,13 @@ module pucch_eth #(
   // Receive counters into core_clk
   // ==========================================================================
 
-  // Each counter steps by one, so its Gray code crosses on two flops.
+  // Each counter steps by one, so its Gray code crosses on two flops. Echo
+  // requests longer than the echo buffer are counted on eth_clk and added to
+  // the MAC's dropped frames.
+  logic [15:0] echo_drop_count;
+  logic [15:0] echo_drop_gray;
+  logic [15:0] echo_drop_meta;
+  logic [15:0] echo_drop_sync;
   logic [15:0] rx_good_gray;
   logic [15:0] rx_crc_error_gray;
   logic [15:0] rx_dropped_gray;
@@ -619,8 +655,19 @@ module pucch_eth #(
       rx_dropped_gray   <= to_gray(rx_dropped);
     end
 
+  always_ff @(posedge eth_clk or negedge eth_rst_n)
+    if (!eth_rst_n) begin
+      echo_drop_count <= '0;
+      echo_drop_gray  <= '0;
+    end else begin
+      echo_drop_count <= echo_drop_count + 16'(echo_dropped);
+      echo_drop_gray  <= to_gray(echo_drop_count);
+    end
+
   always_ff @(posedge core_clk or negedge bus_rst_n)
     if (!bus_rst_n) begin
+      echo_drop_meta    <= '0;
+      echo_drop_sync    <= '0;
       good_meta         <= '0;
       good_sync         <= '0;
       crc_error_meta    <= '0;
@@ -637,9 +684,11 @@ module pucch_eth #(
       crc_error_sync    <= crc_error_meta;
       dropped_meta      <= rx_dropped_gray;
       dropped_sync      <= dropped_meta;
+      echo_drop_meta    <= echo_drop_gray;
+      echo_drop_sync    <= echo_drop_meta;
       stat_rx_good      <= from_gray(good_sync);
       stat_rx_crc_error <= from_gray(crc_error_sync);
-      stat_rx_dropped   <= from_gray(dropped_sync);
+      stat_rx_dropped   <= from_gray(dropped_sync) + from_gray(echo_drop_sync);
     end
 
   // ==========================================================================

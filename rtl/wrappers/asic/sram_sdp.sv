@@ -4,7 +4,8 @@
 
 module sram_sdp #(
     parameter int DEPTH = 512,
-    parameter int WIDTH = 36
+    parameter int WIDTH = 36,
+    parameter bit OUTPUT_REG = 1'b0
 ) (
     input  logic                     clk,
     input  logic                     wr_en,
@@ -16,6 +17,7 @@ module sram_sdp #(
 );
 
     logic [WIDTH-1:0] mem [DEPTH];
+    logic [WIDTH-1:0] read_word;
 
     always_ff @(posedge clk) begin
         if (wr_en)
@@ -26,12 +28,20 @@ module sram_sdp #(
     // the model returns X there to make a caller that relies on it visible
     always_ff @(posedge clk) begin
         if (rd_en) begin
-            rd_data <= mem[rd_addr];
+            read_word <= mem[rd_addr];
 `ifndef SYNTHESIS
             if (wr_en && wr_addr == rd_addr)
-                rd_data <= 'x;
+                read_word <= 'x;
 `endif
         end
+    end
+
+    // Output register
+    if (OUTPUT_REG) begin : g_output_reg
+        always_ff @(posedge clk)
+            rd_data <= read_word;
+    end else begin : g_no_output_reg
+        assign rd_data = read_word;
     end
 
 endmodule

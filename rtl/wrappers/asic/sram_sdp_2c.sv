@@ -4,7 +4,8 @@
 
 module sram_sdp_2c #(
     parameter int DEPTH = 512,
-    parameter int WIDTH = 36
+    parameter int WIDTH = 36,
+    parameter bit OUTPUT_REG = 1'b0
 ) (
     input  logic                     wr_clk,
     input  logic                     wr_en,
@@ -17,6 +18,7 @@ module sram_sdp_2c #(
 );
 
     logic [WIDTH-1:0] mem [DEPTH];
+    logic [WIDTH-1:0] read_word;
 
     always_ff @(posedge wr_clk) begin
         if (wr_en)
@@ -25,7 +27,15 @@ module sram_sdp_2c #(
 
     always_ff @(posedge rd_clk) begin
         if (rd_en)
-            rd_data <= mem[rd_addr];
+            read_word <= mem[rd_addr];
+    end
+
+    // Output register
+    if (OUTPUT_REG) begin : g_output_reg
+        always_ff @(posedge rd_clk)
+            rd_data <= read_word;
+    end else begin : g_no_output_reg
+        assign rd_data = read_word;
     end
 
 endmodule

@@ -4,7 +4,8 @@
 
 module sram_sp #(
     parameter int DEPTH = 512,
-    parameter int WIDTH = 36
+    parameter int WIDTH = 36,
+    parameter bit OUTPUT_REG = 1'b0
 ) (
     input  logic                     clk,
     input  logic                     en,
@@ -15,6 +16,7 @@ module sram_sp #(
 );
 
     logic [WIDTH-1:0] mem [DEPTH];
+    logic [WIDTH-1:0] read_word;
 
     // A write cycle leaves rdata unchanged, as the compiled macro does
     always_ff @(posedge clk) begin
@@ -22,8 +24,16 @@ module sram_sp #(
             if (we)
                 mem[addr] <= wdata;
             else
-                rdata <= mem[addr];
+                read_word <= mem[addr];
         end
+    end
+
+    // Output register
+    if (OUTPUT_REG) begin : g_output_reg
+        always_ff @(posedge clk)
+            rdata <= read_word;
+    end else begin : g_no_output_reg
+        assign rdata = read_word;
     end
 
 endmodule

@@ -4,7 +4,8 @@
 
 module sram_tdp #(
     parameter int DEPTH = 1024,
-    parameter int WIDTH = 18
+    parameter int WIDTH = 18,
+    parameter bit OUTPUT_REG = 1'b0
 ) (
     input  logic                     clk,
 
@@ -22,6 +23,8 @@ module sram_tdp #(
 );
 
     logic [WIDTH-1:0] mem [DEPTH];
+    logic [WIDTH-1:0] a_read_word;
+    logic [WIDTH-1:0] b_read_word;
 
     // Port A
     always_ff @(posedge clk) begin
@@ -29,10 +32,10 @@ module sram_tdp #(
             if (a_we)
                 mem[a_addr] <= a_wdata;
             else
-                a_rdata <= mem[a_addr];
+                a_read_word <= mem[a_addr];
 `ifndef SYNTHESIS
             if (!a_we && b_en && b_we && a_addr == b_addr)
-                a_rdata <= 'x;
+                a_read_word <= 'x;
 `endif
         end
     end
@@ -43,12 +46,23 @@ module sram_tdp #(
             if (b_we)
                 mem[b_addr] <= b_wdata;
             else
-                b_rdata <= mem[b_addr];
+                b_read_word <= mem[b_addr];
 `ifndef SYNTHESIS
             if (!b_we && a_en && a_we && a_addr == b_addr)
-                b_rdata <= 'x;
+                b_read_word <= 'x;
 `endif
         end
+    end
+
+    // Output registers
+    if (OUTPUT_REG) begin : g_output_reg
+        always_ff @(posedge clk) begin
+            a_rdata <= a_read_word;
+            b_rdata <= b_read_word;
+        end
+    end else begin : g_no_output_reg
+        assign a_rdata = a_read_word;
+        assign b_rdata = b_read_word;
     end
 
 `ifndef SYNTHESIS

@@ -136,3 +136,150 @@ the batch history, and the trace word buffer takes one.
 Not checked here: the RGMII pin timing with the real DDR cells, hold times,
 and the crossings' routed delays, which belong to the full flow. The seeds
 other than 1 were run on the run 18 netlist only.
+
+## Runs 21 to 29
+
+The RAM reads of run 20 were removed by an output-register option in the
+SRAM wrappers (OUTPUT_REG, default off). The FPGA wrappers instantiate
+DP16KD with REGMODE OUTREG when it is set, because yosys 0.69 never maps a
+following flip-flop into the block. Its ECP5 memory library has no output
+register option, and a test synthesis showed the flip-flop left in the
+fabric. nextpnr 0.11.1 does time the register. A 512 x 36 block read into a
+flip-flop gave 4.85 ns clock to output without it and 0.84 ns with it, and
+with separate write and read clocks the 36-bit mode's port A outputs were
+timed on the read clock (0.86 ns). The instantiated blocks were compared pin
+for pin with the blocks that yosys infers for the same shapes, and the
+default-off netlists of every wrapper were compared with those of the
+previous wrappers and found identical (tests/host/test_sram_output_reg.py
+keeps the first check).
+
+The reply and trace word buffers now use the output register in place of the
+fabric register after them, so the transmitter sees the same cycles. The two
+FIFOs move every fetched word into a small queue at their read side, because
+with the extra cycle a word at the RAM output is overwritten two clocks after
+the next fetch. Four entries keep the receive buffer at one byte a clock, and
+two are enough for the report buffer.
+
+With the RAMs gone, the limit moved into the fabric. Each later run removed
+the reported path and was placed again on seeds 1 to 4 from run 24 on. The
+transmitter got flags for the last header byte and the last payload word, a
+three-cycle header checksum and a three-stage header select. The parser got
+flags for the operation code, the last operation, the trace length and the
+datagram length, a history compare in 16-bit parts registered before they are
+combined (10 cycles a batch instead of 9), per-byte checks of the ARP fields
+and of both IPv4 destination addresses, and a registered rx_ready loaded from
+a short next-state decode. A simulation assertion checks that decode against
+the full next state in every host test.
+
+| Run | Change                                          | eth_clk seeds 1/2/3/4 (MHz)   | rgmii_rxc (MHz) | core_clk (MHz) | TRELLIS_COMB |
+|-----|-------------------------------------------------|-------------------------------|-----------------|----------------|--------------|
+| 21  | run 20 netlist placed again                     | 139.02                        | 192.75          | 145.90         | 3,404        |
+| 22  | output registers, four-entry FIFO queues        | 150.44                        | 181.49          | 149.41         | 3,696        |
+| 23  | last-header-byte and last-word flags            | 153.02                        | 187.34          | 154.18         | 3,752        |
+| 24  | operation flags, history compare in parts       | 166.61 / 142.27 / 164.10 / 148.50 | 179.28      | 149.19         | 3,708        |
+| 25  | two-entry report queue                          | 154.80 / 159.2 / 164.9 / 152.0 | 187.58         | 145.99         | 3,494        |
+| 26  | rx_ready registered from the next state         | 164.31 / 166.2 / 166.2 / 150.4 | 199.04         | 148.50         | 3,541        |
+| 27  | trace and datagram length checks a cycle early  | 152.44 / 152.4 / 162.4 / 157.5 | 179.18         | 149.66         | 3,563        |
+| 28  | short ready_next decode                         | 159.01 / 162.9 / 157.8 / 164.5 | 159.85         | 153.61         | 3,534        |
+| 29  | checksum in three cycles, three-stage header select, per-byte address checks | 168.18 / 167.2 / 163.2 / 163.4 | 170.18 | 142.37 | 3,545 |
+
+The rgmii_rxc and core_clk columns are seed 1. Over seeds 2 to 4 of run 29,
+rgmii_rxc reached 168.6 MHz to 181.6 MHz and core_clk 140.5 MHz to
+158.0 MHz. Run 29 reports this on seed 1.
+
+    Info: Max frequency for clock 'rgmii_rxc': 170.18 MHz (PASS at 166.25 MHz)
+    Info: Max frequency for clock  'core_clk': 142.37 MHz (PASS at 61.00 MHz)
+    Info: Max frequency for clock   'eth_clk': 168.18 MHz (PASS at 166.25 MHz)
+    Info: 1.86 ns logic, 4.09 ns routing
+
+The worst eth_clk path of run 29 runs from a parser register through five
+LUTs into the enable of another parser register, with two thirds of its
+delay in routing. On seeds 3 and 4 the worst paths end in the transmitter's
+prefetch and in the parser's operation registers.
+
+The result against run 20 is given in the next table.
+
+| Figure                          | Run 20   | Run 29   |
+|---------------------------------|----------|----------|
+| eth_clk, seed 1 (MHz)           | 139.02   | 168.18   |
+| eth_clk, seeds 2, 3, 4 (MHz)    | not run  | 167.2, 163.2, 163.4 |
+| rgmii_rxc, seed 1 (MHz)         | 192.75   | 170.18   |
+| core_clk, seed 1 (MHz)          | 145.90   | 142.37   |
+| pucch_eth TRELLIS_COMB          | 3,404    | 3,545    |
+| pucch_eth TRELLIS_FF            | 2,600    | 2,733    |
+| pucch_eth DP16KD                | 5        | 5        |
+| pucch_regs TRELLIS_COMB, Fmax   | 913, 177.84 MHz | 913, 177.84 MHz |
+
+eth_clk and rgmii_rxc meet 166.25 MHz on the committed seed 1 and on seed 2,
+and eth_clk misses by up to 1.9 percent on seeds 3 and 4. The two blocks use
+4,458 LUTs and 5 EBRs. The slot scheduler and release unit take 8,259 LUTs
+and 4 EBRs (runs/scheduler-ooc.md), so the line shared by the four (4,500
+LUTs, 10 EBRs) is exceeded by 8,217 LUTs and 9 of its EBRs are used.
+
+Not checked here: the output register on hardware, in particular that the
+36-bit mode registers both halves on the read clock as nextpnr times it, the
+RGMII pin timing with the real DDR cells, hold times, and the crossings'
+routed delays. The default-off netlists were compared once, on nine shapes,
+and that comparison is not a test.
+
+## Runs 30 to 32
+
+Run 30 adds the ICMP echo responder. The parser leaves the header at byte 41
+for an echo data state, an echo unit in the parser takes each data byte a
+cycle after the parser and fills a 16 x 32 echo buffer, and the transmitter
+takes the ICMP fields into its header tables. Two flags mark the last header
+bytes one byte ahead, and the transmitter's padding got flags of its own,
+because both comparisons had moved onto the worst paths of the first echo
+builds. On four of seeds 2 to 7 the worst path then ran from the parser's
+state into the echo unit, whose clearing was decoded from the state. Run 31
+registers that decode and lets the reply take a read's data from the
+bridge, which holds it, instead of from a 32-bit copy. A test added after run
+31 showed that its too-long flag also counted echo requests whose IPv4 length
+is below 28 in ETH_RX_DROPPED. Run 32 corrects the flag. Writing it as a
+compare of the IPv4 length with 92 first gave 136.7 to 149.2 MHz on seeds 1 to
+7 (mean 144.5 MHz), so run 32 keeps the compare of the data length and adds
+the lower bound as a second term.
+
+| Run | Change                                        | eth_clk seeds 1 to 7 (MHz)                       | mean  | rgmii_rxc seeds 1 to 7 (MHz)                   | TRELLIS_COMB |
+|-----|-----------------------------------------------|--------------------------------------------------|-------|------------------------------------------------|--------------|
+| 29  | before the echo responder                     | 168.18, 167.2, 163.2, 163.4, 147.4, 153.4, 163.9 | 161.0 | 170.2, 181.6, 168.6, 171.1, 172.1, 173.3, 185.4 | 3,545        |
+| 30  | echo responder                                | 171.17, 159.8, 153.4, 143.0, 143.6, 142.8, 144.1 | 151.1 | 189.8, 172.0, 188.0, 199.2, 175.8, 189.8, 193.8 | 4,305        |
+| 31  | registered echo clearing, no read data copy   | 163.08, 153.2, 159.7, 154.8, 168.2, 151.5, 145.6 | 156.6 | 201.0, 184.7, 194.3, 184.0, 186.0, 194.3, 188.5 | 4,258        |
+| 32  | too-long flag without the short lengths       | 150.31, 156.7, 156.0, 154.6, 154.6, 163.0, 158.2 | 156.2 | 191.9, 188.4, 184.1, 180.8, 189.5, 185.5, 193.5 | 4,281        |
+
+Two further variants of run 30 were built from copies of the RTL. One
+registered the transport header bytes per frame instead of selecting them in
+the header tables (152.6, 154.6, 164.9 and 159.7 MHz on seeds 1 to 4), and the
+same with the changes of run 31 gave 149.0, 156.0, 151.1, 148.5, 161.3 and
+148.2 MHz on seeds 1 to 6. Neither is better than run 31 on average, and they
+were not kept. Run 31 was kept over run 30 because it removes the path that
+ended most of run 30's worst seeds and is 5.5 MHz faster on average, although
+run 30 happens to meet on seed 1. Run 32 is the committed RTL and reports
+this on seed 1.
+
+    Info: Max frequency for clock 'rgmii_rxc': 191.94 MHz (PASS at 166.25 MHz)
+    Info: Max frequency for clock  'core_clk': 152.60 MHz (PASS at 61.00 MHz)
+    ERROR: Max frequency for clock   'eth_clk': 150.31 MHz (FAIL at 166.25 MHz)
+    Info: 1.66 ns logic, 4.99 ns routing
+
+The worst paths of run 32 start at the receive buffer's head or at a parser
+register and end in parser registers, four to six LUTs deep with about 70
+percent routing. The head fans out to the byte window, the header field
+compares and the echo unit. The resources of run 32 are given in the next
+table.
+
+| Block      | TRELLIS_COMB | TRELLIS_FF | DP16KD | TRELLIS_DPR16X4 |
+|------------|--------------|------------|--------|-----------------|
+| pucch_eth  | 4,281        | 3,174      | 5      | 26              |
+| pucch_regs | 913          | 386        | 0      | 0               |
+
+The two blocks use 5,194 LUTs and 5 EBRs. With the slot scheduler and release
+unit the shared line of 4,500 LUTs is exceeded by 8,953 LUTs, and 9 of its 10
+EBRs are used. The echo buffer sits in LUT RAM.
+
+With the echo responder, eth_clk misses 166.25 MHz on every one of seeds 1 to
+7 of run 32, by 9.6 percent on the committed seed 1 and by 2.0 percent at
+best, so it stays a listed miss. 125 MHz closes on every seed. rgmii_rxc
+and core_clk meet on every seed. Not checked here, as for run 29: the output
+register on hardware, the RGMII pin timing, hold times and the crossings'
+routed delays.
