@@ -38,6 +38,9 @@ rtl/subsystem/estimator/est_setup.sv
 rtl/subsystem/estimator/est_store.sv
 rtl/subsystem/estimator/est_core.sv
 rtl/subsystem/estimator/pucch_estimator.sv
+rtl/subsystem/estimator/est_scale.sv
+rtl/subsystem/estimator/est_smooth_core.sv
+rtl/subsystem/estimator/pucch_estimator_smooth.sv
 rtl/subsystem/combiner/combiner_fifo.sv
 rtl/subsystem/combiner/combiner_rotator.sv
 rtl/subsystem/combiner/combiner_butterfly.sv
@@ -51,6 +54,8 @@ rtl/subsystem/handoff/handoff_buffer.sv
 rtl/subsystem/combiner/combiner_top.sv
 rtl/subsystem/decoder/decoder_rm.sv
 rtl/subsystem/decoder/decoder_loader.sv
+rtl/subsystem/decoder/decoder_pe.sv
+rtl/subsystem/decoder/decoder_sort.sv
 rtl/subsystem/decoder/decoder_core.sv
 rtl/subsystem/decoder/decoder_output.sv
 rtl/subsystem/decoder/pucch_decoder.sv

@@ -79,6 +79,16 @@ def read_table(table=TABLE):
     return rows
 
 
+def read_equivalent(table=TABLE):
+    """Reasons of the faults shown to be equivalent, by id. They stay listed and are not run."""
+    path = table.with_name(table.stem + "_equivalent.tsv")
+    if not path.exists():
+        return {}
+    with path.open() as handle:
+        return {row["id"]: row["reason"] for row in csv.DictReader(
+            (line for line in handle if not line.startswith("#")), delimiter="\t")}
+
+
 def write_table(rows, table=TABLE):
     table.parent.mkdir(parents=True, exist_ok=True)
     with table.open("w") as handle:
@@ -162,7 +172,16 @@ def run(args):
     if not rows:
         sys.exit("run: the fault table is empty")
     missed = []
+    equivalent = read_equivalent(args.table)
     for row in rows:
+        if row["id"] in equivalent:
+            if locate((ROOT / row["file"]).read_text().split("\n"), row) is None:
+                print(f"{row['id']}: line lost in {row['file']}: {row['anchor']}")
+                missed.append(row["id"])
+            else:
+                print(f"{row['id']}: {row['file']} {row['operator']}: equivalent, not run: "
+                      f"{equivalent[row['id']]}")
+            continue
         copy = ROOT / "build" / "mutants" / row["id"]
         make_copy(copy)
         path = copy / row["file"]

@@ -22,25 +22,28 @@ C       case A with one user replaced by a 4-symbol user ending at   15 codeword
 Budget
 ------
 
-The budget is split over the steps below. The decoder line is 36,000 dec_clk cycles at 92.16 MHz.
+The budget is split over the steps below. The decoder line is 23,000 dec_clk cycles at 61.44 MHz
+(374 us).
 
 ================================================================  =========
 Step                                                              Budget
 ================================================================  =========
 Deserializer, deskew and bridge (64 samples of skew at most)      2 us
 Last symbol through CP removal and FFT into the grid              40 us
-Estimation and combining of the first finishing user              10 us
-Decoding of every finishing user back to back                     390 us
+Estimation and combining of the first finishing user              25 us
+Decoding of every finishing user back to back (23,000 cycles)     374 us
 Report of the last user, behind one 1,518-byte frame on the wire  15 us
-Margin                                                            43 us
+Margin                                                            44 us
 Total                                                             500 us
 ================================================================  =========
 
-The back end finishes all 16 items of a full slot within 100 us (4,608 core clocks), so the
-decoder never waits after its first codeword. The decoder therefore has about 2,250 cycles for a
-codeword of N = 512 in case A and 4,500 cycles for N = 1,024 in case B, including the record load
-and the result output. The decoder's cycle count, derived from its parallelism and sort depth, is
-given with the decoder.
+The decoder never waits after its first codeword as long as the back end finishes each user in
+less time than the decoder takes for one. The decoder therefore has about 1,400 cycles for a
+codeword of N = 512 in case A and 2,800 cycles for N = 1,024 in case B, including the record load
+and the result output. The node decoder needs 18,928 cycles for case A and 20,143 cycles for
+case B back to back, as given with the decoder. The back end's load is counted in PRB-users, and
+the admission cap of 18 PRB-users a slot, derived with the scheduler, keeps the worst admissible
+slot inside the bound.
 
 A decoded result is released only after the boundary check of its last slot has passed, about
 2 us after the slot ends. In case C the short user is decoded first, held until the check, and

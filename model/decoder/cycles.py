@@ -2,7 +2,8 @@
 # cycles.py : dec_clk cycle count of the decoder RTL
 # ============================================================================
 
-from . import construction
+from . import construction, polar, reed_muller
+from .construction import INFO
 
 
 # ============================================================================
@@ -14,48 +15,77 @@ PARAM_STEPS       = 7
 WAIT_STEP         = 1
 WALK_TAIL         = 4    # last table read to first stream cycle
 FLUSH_TAIL        = 4    # last soft bit to publish
-PUBLISH_TO_CORE   = 3    # publish to the first core cycle
+PUBLISH_TO_CORE   = 4    # publish to the first core cycle
 CORE_TO_TRACE     = 3    # final path choice to the first traceback read
+CORE_RESTART      = 3    # final path choice to the next block's first step
 TRACE_TAIL        = 3    # traceback end to the first result word
 RAM_OP_DRAIN      = 3
-PAIR_STEP         = 1    # stage-2 f before the four leaves of a node
+REGISTER_SETTLE   = 1    # operand register of a register step
+LIST_READ         = 1    # node list read after the first step
+NODE_STEPS        = 3    # candidates, compare, rank and gather
+GENERAL_FILL      = 2    # codeword and cost steps of a general node
 RM_BASIS_ROWS     = 33
-RM_PIPELINE       = 13
+RM_PIPELINE       = 9    # loader cycles around decoder_rm, and the core's start
 LANES             = 4
+TABLE_WORDS       = 512  # table 0, two entries a word
+WALK_QUEUE        = 4    # judged table words
 
 
-def ctz(value):
-    return (value & -value).bit_length() - 1
+def step_cycles(stage):
+    """Cycles of one f or g step at a stage, which makes 2^(stage-1) LLRs a path."""
+    return (1 << (stage - 3)) + (RAM_OP_DRAIN if stage >= 5 else REGISTER_SETTLE)
 
 
 # ============================================================================
 # Core schedule
 # ============================================================================
 
+def node_list(code):
+    """Nodes with a non-frozen leaf, in order, with their score cycles."""
+    nodes = []
+    for node in range(code.n // 4):
+        types = [int(t) for t in code.bit_type[4 * node:4 * node + 4]]
+        if not any(types):
+            continue
+        kind = polar.node_kind(types)
+        info = sum(1 for t in types if t == INFO)
+        score = (1 << info) + GENERAL_FILL if kind == polar.GEN else 1
+        nodes.append((node, score, info))
+    return nodes
+
+
 def core_schedule(code):
     """Cycles of one segment in the list core, and the cycles that read the channel buffer."""
     n = code.n_log2
-    size = code.n
-    info = set(code.info_positions)
     cycle = 0
     reads = []
-    for node in range(size // 4):
-        if node == 0:
-            ops = [(s, False) for s in range(n, 2, -1)]
+
+    def step(stage):
+        nonlocal cycle
+        if stage == n:
+            reads.extend(range(cycle, cycle + (1 << (n - 3))))
+        cycle += step_cycles(stage)
+
+    step(n)
+    cycle += LIST_READ
+
+    previous = None
+    last_info = 0
+    for node, score, info in node_list(code):
+        if previous is None:
+            if node >> (n - 3) & 1:
+                step(n)
+            top = n - 1
         else:
-            top = 3 + ctz(node)
-            ops = [(top, True)] + [(s, False) for s in range(top - 1, 2, -1)]
-        for stage, _ in ops:
-            groups = 1 << (stage - 3)
-            if stage == n:
-                reads.extend(range(cycle, cycle + groups))
-            if stage == 3:
-                reads.append(cycle)
-            cycle += groups + (RAM_OP_DRAIN if stage >= 5 else 0)
-        cycle += PAIR_STEP
-        for leaf in range(4):
-            cycle += 2 if 4 * node + leaf in info else 1
-    return cycle + 1, reads
+            top = 3 + ((previous ^ node).bit_length() - 1)
+            step(top)
+            top -= 1
+        for stage in range(top, 2, -1):
+            step(stage)
+        cycle += score + NODE_STEPS
+        previous = node
+        last_info = info
+    return cycle + last_info + 1, reads
 
 
 # ============================================================================
@@ -65,46 +95,54 @@ def core_schedule(code):
 def walk_cycles(walk, target, start, busy):
     """First stream cycle after a construction walk that begins at cycle start.
 
-    Mirrors the loader: a table read, a registered candidate with a skid
-    register behind it, and a flag write that waits while the core reads the
-    channel buffer.
+    Mirrors the loader: table reads of two entries, a registered read word
+    that is judged in the next cycle and queued, one entry taken a cycle, a
+    read issued only while the queue has room for every read in flight, and
+    a flag write that waits while the core reads the channel buffer.
     """
     def taken(entry):
         return entry < len(walk) and walk[entry]
 
     cycle = start
-    next_entry = 0
+    next_word = 0
     read = False
-    candidate = None
-    skid = None
+    raw = None
+    queue = []
+    pending = [True, True]
     chosen = 0
     in_flight = [False] * (WALK_TAIL - 2)
     while True:
         if chosen == target and not any(in_flight):
             return cycle + 1, True
-        if (next_entry >= 1024 and not read and candidate is None and skid is None
+        if (next_word >= TABLE_WORDS and not read and raw is None and not queue
                 and not any(in_flight)):
             return cycle + 1, False
 
-        take = candidate is not None and taken(candidate) and chosen < target
+        pick_high = pick_low = both = False
+        if queue:
+            word = queue[0]
+            pick_high = pending[0] and taken(2 * word)
+            pick_low = pending[1] and taken(2 * word + 1) and not pick_high
+            both = pick_high and pending[1] and taken(2 * word + 1)
+        take = (pick_high or pick_low) and chosen < target
         accept = take and cycle not in busy
-        advance = candidate is None or not take or accept
-        issue = (next_entry < 1024 and skid is None and not (read and not advance)
-                 and chosen < target)
+        pop = bool(queue) and (not take or (accept and not both))
+        issue = (next_word < TABLE_WORDS and chosen < target
+                 and len(queue) + int(read) + int(raw is not None) < WALK_QUEUE)
 
-        arriving = next_entry - 1 if read else None
-        if advance:
-            if skid is not None:
-                candidate, skid = skid, arriving
-            else:
-                candidate = arriving
-        elif read:
-            skid = arriving
+        if pop:
+            queue.pop(0)
+            pending = [True, True]
+        elif accept:
+            pending[0] = False
+        if raw is not None:
+            queue.append(raw)
+        raw = next_word - 1 if read else None
         if accept:
             chosen += 1
         in_flight = [accept] + in_flight[:-1]
         read = issue
-        next_entry += int(issue)
+        next_word += int(issue)
         cycle += 1
 
 
@@ -136,12 +174,15 @@ def reed_muller_cycles(payload_bits, coded_bits):
     stream_start = HEADER_TO_PARAM + PARAM_STEPS + WAIT_STEP
     rotate = (-coded_bits) % 32
     start = max(stream_start + coded_bits + 1 + rotate, stream_start + RM_BASIS_ROWS)
-    return start + RM_PIPELINE + (1 << payload_bits)
+    return start + RM_PIPELINE + reed_muller.decode_cycles(payload_bits)
 
 
 def drain_cycles(coded_bits, used_bits):
     """Cycles by which the last block waits for the record's last word."""
     words_left = -(-coded_bits // LANES) - -(-used_bits // LANES)
+    # the word after a full last word is taken with its last soft bit
+    if used_bits and used_bits % LANES == 0 and words_left:
+        words_left -= 1
     return words_left + 1 if words_left else 0
 
 
@@ -169,7 +210,45 @@ def record_cycles(payload_bits, coded_bits, tables):
         busy = {core_start + r for r in reads}
         second = segment_load(code, publish + 2, busy, True)
         second += drain_cycles(coded_bits, 2 * code.segment_coded)
-        core_start = max(final + 2, second + PUBLISH_TO_CORE)
+        core_start = max(final + CORE_RESTART, second + PUBLISH_TO_CORE)
         final = core_start + core - 1
 
     return final + CORE_TO_TRACE + code.info_bits + TRACE_TAIL
+
+
+# ============================================================================
+# Back-to-back records
+# ============================================================================
+
+def back_to_back_cycles(payload_bits, coded_bits, count, tables):
+    """Span of count one-block polar records fed without a gap.
+
+    Counts from the cycle in which word 0 of the first record is taken to the
+    cycle in which the last result word is sent, with results taken at once.
+    The loader of a record waits for its slot to be released and for every
+    cycle in which the core reads the channel buffer.
+    """
+    code = construction.build(payload_bits, coded_bits, tables.polar_reliability)
+    if code.segments != 1:
+        raise ValueError("back-to-back count covers one-block records")
+    core, reads = core_schedule(code)
+    param_end = HEADER_TO_PARAM + PARAM_STEPS
+
+    busy = set()
+    finals = []
+    word0 = 0
+    for index in range(count):
+        wait = word0 + param_end + code.triangle + 1
+        if index >= 2:
+            wait = max(wait, finals[index - 2] + 1)
+        publish = segment_load(code, wait + WAIT_STEP, busy, False)
+        start = publish + PUBLISH_TO_CORE
+        if finals:
+            start = max(start, finals[-1] + CORE_RESTART)
+        busy |= {start + cycle for cycle in reads}
+        finals.append(start + core - 1)
+        word0 = publish + 1
+
+    payload_words = -(-payload_bits // 32)
+    first_word = finals[-1] + CORE_TO_TRACE + code.info_bits + TRACE_TAIL
+    return first_word + 2 * payload_words + 1

@@ -21,8 +21,19 @@ class DecodeResult:
     status: int = formats.Status.OK
 
 
-def decode_soft(payload_bits, soft, tables, list_size=polar.LIST_SIZE):
-    """Payload and CRC result of one UCI from its E soft bits."""
+def make_decoder(code, list_size=None):
+    """Node decoder of the RTL, or a plain list decoder of list_size paths."""
+    if list_size is None:
+        return polar.NodeDecoder(code, polar.LIST_SIZE)
+    return polar.ListDecoder(code, list_size)
+
+
+def decode_soft(payload_bits, soft, tables, list_size=None):
+    """Payload and CRC result of one UCI from its E soft bits.
+
+    list_size None selects the node decoder that the RTL implements, and a
+    number selects plain list decoding with that many paths.
+    """
     soft = np.asarray(soft, dtype=np.int64)
     if payload_bits <= RM_MAX_PAYLOAD:
         sums = recovery.reed_muller_channel(soft)
@@ -33,7 +44,7 @@ def decode_soft(payload_bits, soft, tables, list_size=polar.LIST_SIZE):
         code = construction.build(payload_bits, len(soft), tables.polar_reliability)
     except ValueError:
         return [0] * payload_bits, False
-    decoder = polar.ListDecoder(code, list_size)
+    decoder = make_decoder(code, list_size)
     joined = []
     passed = True
     for segment in range(code.segments):
@@ -45,7 +56,7 @@ def decode_soft(payload_bits, soft, tables, list_size=polar.LIST_SIZE):
     return joined[code.filler:], passed
 
 
-def decode_record(words, tables, list_size=polar.LIST_SIZE):
+def decode_record(words, tables, list_size=None):
     record = formats.unpack_handoff(words)
     payload_bits = record["payload_bits"]
     payload, passed = decode_soft(payload_bits, record["llrs"], tables, list_size)
@@ -63,7 +74,7 @@ def decode_record(words, tables, list_size=polar.LIST_SIZE):
 FLUSH = "flush"
 
 
-def decode_stream(stream, tables, list_size=polar.LIST_SIZE):
+def decode_stream(stream, tables, list_size=None):
     """Results of a handoff stream of (word, last) pairs and FLUSH marks, in order.
 
     A flush voids the record whose last word has not been taken. Between

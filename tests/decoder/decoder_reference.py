@@ -34,6 +34,8 @@ RTL_FILES = [
     "rtl/subsystem/decoder/decoder_pkg.sv",
     "rtl/subsystem/decoder/decoder_rm.sv",
     "rtl/subsystem/decoder/decoder_loader.sv",
+    "rtl/subsystem/decoder/decoder_pe.sv",
+    "rtl/subsystem/decoder/decoder_sort.sv",
     "rtl/subsystem/decoder/decoder_core.sv",
     "rtl/subsystem/decoder/decoder_output.sv",
     "rtl/subsystem/decoder/pucch_decoder.sv",

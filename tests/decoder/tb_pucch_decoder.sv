@@ -23,7 +23,7 @@ module tb_pucch_decoder;
   logic [10:0] tbl_addr = '0;
   logic [31:0] tbl_data = '0;
 
-  always #5.425 dec_clk = !dec_clk;
+  always #8.138 dec_clk = !dec_clk;
   always #10.85 core_clk = !core_clk;
 
   pucch_decoder dut (.*);

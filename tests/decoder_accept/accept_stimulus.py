@@ -5,7 +5,7 @@
 import numpy as np
 
 from model import formats
-from model.decoder import decode_record
+from model.decoder import construction, decode_record
 from model.nr import uci
 
 N_RB = 51
@@ -100,3 +100,110 @@ def chain_records(tables, users, seed, slots=None, noise=1.0):
     entries = [(entry, cfg) for entry, cfg, _, _ in users]
     output = Receiver(tables, N_RB).run(blocks, events, entries)
     return output.records, payloads
+
+
+# ============================================================================
+# Code classes of the specification
+# ============================================================================
+
+MAX_CODED_BITS   = 4608
+POLAR_PAYLOADS   = range(12, 1707)
+RM_PAYLOADS      = range(3, 12)
+MODES            = ("repeat", "puncture", "shorten")
+
+
+def ceil_log2(values):
+    values = np.asarray(values, dtype=np.int64)
+    result = np.zeros(values.shape, dtype=np.int64)
+    while np.any((1 << result) < values):
+        result += (1 << result) < values
+    return result
+
+
+def polar_classes(payload_bits, max_coded_bits=MAX_CODED_BITS):
+    """E values from A to the largest PUCCH, grouped by the code they select.
+
+    The key is (C, log2 N, mode, CRC length, n_PC^wm), worked out from the code
+    selection rules alone so that the model's own construction is checked against it.
+    """
+    coded = np.arange(payload_bits, max_coded_bits + 1)
+    segments = np.where((payload_bits >= 1013) | ((payload_bits >= 360) & (coded >= 1088)), 2, 1)
+    crc_bits = 6 if payload_bits <= 19 else 11
+    info = (payload_bits + payload_bits % segments) // segments + crc_bits
+    rate_matched = coded // segments
+
+    log_e = ceil_log2(rate_matched)
+    short = (8 * rate_matched <= 9 * (1 << (log_e - 1))) & (16 * info < 9 * rate_matched)
+    n1 = np.where(short, log_e - 1, log_e)
+    n2 = ceil_log2(8 * info)
+    n_log2 = np.maximum(np.minimum(np.minimum(n1, n2), 10), 5)
+    mode = np.where(rate_matched >= (1 << n_log2), 0, np.where(16 * info <= 7 * rate_matched, 1, 2))
+    pc_wm = ((payload_bits <= 19) & (rate_matched - info + 3 > 192)).astype(int)
+
+    packed = ((segments * 16 + n_log2) * 4 + mode) * 2 + pc_wm
+    order = np.argsort(packed, kind="stable")
+    codes, starts = np.unique(packed[order], return_index=True)
+    classes = {}
+    for code, values in zip(codes.tolist(), np.split(coded[order], starts[1:])):
+        key = (code >> 7, (code >> 3) & 15, MODES[(code >> 1) & 3], crc_bits, code & 1)
+        classes[key] = values.tolist()
+    return classes
+
+
+def fits(payload_bits, coded_bits, tables):
+    try:
+        construction.build(payload_bits, coded_bits, tables.polar_reliability)
+    except construction.CodeError:
+        return False
+    return True
+
+
+def pick_fitting(payload_bits, values, tables, rng):
+    """A random E of the class whose code can be built, or None."""
+    for coded_bits in rng.permutation(values):
+        if fits(payload_bits, int(coded_bits), tables):
+            return int(coded_bits)
+    return None
+
+
+def sweep_snr(payload_bits, coded_bits, rng):
+    """SNR around the decoding threshold of the code rate, so that paths compete."""
+    rate = min(1.0, (payload_bits + 11) / coded_bits)
+    return float(10 * np.log10(rate) + rng.uniform(3.0, 9.0))
+
+
+# ============================================================================
+# Soft bits that steer the node decoder
+# ============================================================================
+
+NODE_STIMULI = ("awgn", "flat", "zero", "random", "pair")
+
+
+def node_soft(kind, payload_bits, coded_bits, tables, rng, level):
+    """Soft bits of one kind and the payload they carry.
+
+    awgn is level dB above the rate's threshold. flat sends the codeword at
+    magnitude level with one soft bit in eight of the wrong sign, so magnitudes
+    and path metrics tie often. zero carries no information at all, and random
+    is uniform in -level .. level with no codeword behind it. pair sends two
+    payloads that differ in one bit at once, at magnitude level where their
+    codewords agree and 0 where they differ, so two paths can end on equal metrics.
+    """
+    payload = rng.integers(0, 2, payload_bits)
+    if kind == "awgn":
+        rate = min(1.0, (payload_bits + 11) / coded_bits)
+        coded = encode(payload, coded_bits, tables, rng)
+        return awgn_soft(coded, 10 * np.log10(rate) + level, rng), payload.tolist()
+    if kind == "flat":
+        signs = 1 - 2 * encode(payload, coded_bits, tables, rng).astype(np.int64)
+        signs[rng.random(coded_bits) < 0.125] *= -1
+        return level * signs, payload.tolist()
+    if kind == "zero":
+        return np.zeros(coded_bits, dtype=np.int64), payload.tolist()
+    if kind == "pair":
+        other = payload.copy()
+        other[rng.integers(payload_bits)] ^= 1
+        first = encode(payload, coded_bits, tables, rng).astype(np.int64)
+        second = encode(other, coded_bits, tables, rng).astype(np.int64)
+        return np.where(first == second, level * (1 - 2 * first), 0), payload.tolist()
+    return rng.integers(-level, level + 1, coded_bits), payload.tolist()

@@ -38,6 +38,7 @@ def line_counts(info_path):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="merge the testbench coverage files")
     parser.add_argument("--minimum", type=float, default=0.0, help="fail below this percent")
+    parser.add_argument("--missed", action="store_true", help="list the lines never run")
     args = parser.parse_args(argv)
 
     data_files = sorted(COVERAGE.glob("*.dat"))
@@ -62,6 +63,12 @@ def main(argv=None):
     percent = 100.0 * total_hit / total_lines
     print(f"{'total':<22} {total_hit:>6} {total_lines:>6} {percent:>8.1f}")
     print(f"from {len(data_files)} runs")
+
+    if args.missed:
+        for name in sorted(counts):
+            missed = sorted(number for number, hits in counts[name].items() if not hits)
+            if missed:
+                print(f"{name}: " + " ".join(str(number) for number in missed))
     return 0 if percent >= args.minimum else 1
 
 

@@ -22,7 +22,7 @@
 // Clocks and limits
 // ============================================================================
 
-static const uint64_t DEC_PERIOD_PS   = 10850;
+static const uint64_t DEC_PERIOD_PS   = 16276;
 static const uint64_t CORE_PERIOD_PS  = 21700;
 static const uint64_t CORE_OFFSET_PS  = 3100;
 static const uint32_t CYCLE_FIELD_MAX = 0xFFFF;

@@ -170,10 +170,12 @@ def test_coded_bits_range(bench, work, tables):
     assert_clean(run_script(bench, script, work[0], name=work[1]), script)
 
 
-@pytest.mark.xfail(strict=True, reason="E_r above 8,128 lies outside the range of Receiver "
-                   "specification, UCI Decoder, Code selection, and such a record decodes "
-                   "differently from the model")
 def test_coded_bits_field_limit(bench, work, tables):
+    """E_r up to the 13-bit field's 8,191, beyond the specification's limit of 8,128.
+
+    The specification leaves such records undefined, and the decoder is seen to
+    match the model on them.
+    """
     rng = np.random.default_rng(14)
     records = []
     for payload_bits in (12, 20, 200):

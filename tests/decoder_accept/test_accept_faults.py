@@ -17,7 +17,8 @@ PLANTED = {
                         "(soft_byte == 8'h80) ? -9'sd128"),
     "crc_length":      ("decoder_loader.sv", "(payload_bits >= 11'd20)",
                         "(payload_bits >= 11'd19)"),
-    "rm_tie":          ("decoder_rm.sv", "s4_score > best", "s4_score >= best"),
+    "rm_tie":          ("decoder_rm.sv", "{pick_mag, ~pick_message}",
+                        "{pick_mag, pick_message}"),
     "flush_ignored":   ("pucch_decoder.sv", "{flush_sync[0], rec_flush}", "{flush_sync[0], 1'b0}"),
 }
 
@@ -25,8 +26,14 @@ PLANTED = {
 def catch_script(tables):
     """A short isolated run that touches the planted lines."""
     rng = np.random.default_rng(40)
+
+    # The third record's -128 bytes change its payload if they reach the core
+    # unclamped. Node decisions rarely turn on one unit of magnitude, so its seed
+    # was picked with the model from those that do.
+    clamp = np.random.default_rng(0).choice([-128, -127, 127, 0], 126)
     records = [stimulus.soft_record(5, np.zeros(32, dtype=np.int64)),
                stimulus.soft_record(30, rng.choice([-128, 127, -1, 0], 200)),
+               stimulus.soft_record(46, clamp),
                stimulus.awgn_record(tables, rng, 19, 400, -1.0)[0],
                stimulus.awgn_record(tables, rng, 219, 288, 3.0)[0]]
     script = Script(seed=40)
@@ -37,7 +44,7 @@ def catch_script(tables):
 
     # a record cut by a flush of the handoff crossing
     script.limit(200000)
-    for words in records[2:]:
+    for words in records[3:]:
         script.record(words, stimulus.expected(words, tables).words)
     script.until("taken", 30)
     script.flush(4)

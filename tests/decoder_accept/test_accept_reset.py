@@ -7,18 +7,20 @@ import pytest
 
 import accept_stimulus as stimulus
 from accept_bench import Script, assert_clean, bench, run_script, work  # noqa: F401
+from model.decoder import construction, cycles
 
 # Each scenario: records queued before the reset, the traffic point of the reset
-# (record words taken or result words sent), the reset length in dec_clk cycles,
-# and the tags that the reset must cut or lose.
+# (record words taken or result words sent, then a wait in dec_clk cycles, where
+# "core" waits from word 0 to the middle of the last block's core time), the reset
+# length in dec_clk cycles, and the tags that the reset must cut or lose.
 SCENARIOS = {
     "mid_record":      dict(queued=[(1013, 4608)], until=("taken", 300), stall=0, length=5,
                             lost=[0], cut=[0]),
     "record_behind":   dict(queued=[(219, 288), (449, 576)], until=("taken", 74 + 40), stall=0,
                             length=1, lost=[0, 1], cut=[1]),
-    "in_list_core":    dict(queued=[(449, 576)], until=("taken", 146), wait=3000, stall=0,
+    "in_list_core":    dict(queued=[(449, 576)], until=("taken", 1), wait="core", stall=0,
                             length=3, lost=[0], cut=[]),
-    "second_block":    dict(queued=[(1013, 4608)], until=("taken", 1), wait=10000, stall=0,
+    "second_block":    dict(queued=[(1013, 4608)], until=("taken", 1), wait="core", stall=0,
                             length=8, lost=[0], cut=[]),
     "result_out":      dict(queued=[(1706, 4608), (219, 288)], until=("sent", 10), stall=60,
                             length=2, lost=[0, 1], cut=[], partial=10),
@@ -31,6 +33,15 @@ def record_words(tables, rng, payload_bits, coded_bits, tag):
     words, _ = stimulus.awgn_record(tables, rng, payload_bits, coded_bits, 3.0, entry=tag,
                                     slot=300 + tag)
     return words, stimulus.expected(words, tables)
+
+
+def core_middle(payload_bits, coded_bits, tables):
+    """Cycles from word 0 to the middle of the last block in the core, decoder idle."""
+    code = construction.build(payload_bits, coded_bits, tables.polar_reliability)
+    core, _ = cycles.core_schedule(code)
+    result = cycles.record_cycles(payload_bits, coded_bits, tables)
+    core_end = result - cycles.TRACE_TAIL - code.info_bits - cycles.CORE_TO_TRACE
+    return core_end - core // 2
 
 
 @pytest.mark.parametrize("name", sorted(SCENARIOS))
@@ -46,7 +57,9 @@ def test_reset_in_traffic(bench, work, tables, name):
         words, result = record_words(tables, rng, payload_bits, coded_bits, script.tags)
         script.record(words, result.words)
     script.until(*scenario["until"])
-    if "wait" in scenario:
+    if scenario.get("wait") == "core":
+        script.wait(core_middle(*scenario["queued"][-1], tables))
+    elif "wait" in scenario:
         script.wait(scenario["wait"])
 
     # This record is offered through the reset and in the first cycle after it. It is

@@ -113,8 +113,11 @@ def test_tables_come_from_the_port(bench, work, tables):
     """A reliability order by row weight gives other codes, so nothing is built in."""
     rng = np.random.default_rng(17)
     order = np.array(sorted(range(1024), key=lambda position: (bin(position).count("1"), position)))
-    columns = rng.permutation(11)
-    basis = [sum(((int(row) >> columns[n]) & 1) << n for n in range(11)) for row in tables.rm_basis]
+
+    # rows shuffled, and columns only inside the groups that the transform decoder relies on
+    columns = np.concatenate([[0], 1 + rng.permutation(5), 6 + rng.permutation(5)])
+    rows = np.asarray(tables.rm_basis)[rng.permutation(32)]
+    basis = [sum(((int(row) >> columns[n]) & 1) << n for n in range(11)) for row in rows]
     other = dataclasses.replace(tables, polar_reliability=order, rm_basis=np.asarray(basis))
 
     cases = [(6, 48, 0.0), (11, 32, 4.0), (20, 100, 6.0), (219, 288, 8.0), (1013, 4608, 6.0)]

@@ -16,8 +16,8 @@ module decoder_loader
     output logic                     rec_ready,
 
     output logic                     rel_rd_en,
-    output logic [9:0]               rel_rd_addr,
-    input  logic [9:0]               rel_rd_data,
+    output logic [8:0]               rel_rd_addr,
+    input  logic [19:0]              rel_rd_data,
     output logic                     rm_rd_en,
     output logic [4:0]               rm_rd_addr,
     input  logic [10:0]              rm_rd_data,
@@ -94,7 +94,6 @@ module decoder_loader
   logic [7:0]  soft_byte;
   logic signed [8:0] soft_value;
 
-  assign soft_byte = word[8*lane +: 8];
   assign soft_value = (soft_byte == 8'h80) ? -9'sd127 : {soft_byte[7], soft_byte};
 
   logic consuming;
@@ -127,15 +126,24 @@ module decoder_loader
   // Triangle walk of the coded-bit interleaver
   // ==========================================================================
 
-  logic [12:0] walk_k;
-  logic [7:0]  walk_row;
-  logic [7:0]  walk_column;
+  // Column c of the triangle holds k = c, c + T, c + 2 T - 1, ... while k < E_r
+  // and the row is inside the triangle. The walk keeps the step to the next
+  // k, the rows and the k range left in the column, and the start values of
+  // the next column, so that every register steps with one adder.
   logic [12:0] soft_count;
-  logic [12:0] next_k;
+  logic [12:0] stream_left;
+  logic [7:0]  step;
+  logic [9:0]  step_aligned;
+  logic [9:0]  side_aligned;
+  logic [9:0]  align_unit;
+  logic [7:0]  rows_left;
+  logic [12:0] k_left;
+  logic [7:0]  column_rows;
+  logic [12:0] column_k_left;
+  logic [9:0]  column_rate;
   logic        column_end;
 
-  assign next_k     = walk_k + 13'(side) - 13'(walk_row);
-  assign column_end = (walk_row + 8'd1 >= side - walk_column) || (next_k >= segment_coded);
+  assign column_end = (rows_left == '0) || (13'(step) > k_left);
 
   // Positions are handled shifted up by align = 10 - n, so that the
   // sub-block index always sits in bits 9:5. These registers follow the
@@ -167,7 +175,7 @@ module decoder_loader
     end
 
   // rate_aligned is the rate-matched index k of the next soft bit, shifted
-  // up by align. It steps with walk_k, and the shift drops the bits above
+  // up by align. It steps with k, and the shift drops the bits above
   // n, which takes k modulo N for repetition.
   logic [9:0] rate_aligned;
   logic [9:0] rate_position;
@@ -229,9 +237,6 @@ module decoder_loader
 
   logic [35:0]       old_word;
   logic [35:0]       new_word;
-  logic signed [8:0] old_value;
-  logic signed [9:0] sum_value;
-  logic signed [8:0] lane_value;
 
   // The forwarding matches are found a stage early, against the words that
   // will be in the last and prior registers when the op reaches stage C.
@@ -246,25 +251,23 @@ module decoder_loader
     else
       old_word = mod_word;
 
-    case (mod_lane)
-      2'd0:    old_value = old_word[8:0];
-      2'd1:    old_value = old_word[17:9];
-      2'd2:    old_value = old_word[26:18];
-      default: old_value = old_word[35:27];
-    endcase
-    old_value[8] = old_value[7];
-    sum_value  = 10'(old_value) + 10'(mod_value);
-    // the sum lies in -254 .. 254, so its top bits tell the range without
-    // a compare
-    if (!sum_value[9] && sum_value[8:7] != 2'b00)
-      lane_value = 9'sd127;
-    else if (sum_value[9] && (sum_value[8:7] != 2'b11 || sum_value[6:0] == 7'd0))
-      lane_value = -9'sd127;
-    else
-      lane_value = sum_value[8:0];
-
+    // Every lane is summed and saturated, and the lane of the op is picked
+    // last, so that no lane select lies ahead of the adder.
     new_word = old_word;
     for (int j = 0; j < 4; j++) begin
+      logic signed [8:0] old_value;
+      logic signed [9:0] sum_value;
+      logic signed [8:0] lane_value;
+      old_value    = {old_word[9*j + 7], old_word[9*j +: 8]};
+      sum_value    = 10'(old_value) + 10'(mod_value);
+      // the sum lies in -254 .. 254, so its top bits tell the range without
+      // a compare
+      if (!sum_value[9] && sum_value[8:7] != 2'b00)
+        lane_value = 9'sd127;
+      else if (sum_value[9] && (sum_value[8:7] != 2'b11 || sum_value[6:0] == 7'd0))
+        lane_value = -9'sd127;
+      else
+        lane_value = sum_value[8:0];
       if (mod_lane == 2'(j)) begin
         case (mod_kind)
           OP_FLAG: new_word[9*j + 8]  = 1'b1;
@@ -279,23 +282,32 @@ module decoder_loader
   // Construction walk
   // ==========================================================================
 
-  // The table output is registered before it is judged, because the block
-  // RAM output is slow. A skid register holds a word that arrives while the
-  // judged entry waits for the channel buffer.
-  logic [10:0] table_addr;
+  // The table is read two entries a word, the higher entry first. The word
+  // is registered as it leaves the block RAM, judged in the next cycle and
+  // queued with its judgement. One entry is taken a cycle, so a word with
+  // two free entries holds the walk for one cycle. A read is issued only
+  // when the queue has room for it and for every read still in flight.
+  localparam int QUEUE = 4;
+
+  logic [9:0]  table_addr;
   logic        table_read;
-  logic        cand_valid;
-  logic [9:0]  cand_reg;
-  logic        skid_valid;
-  logic [9:0]  skid;
+  logic        raw_valid;
+  logic [1:0][9:0] raw_pair;
+  logic [QUEUE-1:0][1:0][9:0] queue_pair;
+  logic [QUEUE-1:0][1:0]      queue_free;
+  logic [QUEUE-1:0][1:0][3:0] queue_weight;
+  logic [1:0]  queue_head;
+  logic [2:0]  queue_count;
+  logic [1:0]  head_pending;
+  logic        head_valid;
   logic        cand_done;
-  logic        cand_advance;
+  logic        cand_pop;
   logic [10:0] chosen;
   logic [10:0] chosen_target;
   logic        walk_open;
   logic [9:0]  cand;
-  logic [9:0]  cand_mother;
-  logic        cand_free;
+  logic [1:0]  cand_pick;
+  logic        cand_both;
   logic        cand_take;
   logic [2:0][9:0] recent;
   logic [9:0]  wm_position;
@@ -303,30 +315,56 @@ module decoder_loader
   logic [3:0]  cand_weight;
   logic        walk_fail;
 
-  assign cand = cand_reg;
   assign chosen_target = info_bits + 11'(pc_bits);
 
   // The mother-code test runs on aligned positions, against a limit that is
   // aligned the same way.
-  logic [9:0]  cand_aligned;
-  logic        mother_above;
+  function automatic logic entry_free(input logic [9:0] entry, input logic [2:0] shift,
+                                      input logic [9:0] outside, input logic [9:0] limit,
+                                      input logic [1:0] rate_mode, input logic [10:0] lowest);
+    logic [9:0] aligned;
+    logic [9:0] mother;
+    logic       above;
+    logic       free;
+    aligned = entry << shift;
+    mother  = {subblock_inverse(aligned[9:5]), aligned[4:0]};
+    above   = (mother >= limit);
+    free    = (entry & outside) == '0;
+    if (rate_mode == MODE_PUNCTURE)
+      free = free && above && (11'(entry) >= lowest);
+    else if (rate_mode == MODE_SHORTEN)
+      free = free && !above;
+    return free;
+  endfunction
+
+  logic [1:0]      raw_free;
+  logic [1:0][3:0] raw_weight;
+
+  always_comb
+    for (int e = 0; e < 2; e++) begin
+      raw_free[e]   = entry_free(raw_pair[e], align, outside_mask, mother_limit, mode, punct_limit);
+      raw_weight[e] = 4'($countones(raw_pair[e]));
+    end
 
   always_comb begin
-    cand_aligned = cand << align;
-    cand_mother  = {subblock_inverse(cand_aligned[9:5]), cand_aligned[4:0]};
-    mother_above = (cand_mother >= mother_limit);
-    cand_free    = (cand & outside_mask) == '0;
-    if (mode == MODE_PUNCTURE)
-      cand_free = cand_free && mother_above && (11'(cand) >= punct_limit);
-    else if (mode == MODE_SHORTEN)
-      cand_free = cand_free && !mother_above;
-    cand_weight = 4'($countones(cand));
+    logic [1:0][9:0] pair;
+    logic [1:0]      free;
+    logic [1:0][3:0] weight;
+    pair   = queue_pair[queue_head];
+    free   = queue_free[queue_head];
+    weight = queue_weight[queue_head];
+    head_valid   = (queue_count != '0);
+    cand_pick[1] = head_pending[1] && free[1];
+    cand_pick[0] = head_pending[0] && free[0] && !cand_pick[1];
+    cand_both    = cand_pick[1] && head_pending[0] && free[0];
+    cand         = cand_pick[1] ? pair[1] : pair[0];
+    cand_weight  = cand_pick[1] ? weight[1] : weight[0];
   end
 
   // walk_open is chosen < chosen_target, kept as a register
-  assign cand_take    = (state == S_WALK) && cand_valid && cand_free && walk_open;
-  assign cand_done    = !cand_take || op_accept;
-  assign cand_advance = !cand_valid || cand_done;
+  assign cand_take = (state == S_WALK) && head_valid && (cand_pick != '0) && walk_open;
+  assign cand_done = !cand_take || (op_accept && !cand_both);
+  assign cand_pop  = (state == S_WALK) && head_valid && cand_done;
 
   // ==========================================================================
   // Reed-Muller accumulation and correlation
@@ -395,9 +433,9 @@ module decoder_loader
 
   logic [6:0] init_word;
 
-  assign rel_rd_en   = (state == S_WALK) && !table_addr[10] && !skid_valid
-                       && !(table_read && !cand_advance) && walk_open;
-  assign rel_rd_addr = table_addr[9:0];
+  assign rel_rd_en   = (state == S_WALK) && !table_addr[9] && walk_open
+                       && 3'(queue_count) + 3'(table_read) + 3'(raw_valid) < 3'(QUEUE);
+  assign rel_rd_addr = table_addr[8:0];
 
   always_comb begin
     ch_wr_low  = 1'b0;
@@ -496,11 +534,15 @@ module decoder_loader
       last_valid     <= 1'b0;
       prior_valid    <= 1'b0;
       job_valid      <= 1'b0;
-      cand_valid     <= 1'b0;
-      cand_reg       <= '0;
-      skid_valid     <= 1'b0;
-      skid           <= '0;
       table_read     <= 1'b0;
+      raw_valid      <= 1'b0;
+      raw_pair       <= '0;
+      queue_pair     <= '0;
+      queue_free     <= '0;
+      queue_weight   <= '0;
+      queue_head     <= '0;
+      queue_count    <= '0;
+      head_pending   <= '0;
       rm_start       <= 1'b0;
       context_id     <= '0;
       slot_number    <= '0;
@@ -527,11 +569,18 @@ module decoder_loader
       log_e_r        <= '0;
       log_k_r        <= '0;
       short_e        <= 1'b0;
-      walk_k         <= '0;
       rate_aligned   <= '0;
-      walk_row       <= '0;
-      walk_column    <= '0;
       soft_count     <= '0;
+      stream_left    <= '0;
+      step           <= '0;
+      step_aligned   <= '0;
+      side_aligned   <= '0;
+      align_unit     <= '0;
+      rows_left      <= '0;
+      k_left         <= '0;
+      column_rows    <= '0;
+      column_k_left  <= '0;
+      column_rate    <= '0;
       table_addr     <= '0;
       chosen         <= '0;
       walk_open      <= 1'b0;
@@ -545,6 +594,7 @@ module decoder_loader
       job            <= '0;
       job_slot       <= 1'b0;
       word           <= '0;
+      soft_byte      <= '0;
       pend_half      <= 1'b0;
       pend_addr      <= '0;
       pend_lane      <= '0;
@@ -567,8 +617,11 @@ module decoder_loader
       rm_start  <= 1'b0;
 
       // word buffer
+      // soft_byte is the byte of the lane about to be taken, kept in a
+      // register so that the lane select lies outside the adders behind it
       if (take) begin
-        lane <= lane + 2'd1;
+        lane      <= lane + 2'd1;
+        soft_byte <= word[8*2'(lane + 2'd1) +: 8];
         if (lane == 2'd3)
           word_ok <= 1'b0;
       end
@@ -576,6 +629,7 @@ module decoder_loader
         word      <= rec_data;
         word_ok   <= 1'b1;
         lane      <= 2'd0;
+        soft_byte <= rec_data[7:0];
         seen_last <= rec_last;
       end
 
@@ -717,12 +771,14 @@ module decoder_loader
         S_INIT: begin
           init_word <= init_word + 7'd1;
           if (init_word == 7'((size >> 3) - 11'd1)) begin
-            table_addr  <= 11'd1023;
+            table_addr  <= 10'd511;
             chosen      <= '0;
             walk_open   <= (chosen_target != '0);
-            cand_valid  <= 1'b0;
-            skid_valid  <= 1'b0;
             table_read  <= 1'b0;
+            raw_valid   <= 1'b0;
+            queue_head  <= '0;
+            queue_count <= '0;
+            head_pending <= 2'b11;
             wm_weight   <= 4'd15;
             walk_fail   <= 1'b0;
             state       <= S_WALK;
@@ -732,16 +788,21 @@ module decoder_loader
         S_WALK: begin
           table_read <= rel_rd_en;
           if (rel_rd_en)
-            table_addr <= table_addr - 11'd1;
-          if (cand_advance) begin
-            cand_valid <= skid_valid || table_read;
-            cand_reg   <= skid_valid ? skid : rel_rd_data;
-            skid_valid <= skid_valid && table_read;
-            if (skid_valid && table_read)
-              skid <= rel_rd_data;
-          end else if (table_read) begin
-            skid_valid <= 1'b1;
-            skid       <= rel_rd_data;
+            table_addr <= table_addr - 10'd1;
+          raw_valid <= table_read;
+          if (table_read)
+            raw_pair <= rel_rd_data;
+          if (raw_valid) begin
+            queue_pair[queue_head + 2'(queue_count)]   <= raw_pair;
+            queue_free[queue_head + 2'(queue_count)]   <= raw_free;
+            queue_weight[queue_head + 2'(queue_count)] <= raw_weight;
+          end
+          queue_count <= queue_count + 3'(raw_valid) - 3'(cand_pop);
+          if (cand_pop) begin
+            queue_head   <= queue_head + 2'd1;
+            head_pending <= 2'b11;
+          end else if (cand_take && op_accept) begin
+            head_pending[1] <= 1'b0;
           end
           if (cand_take && op_accept) begin
             chosen    <= chosen + 11'd1;
@@ -753,13 +814,19 @@ module decoder_loader
             end
           end
           if (!walk_open && !rmw_busy) begin
-            walk_k      <= '0;
-            rate_aligned <= rate_start;
-            walk_row    <= '0;
-            walk_column <= '0;
-            soft_count  <= '0;
-            state       <= S_STREAM;
-          end else if (table_addr[10] && !table_read && !cand_valid && !skid_valid && !rmw_busy) begin
+            rate_aligned  <= rate_start;
+            stream_left   <= segment_coded - 13'd1;
+            step          <= side;
+            step_aligned  <= 10'(side) << align;
+            side_aligned  <= 10'(side) << align;
+            align_unit    <= 10'd1 << align;
+            rows_left     <= side - 8'd1;
+            k_left        <= segment_coded - 13'd1;
+            column_rows   <= side - 8'd2;
+            column_k_left <= segment_coded - 13'd2;
+            column_rate   <= (10'd1 << align) + rate_start;
+            state         <= S_STREAM;
+          end else if (table_addr[9] && !table_read && !raw_valid && queue_count == '0 && !rmw_busy) begin
             walk_fail <= 1'b1;
             state     <= S_PUBLISH;
           end
@@ -767,18 +834,24 @@ module decoder_loader
 
         S_STREAM: begin
           if (op_accept) begin
-            soft_count <= soft_count + 13'd1;
+            stream_left <= stream_left - 13'd1;
             if (column_end) begin
-              walk_column <= walk_column + 8'd1;
-              walk_row    <= '0;
-              walk_k      <= 13'(walk_column) + 13'd1;
-              rate_aligned <= ((10'(walk_column) + 10'd1) << align) + rate_start;
+              step          <= side;
+              step_aligned  <= side_aligned;
+              rows_left     <= column_rows;
+              k_left        <= column_k_left;
+              rate_aligned  <= column_rate;
+              column_rows   <= column_rows - 8'd1;
+              column_k_left <= column_k_left - 13'd1;
+              column_rate   <= column_rate + align_unit;
             end else begin
-              walk_row   <= walk_row + 8'd1;
-              walk_k     <= next_k;
-              rate_aligned <= rate_aligned + (10'(side - walk_row) << align);
+              step         <= step - 8'd1;
+              step_aligned <= step_aligned - align_unit;
+              rows_left    <= rows_left - 8'd1;
+              k_left       <= k_left - 13'(step);
+              rate_aligned <= rate_aligned + step_aligned;
             end
-            if (soft_count + 13'd1 == segment_coded)
+            if (stream_left == '0)
               state <= S_FLUSH;
           end
         end

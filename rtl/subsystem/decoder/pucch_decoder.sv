@@ -44,17 +44,26 @@ module pucch_decoder
   // ==========================================================================
 
   logic        rel_rd_en;
-  logic [9:0]  rel_rd_addr;
-  logic [9:0]  rel_rd_data;
+  logic [8:0]  rel_rd_addr;
+  logic [19:0] rel_rd_data;
   logic        rm_rd_en;
   logic [4:0]  rm_rd_addr;
   logic [10:0] rm_rd_data;
 
-  sram_sdp_2c #(.DEPTH(1024), .WIDTH(10)) u_reliability (
+  // Table 0 is kept two entries a word, so that the walk reads two a cycle.
+  // Entries arrive in address order, and an even entry waits here for the
+  // odd one that completes its word.
+  logic [9:0] rel_even;
+
+  always_ff @(posedge core_clk)
+    if (tbl_we && tbl_id == 4'd0 && !tbl_addr[0])
+      rel_even <= tbl_data[9:0];
+
+  sram_sdp_2c #(.DEPTH(512), .WIDTH(20)) u_reliability (
     .wr_clk  (core_clk),
-    .wr_en   (tbl_we && tbl_id == 4'd0),
-    .wr_addr (tbl_addr[9:0]),
-    .wr_data (tbl_data[9:0]),
+    .wr_en   (tbl_we && tbl_id == 4'd0 && tbl_addr[0]),
+    .wr_addr (tbl_addr[9:1]),
+    .wr_data ({tbl_data[9:0], rel_even}),
     .rd_clk  (dec_clk),
     .rd_en   (rel_rd_en),
     .rd_addr (rel_rd_addr),

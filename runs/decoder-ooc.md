@@ -225,7 +225,7 @@ chains.
 Against run 22, the same flow on the run 10 RTL, the decoder gained 9.24 MHz and shed 1,599
 flip-flops, at 881 more LUTs. It still misses 92.16 MHz by 30 percent.
 
-## What closure would take
+## What closure would have taken (runs 1 to 24)
 
 After run 24 the worst paths are in the loader (soft-bit stream step, read-modify-write stage C,
 candidate test of the walk), each about eight LUT levels and two or three carry chains, with the
@@ -246,10 +246,98 @@ cycles costs one cycle an information bit, another 3,680 cycles, and would take 
 8 x (A 449, E 576) case to 38,140 cycles, 2,140 over the budget. Both changes alter the cycle
 figures that the acceptance testbench checks.
 
-## Unchecked
-## Unchecked
+## Unchecked in runs 1 to 24
 
 Only seed 1 was run, with the heap placer tried once (run 11). No region constraint was tried.
 The hold report, other seeds and the routed-netlist simulation were not run. The RTL of runs 15
 to 19 has no ABC9 figure, and the classic mapper was not run on the RTL of runs 11 to 14, so the
 two halves of the table compare only through runs 10 and 22.
+
+## Node decoder at 82 MHz
+
+The list core was replaced by the node decoder of the specification (UCI Decoder, Node decoder),
+and dec_clk became 61.44 MHz, so the out-of-context target is now 82 MHz, a third above it
+(`DECODER_OOC_MHZ` defaults to 82). The runs below used `make decoder-ooc
+DECODER_BUILD=build/decoder-node/runN`, with `DECODER_OOC_SEED=2` or `3` where the table names the
+seed, on yosys 0.69 and nextpnr-ecp5 0.11.1 with the classic ABC mapper, the static placer and
+router1. Run 31v ran the same target on a copy of the tree with one change undone. The machine was
+shared, so a run took 12 to 35 minutes.
+
+### Sort and one element alone
+
+Before the whole decoder was first placed, the registered sort and one processing element of the
+first node RTL were placed and routed alone at 82 MHz with `make decoder-parts-ooc`. Its harnesses
+(tests/decoder/decoder_parts_timing.sv) register every input and output. The sort compares the eight candidates
+in one cycle and registers the 28 results, then ranks and gathers in the next. The element
+includes the AND-OR operand select of a register step over four paths.
+
+| Part | LUT | FF | Routed |
+|------|-----|----|--------|
+| decoder_sort with its compare register | 1,468 | 274 | 144.91 MHz |
+| decoder_pe with a four-path operand select | 138 | 87 | 136.44 MHz |
+
+Both pass with margin, so the node decision was given four cycles (ranks, candidates and metrics,
+compares, ranks and gather), and the register steps kept their unregistered operand select, as in
+the list decoder. Runs 29 to 34 showed that the whole decoder does not keep that margin, because
+routing takes about three quarters of every worst path, and run 35 gave the register steps an
+operand register (one cycle a register step).
+
+### Whole decoder
+
+| Run | Change | LUT | EBR | FF | dec_clk (MHz) | Worst path |
+|-----|--------|-----|-----|----|---------------|------------|
+| 25 | first node decoder | 16,393 | 16 | 6,310 | 56.89 | general-node scoring: value bits, parity cell, node transform, cost sum, best-two compare |
+| 26 | general node scored in three registered steps (two cycles more a general node), node lists in 64-word RAMs | 16,766 | 14 | 6,435 | 63.85 | loader soft-bit stream step (next k, column end, rate index) |
+| 27 | stream step with one adder a register, pair sums formed once | 16,883 | 14 | 6,507 | 64.53 | loader walk: entry judgement, pick, weight and the n_PC^wm compare |
+| 28 | walk words judged a cycle after the table and queued, read-modify-write add on every lane | | | | stopped | router1 still at about 400 overused wires after 30 minutes |
+| 29 | candidate CRC, parity, bits and pointers registered in C_N3, parity cells one-hot | 16,816 | 14 | 6,839 | 78.06 | register-step operand select through an element into b5 |
+| 30 | register-step operand choice one-hot and registered | 18,087 | 14 | 6,887 | 79.03 | core start: handover flags to the step controls |
+| 31 | last group of a step formed without an adder | 18,053 | 14 | 6,886 | 74.06 | loader Reed-Muller accumulator input |
+| 31v | run 31 without the change of run 30 | 16,726 | 14 | 6,838 | 79.16 | sort ranks and gather into the step controls |
+| 32, seed 2 | soft byte registered ahead of its lane | 16,776 | 14 | 6,846 | 71.59 | core start: handover flags to the pointer enables |
+| 33 | start of a block decided a cycle ahead (one cycle more a record) | 16,733 | 14 | 6,847 | 83.41 | loader read-modify-write stage C into the channel write data |
+| 33, seed 2 | | 16,733 | 14 | 6,847 | 80.36 | sort ranks and gather into the step controls |
+| 33, seed 3 | | 16,733 | 14 | 6,847 | 76.75 | loader code-length step (n1, n_pick) |
+| 34 | node-list totals widened to 9 bits (a full list of 256 nodes wrapped to zero) | 16,751 | 14 | 6,848 | 80.85 | register-step operand select through an element into b3 |
+| 35 | register-step operands registered before the elements (one cycle more a register step) | 17,184 | 14 | 7,156 | 83.66 | loader Reed-Muller accumulator input |
+| 35, seed 2 | | 17,184 | 14 | 7,156 | 84.25 | loader code-length step (n1, n_pick) |
+| 35, seed 3 | | 17,184 | 14 | 7,156 | 83.52 | node-list read: list part select, index and parity-check compares into the current node |
+
+Runs 32 (seed 1) and 28 were stopped in routing. Run 30 was undone because its 1,271 LUTs bought
+no clock, as run 31v shows. Run 34 fixed a fault that the acceptance testbench found: a block with
+no rate-0 node lists 256 nodes at N = 1,024, and the 8-bit list total read 0, so such a block
+decoded from a wrong node list.
+
+Runs 33 and 34 differ by one flip-flop and 18 LUTs, yet their seed-1 figures differ by 2.6 MHz,
+and the three seeds of run 33 spread over 6.7 MHz. At 82 MHz the worst paths of runs 29 to 34 were
+72 to 80 percent routing, and the register step and the sort gather came back from seed to seed.
+Run 35 therefore gave the register step its own operand register, which costs 101 and 194 cycles
+in the two full-load blocks, and it met 82 MHz on seeds 1, 2 and 3:
+
+    LUT4 17184 EBR 14 MULT18 0
+    Info: Max frequency for clock  'dec_clk': 83.66 MHz (PASS at 82.00 MHz)
+    Info: 4.32 ns logic, 7.64 ns routing
+
+Its worst paths are the Reed-Muller accumulator input of the loader (seed 1), the code-length
+step of the loader's parameter sequence (seed 2) and the node-list read of the core (seed 3).
+
+### Figures against the line
+
+| Item | Line | Run 35 |
+|------|------|--------|
+| LUTs | 9,500 | 17,184 |
+| EBRs | 14 | 14 |
+| MULT18 | 0 | 0 |
+| dec_clk out of context | 82 MHz | 83.66 MHz (seed 1), 84.25 MHz (seed 2), 83.52 MHz (seed 3) |
+| 16 x (A 219, E 288) back to back | 23,000 cycles | 18,928 |
+| 8 x (A 449, E 576) back to back | 23,000 cycles | 20,143 |
+
+The cycle figures are from the decoder tests in Verilator and equal the cycle model. The LUT line
+is missed by 7,684 LUTs, and the specification (UCI Decoder, Resources) records the split and why
+it stays open.
+
+### Unchecked in runs 25 to 35
+
+Hold time is not reported by nextpnr-ecp5 in these runs, and no routed-netlist simulation was
+run. The whole device was not placed and routed with the new decoder. Only the static placer and
+router1 were used, and seed 4 was not run.
