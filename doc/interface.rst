@@ -12,7 +12,8 @@ Design
 ======
 
 The host reaches the receiver over one gigabit Ethernet port (RGMII). An ARP
-responder and an IPv4/UDP stack in the shell serve three UDP ports. Register
+responder, an ICMP echo responder and an IPv4/UDP stack in the shell serve
+three UDP ports. Register
 batches arrive on the register port and are executed one operation at a time
 on the 32-bit register bus in the core_clk domain. Decoded UCI and link events
 leave on the report port, one datagram per result record or event. Words of
@@ -47,22 +48,64 @@ A received frame is accepted only if its FCS is correct, RX_ER is never
 asserted within it, its length including FCS is 64 to 1,522 bytes, and its
 destination MAC address is the receiver's own or the broadcast address.
 Accepted frames enter a 2,048-byte receive buffer and are handled in arrival
-order. A frame that does not fit in the free space of the buffer is dropped
-and counted in ETH_RX_DROPPED. A frame with a wrong FCS is counted in
-ETH_RX_CRC_ERROR.
+order, one at a time. A frame that does not fit in the free space of the
+buffer is dropped.
 
-The receiver answers these frames and silently discards every other one:
+The receiver answers these frames and discards every other one:
 
 * ARP request (EtherType 0x0806, hardware type 1, protocol type 0x0800,
   lengths 6 and 4, operation 1) whose target protocol address is the
   receiver's IPv4 address,
 * IPv4 (EtherType 0x0800) with version 4, header length 5 (no options), no
-  fragmentation (MF clear, offset 0), protocol 17, destination address equal
-  to the receiver's, and a correct header checksum, carrying UDP to the
-  register port or the trace port with a valid application header.
+  fragmentation (MF clear, offset 0), destination address equal to the
+  receiver's and a correct header checksum, carrying either UDP (protocol 17)
+  to the register port or the trace port with a valid application header, or
+  an ICMP echo request (protocol 1) as described in `Echo requests`_.
 
 The UDP checksum of a received datagram is not checked, because the FCS
-already covers the frame. ICMP is not answered.
+already covers the frame.
+
+Receive counters
+----------------
+
+Three registers count received frames. Their rules are given in the next
+table.
+
+==================  =========================================================
+Register            Frames counted
+==================  =========================================================
+ETH_RX_GOOD         every frame the MAC accepts, including those that the
+                    ARP, IPv4, UDP, ICMP or application rules then discard
+ETH_RX_CRC_ERROR    every frame with a wrong FCS, whatever its destination
+ETH_RX_DROPPED      frames with a correct FCS to the receiver's own or the
+                    broadcast address that the MAC drops (RX_ER, length, no
+                    room in the receive buffer), and echo requests with more
+                    than 64 data bytes
+==================  =========================================================
+
+A frame with a correct FCS for another unicast or a multicast MAC address is
+counted in no register. A request that the MAC accepts and a later rule
+discards counts in ETH_RX_GOOD only, and an echo request that is too long
+counts in both ETH_RX_GOOD and ETH_RX_DROPPED.
+
+Echo requests
+-------------
+
+An ICMP echo request (type 8, code 0) with a correct ICMP checksum and at
+most 64 data bytes (IPv4 total length 28 to 92) is answered with an echo
+reply. The reply carries type 0 and code 0, the request's identifier,
+sequence number and data, and a new ICMP checksum. It goes to the MAC and
+IPv4 address that the request came from, with the IPv4 header of
+`Transmitted frames`_ and protocol 1. The default requests of common ping
+programs (32 or 56 data bytes) are answered.
+
+A request with more than 64 data bytes that passes every other rule is
+discarded without a reply and counted in ETH_RX_DROPPED. A request with a
+wrong ICMP checksum, another type or code, or fewer bytes than its IPv4
+length is discarded without a reply and counted in no register beyond
+ETH_RX_GOOD. Echo requests are handled in arrival order with the other
+received frames, and the next frame is taken only after the echo reply has
+left.
 
 Transmitted frames
 ------------------
@@ -70,8 +113,8 @@ Transmitted frames
 Every frame is sent with a 7-byte preamble, the SFD, zero padding up to 60
 bytes before the FCS, and at least 12 idle byte times after the FCS. The IPv4
 header has version 4, header length 5, TOS 0, an identification that
-increments with every datagram, the DF flag set, TTL 64 and protocol 17. The
-UDP checksum is sent as 0 (not computed).
+increments with every datagram, the DF flag set, TTL 64 and protocol 17, or
+protocol 1 for an echo reply. The UDP checksum is sent as 0 (not computed).
 
 Replies go to the MAC address, IPv4 address and UDP port that the request came
 from. Reports and events are sent from source port 50001 to the report
@@ -95,7 +138,7 @@ pre-empts a frame it has started. Candidates are taken in this order:
 
 1. a report or event whose record is complete in the report buffer,
 2. an ARP reply,
-3. a register or trace reply.
+3. a register, trace or echo reply.
 
 A report therefore waits at most for one frame already on the wire. The
 longest frames that the receiver sends are a register reply of 64 operations
@@ -217,8 +260,26 @@ Batches are executed one at a time in the order of arrival, and never
 interleave. A batch that arrives while another is executing or its reply is
 waiting to be sent waits in the receive buffer. The receive buffer holds at
 least three batches of 64 operations. A batch that does not fit is dropped
-without a reply and counted in ETH_RX_DROPPED. An ARP request is handled in
-the same order as batches.
+without a reply and counted in ETH_RX_DROPPED. ARP and echo requests are
+handled in the same order as batches.
+
+A batch of n operations holds the register port for t(n) = 1.06 us +
+n x 0.281 us, which is 19.0 us for 64 operations. Each operation takes 8
+eth_clk cycles to read, the register access through the bridge (about 6
+core_clk cycles with both synchronizers), 2 eth_clk cycles to store its
+reply words and 8 byte times of reply on the wire. The 1.06 us are the 50
+header bytes, the request checks and the reply's framing. The figures were
+measured in the testbench at 125 MHz and 46.08 MHz with the line otherwise
+idle. The host must keep this rule:
+
+* at most three batches may be unanswered at a time, where a batch is
+  answered when its reply arrives.
+
+A host that does not wait for replies must leave, on average, at least t(n)
+between the starts of its batches, and more while reports are sent, because
+reports go first. Batches of 64 operations sent 16 us apart start to start
+overflow the receive buffer after 18 batches, and the first batch that does
+not fit is dropped without a reply.
 
 Reports and events
 ==================
@@ -445,7 +506,7 @@ Word    Bits      Field             Range
 0       [15:12]   start_symbol      0 to 10
 0       [20:16]   n_prb             1 to 16 (format 3), 1 (format 4)
 0       [23:22]   group_hopping     0 none, 1 group, 2 sequence
-0       [27:24]   llr_shift
+0       [27:24]   llr_shift         0 to 15, read by the first algorithm only
 1       [6:0]     start_prb
 1       [14:8]    second_hop_prb
 1       [30:16]   first_slot        0 to 20,479
@@ -569,6 +630,9 @@ Two register batches in flight              Executed in arrival order, never
                                             interleaved (`Batches in flight`_).
 Register batch and ARP request in the       Handled in arrival order.
 receive buffer
+Echo request and register batch in the      Handled in arrival order. The
+receive buffer                              later one waits until the reply
+                                            to the earlier one has left.
 Event and result record at the report       The record in progress finishes,
 framer in the same cycle                    then the event. Between records
                                             the event goes first.

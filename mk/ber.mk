@@ -3,7 +3,8 @@
 # ============================================================================
 
 BER_BUILD   := build/ber
-BER_RUNS    := linking floor zero-offset wide f4-shared one-dmrs list-size
+BER_RUNS    := linking floor zero-offset wide f4-shared one-dmrs list-size \
+               est-r1 est-r2 est-r4 est-r8 est-level est-f4 est-wide est-range
 BER_WORKERS ?= 10
 BER_MINUTES ?=
 

@@ -27,6 +27,8 @@ SYMBOL_RATE      = 28000.0
 ALIAS_HZ         = 500.0
 JOINT            = "joint"
 PER_SLOT         = "per-slot"
+GENIE            = "genie"
+WINDOW_DELAY     = 1096 / 30.72e6
 
 
 # ============================================================================
@@ -38,10 +40,16 @@ class Mode:
     """One receiver applied to every received window of a curve."""
     estimation: str = JOINT
     list_size: int = 4
+    algorithm: str = "v1"
+    ramp: bool = False
 
     @property
     def name(self):
-        return f"{self.estimation} L{self.list_size}"
+        if self.algorithm == "v1":
+            decoder = "node" if self.list_size is None else f"L{self.list_size}"
+            return f"{self.estimation} {decoder}"
+        ramp = " ramp" if self.ramp else ""
+        return f"{self.algorithm} {self.estimation}{ramp}"
 
 
 @dataclass(frozen=True)
@@ -53,6 +61,8 @@ class Curve:
     frequency_offset: float = 300.0
     single_slot: bool = False
     modes: tuple = (Mode(),)
+    level: float = LEVEL_DBFS
+    stream: int = None
 
 
 @dataclass(frozen=True)
@@ -64,6 +74,16 @@ class Run:
     errors: int = 100
     chunk: int = 10
     seed: int = 1
+
+
+_tables = None
+
+
+def _load_tables():
+    global _tables
+    if _tables is None:
+        _tables = table_file.load()
+    return _tables
 
 
 def format3(n_symb=14, n_prb=1, reps_log2=1, payload_bits=40, llr_shift=10,
@@ -89,7 +109,31 @@ def _grid(first, last, step=1.0):
 # Runs
 # ============================================================================
 
-BOTH = (Mode(JOINT, 4), Mode(PER_SLOT, 4))
+BOTH        = (Mode(JOINT, 4), Mode(PER_SLOT, 4))
+V2_JOINT    = Mode(JOINT, algorithm="v2")
+V2_GENIE    = Mode(GENIE, algorithm="v2")
+V2_BOTH     = (V2_JOINT, Mode(PER_SLOT, algorithm="v2"))
+V2_ALL      = (V2_GENIE,) + V2_BOTH
+LEVELS      = (-60, -35, -10)
+RANGE_SNR   = -12.0
+
+
+def _range_case(n_symb, add_dmrs, n_prb=1, payload_bits=40):
+    """Label, configuration and stated offset edge of one DMRS configuration."""
+    cfg = format3(n_symb=n_symb, add_dmrs=add_dmrs, n_prb=n_prb, reps_log2=3,
+                  payload_bits=payload_bits, llr_shift=0)
+    edge = estimator.supported_offset(cfg, _load_tables())
+    return f"{n_symb} sym{' add' if add_dmrs else ''}", cfg, edge
+
+
+RANGE_CASES = (
+    _range_case(4, 0, n_prb=2, payload_bits=20),
+    _range_case(5, 0, n_prb=2, payload_bits=20),
+    _range_case(8, 0, payload_bits=20),
+    _range_case(14, 0),
+    _range_case(10, 1, payload_bits=20),
+    _range_case(14, 1),
+)
 
 RUNS = {
     "linking": Run(
@@ -138,11 +182,66 @@ RUNS = {
                     _grid(-12, -6, 2.0), frequency_offset=float(offset), modes=BOTH)
               for offset in (0, -470, -530, 470, 530)),
         codewords=800, seed=104),
+    "est-r1": Run(
+        "est-r1", "Second estimator against the genie, format 3, 1 PRB, one slot",
+        (Curve("R=1 genie", (format3(reps_log2=1, llr_shift=0),), _grid(-6, -2), single_slot=True,
+               modes=(V2_GENIE,)),
+         Curve("R=1", (format3(reps_log2=1, llr_shift=0),), _grid(-4, 0), single_slot=True,
+               modes=(V2_JOINT,))),
+        seed=221),
+    "est-r2": Run(
+        "est-r2", "Second estimator against the genie, format 3, 1 PRB, 2 repetitions",
+        (Curve("R=2 genie", (format3(reps_log2=1, llr_shift=0),), _grid(-11, -8), modes=(V2_GENIE,)),
+         Curve("R=2", (format3(reps_log2=1, llr_shift=0),), _grid(-8, -4), modes=V2_BOTH)),
+        seed=222),
+    "est-r4": Run(
+        "est-r4", "Second estimator against the genie, format 3, 1 PRB, 4 repetitions",
+        (Curve("R=4 genie", (format3(reps_log2=2, llr_shift=0),), _grid(-14, -11), modes=(V2_GENIE,)),
+         Curve("R=4", (format3(reps_log2=2, llr_shift=0),), _grid(-10, -6), modes=V2_BOTH)),
+        seed=224),
+    "est-r8": Run(
+        "est-r8", "Second estimator against the genie, format 3, 1 PRB, 8 repetitions",
+        (Curve("R=8 genie", (format3(reps_log2=3, llr_shift=0),), _grid(-17, -14), modes=(V2_GENIE,)),
+         Curve("R=8", (format3(reps_log2=3, llr_shift=0),), _grid(-12, -9), modes=V2_BOTH)),
+        seed=228),
+    "est-level": Run(
+        "est-level", "Second estimator over the received level, format 3, 1 PRB",
+        tuple(Curve(f"R=2 {level:+d} dBFS", (format3(reps_log2=1, llr_shift=0),), (-7.0, -6.0, -5.0),
+                    modes=(V2_JOINT,), level=float(level), stream=0)
+              for level in LEVELS)
+        + tuple(Curve(f"R=8 {level:+d} dBFS", (format3(reps_log2=3, llr_shift=0),), (-11.0, -10.0),
+                      modes=(V2_JOINT,), level=float(level), stream=1)
+                for level in (LEVELS[0], LEVELS[-1])),
+        codewords=1000, errors=1000, seed=210),
+    "est-f4": Run(
+        "est-f4", "Second estimator, format 4 users sharing one PRB",
+        tuple(Curve(f"{label} {spread}", users, (-10.0, -7.0), modes=(V2_JOINT,),
+                    delay_spread=seconds)
+              for spread, seconds in (("300 ns", 300e-9), ("1 us", 1e-6))
+              for label, users in (
+                  ("NSF=2 alone", (format4(0, 0, llr_shift=0),)),
+                  ("NSF=2 x2", (format4(0, 0, llr_shift=0), format4(0, 1, llr_shift=0))),
+                  ("NSF=4 alone", (format4(1, 0, llr_shift=0),)),
+                  ("NSF=4 x4", tuple(format4(1, i, llr_shift=0) for i in range(4))))),
+        codewords=400, errors=100, seed=211),
+    "est-wide": Run(
+        "est-wide", "Second estimator, format 3, 16 PRBs, 2 repetitions, A = 1000",
+        (Curve("M=16", (format3(n_prb=16, payload_bits=1000, llr_shift=0, start_prb=0,
+                                second_hop_prb=35),), _grid(-10, -6),
+               modes=(V2_JOINT, Mode(JOINT, algorithm="v2", ramp=True))),),
+        codewords=160, errors=40, chunk=4, seed=212),
+    "est-range": Run(
+        "est-range", "Second estimator at the edges of the offset range",
+        tuple(Curve(f"{label} {offset:+.0f} Hz", (cfg,), (RANGE_SNR,), modes=(V2_JOINT,),
+                    frequency_offset=offset, stream=index)
+              for index, (label, cfg, edge) in enumerate(RANGE_CASES)
+              for offset in (0.0, edge, -edge)),
+        codewords=300, errors=300, seed=213),
     "list-size": Run(
-        "list-size", "List 8 against list 4, format 3, 1 PRB, 2 repetitions",
+        "list-size", "Node decoder against list 4 and list 8, format 3, 1 PRB, 2 repetitions",
         (
             Curve("R=2", (format3(reps_log2=1, llr_shift=12),), _grid(-9, 1),
-                  modes=(Mode(JOINT, 4), Mode(JOINT, 8))),
+                  modes=(Mode(JOINT, None), Mode(JOINT, 4), Mode(JOINT, 8))),
         ),
         seed=105),
 }
@@ -167,16 +266,6 @@ def wilson(errors, blocks, z=Z_95):
 # One codeword
 # ============================================================================
 
-_tables = None
-
-
-def _load_tables():
-    global _tables
-    if _tables is None:
-        _tables = table_file.load()
-    return _tables
-
-
 def prb_map(cfgs, repetition):
     prbs = sorted({cfg.hop_prb(repetition) + p for cfg in cfgs for p in range(cfg.prbs)})
     if len(prbs) > formats.GRID_COLUMNS:
@@ -198,19 +287,48 @@ def draw_users(curve, rng):
 
 
 def receive(curve, snr_db, users, rng, tables):
-    """Antenna samples (4, slots x 15360, 2) of every user through its own channel."""
+    """Antenna samples (4, slots x 15360, 2) of every user through its own channel, each
+    user's noise-free samples at the same gain, and the noise power per resource element."""
     slots = 1 if curve.single_slot else users[0][0].repetitions
     links = []
     for cfg, payload in users:
         waveform = tx.transmit_slots(cfg, payload, tables, N_RB)[:slots]
         links.append(channel.Channel(waveform, snr_db=snr_db, delay_spread=curve.delay_spread,
                                      frequency_offset=curve.frequency_offset, rng=rng))
-    return channel.mix(links, noise=1.0, level=LEVEL_DBFS, rng=rng), slots
+    samples, clean, gain = channel.mix(links, noise=1.0, level=curve.level, rng=rng, clean=True)
+
+    # Two quantization errors of variance 1/12 add to the noise
+    return samples, slots, clean, gain * gain + 1 / 6
 
 
-def decode_all(curve, mode, users, grids, tables):
+def clean_grids(clean, prbs):
+    """Noise-free grid (4, 14, 192) of one slot of one user, by a floating-point FFT."""
+    starts = [formats.fft_window_start(symbol) for symbol in range(formats.SYMBOLS_PER_SLOT)]
+    windows = np.stack([clean[:, start:start + formats.FFT_SIZE] for start in starts], axis=1)
+    bins = np.fft.fft(windows, axis=-1) / 32
+    out = np.zeros((formats.ANTENNAS, formats.SYMBOLS_PER_SLOT, formats.GRID_SUBCARRIERS),
+                   dtype=np.complex128)
+    for column, prb in enumerate(prbs):
+        if prb == formats.UNUSED_PRB:
+            continue
+        subcarriers = [formats.fft_bin(12 * prb + offset, N_RB) for offset in range(12)]
+        out[:, :, 12 * column:12 * column + 12] = bins[:, :, subcarriers]
+    return out
+
+
+def make_estimator(mode, tables):
+    if mode.algorithm == "v1":
+        return estimator.Estimator(tables)
+    if mode.estimation == GENIE:
+        return estimator.GenieEstimator(tables)
+    return estimator.EstimatorV2(tables, joint=mode.estimation == JOINT, ramp=mode.ramp)
+
+
+def decode_all(curve, mode, users, grids, tables, truth=None):
     """Outcome of every user's codeword under one receiver mode."""
-    est = estimator.Estimator(tables)
+    est = make_estimator(mode, tables)
+    if mode.estimation == GENIE:
+        est.truth = dict(enumerate(truth))
     comb = combiner.Combiner(tables)
     cfgs = [cfg for cfg, _ in users]
     slots = len(grids)
@@ -229,7 +347,7 @@ def decode_all(curve, mode, users, grids, tables):
             # Per-slot estimation: every item is the first of its hop group and starts
             # from a cleared phase state, so the store is overwritten each slot.
             repetition = r
-            if mode.estimation == PER_SLOT:
+            if mode.estimation == PER_SLOT and mode.algorithm == "v1":
                 repetition = r & 1
                 est.release(context)
 
@@ -273,13 +391,24 @@ def judge(result_words, payload):
 def codeword(curve, snr_db, rng, tables):
     """Outcomes of one transmission, per mode, one entry per user."""
     users = draw_users(curve, rng)
-    samples, slots = receive(curve, snr_db, users, rng, tables)
+    samples, slots, clean, noise = receive(curve, snr_db, users, rng, tables)
+    cfgs = [cfg for cfg, _ in users]
     grids = []
     for r in range(slots):
         window = samples[:, r * formats.SAMPLES_PER_SLOT:(r + 1) * formats.SAMPLES_PER_SLOT]
         full = fft.demod_slot(window, N_RB)
-        grids.append(fft.extract(full, prb_map([cfg for cfg, _ in users], r), N_RB))
-    return [decode_all(curve, mode, users, grids, tables) for mode in curve.modes]
+        grids.append(fft.extract(full, prb_map(cfgs, r), N_RB))
+
+    truth = None
+    if any(mode.estimation == GENIE for mode in curve.modes):
+        slope = curve.frequency_offset * WINDOW_DELAY * 65536
+        truth = []
+        for own in clean:
+            own_grids = [clean_grids(own[:, r * formats.SAMPLES_PER_SLOT:
+                                         (r + 1) * formats.SAMPLES_PER_SLOT], prb_map(cfgs, r))
+                         for r in range(slots)]
+            truth.append(estimator.Truth(own_grids, slope, noise))
+    return [decode_all(curve, mode, users, grids, tables, truth) for mode in curve.modes]
 
 
 # ============================================================================
@@ -307,7 +436,9 @@ def run_chunk(job):
     run = RUNS[run_name] if isinstance(run_name, str) else run_name
     curve = run.curves[curve_index]
     snr_db = curve.snrs[snr_index]
-    rng = np.random.default_rng(chunk_seed(run, curve_index, snr_index, chunk))
+    # Curves that share a stream draw the same codewords, so they differ only by their setting
+    stream = curve_index if curve.stream is None else curve.stream
+    rng = np.random.default_rng(chunk_seed(run, stream, snr_index, chunk))
     counts = [empty_counts() for _ in curve.modes]
     try:
         tables = _load_tables()
@@ -487,13 +618,47 @@ def render(run, rows, command, elapsed, workers):
     return "\n".join(lines) + "\n"
 
 
+def crossing(rows, target=0.01):
+    """SNR at which BLER falls through target, by log-linear interpolation, for the
+    estimate and for both ends of the 95% interval, per curve and mode."""
+    table = {}
+    for key in dict.fromkeys((row["curve"], row["mode"]) for row in rows if row["blocks"]):
+        points = sorted((row["snr_db"], row) for row in rows
+                        if (row["curve"], row["mode"]) == key and row["blocks"])
+        found = []
+        for field in ("bler", "low", "high"):
+            value = None
+            for (snr0, row0), (snr1, row1) in zip(points, points[1:]):
+                a, b = max(row0[field], 1e-6), max(row1[field], 1e-6)
+                if a >= target > b:
+                    value = snr0 + (snr1 - snr0) * math.log(a / target) / math.log(a / b)
+                    break
+            found.append(value)
+        table[key] = found
+    return table
+
+
+def render_crossing(rows, target=0.01):
+    lines = [f"| {'curve':<14} | {'mode':<14} | {'SNR at BLER ' + str(target):>18} | "
+             f"{'95% range':>15} |",
+             "|" + "|".join(["-" * 16, "-" * 16, "-" * 20, "-" * 17]) + "|"]
+    for (curve, mode), (middle, low, high) in crossing(rows, target).items():
+        def text(value):
+            return "none" if value is None else f"{value:.2f}"
+        lines.append(f"| {curve:<14} | {mode:<14} | {text(middle):>18} | "
+                     f"{text(low) + ' .. ' + text(high):>15} |")
+    return "\n".join(lines) + "\n"
+
+
 # ============================================================================
 # Command line
 # ============================================================================
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="BLER against SNR of the model chain")
-    parser.add_argument("run", choices=sorted(RUNS))
+    parser.add_argument("run", nargs="?", choices=sorted(RUNS))
+    parser.add_argument("--crossing", metavar="JSON",
+                        help="print the SNR at 1%% BLER of a finished run's rows and stop")
     parser.add_argument("--codewords", type=int, help="codewords a point, overriding the run")
     parser.add_argument("--errors", type=int, help="errors that stop a point")
     parser.add_argument("--workers", type=int, default=min(10, os.cpu_count() or 1))
@@ -501,6 +666,11 @@ def main(argv=None):
     parser.add_argument("--minutes", type=float, help="stop submitting chunks after this time")
     parser.add_argument("--out", default=str(ROOT / "build" / "ber"))
     args = parser.parse_args(argv)
+    if args.crossing:
+        print(render_crossing(json.loads(Path(args.crossing).read_text())["rows"]), end="")
+        return 0
+    if args.run is None:
+        parser.error("a run name is needed")
 
     run = RUNS[args.run]
     changes = {}

@@ -155,13 +155,15 @@ def quantize(samples):
     return np.clip(np.floor(parts + 0.5), SAMPLE_MIN, SAMPLE_MAX).astype(np.int64)
 
 
-def mix(users, noise=1.0, level=-15.0, n_samples=None, rng=None):
+def mix(users, noise=1.0, level=-15.0, n_samples=None, rng=None, clean=False):
     """Sum of users plus AWGN, scaled to level dBFS and quantized.
 
     noise is the noise power per RE and antenna (0 for none). level is the
     RMS of the whole window relative to a full-scale complex tone. The window
     starts at the boundary of window slot 0 and by default ends with the last
     repetition slot of any user, cutting multipath tails and late samples.
+    clean=True also returns each user's noise-free signal at the same gain,
+    unquantized, and the gain itself.
     """
     if noise and rng is None:
         raise ValueError("mix needs rng (a seed or Generator) when noise is on")
@@ -171,19 +173,26 @@ def mix(users, noise=1.0, level=-15.0, n_samples=None, rng=None):
                          for user in users), default=0)
     total = np.zeros((ANTENNAS, n_samples), dtype=np.complex128)
 
+    alone = []
     for user in users:
         received = user.output()
         first = user.first_sample
         begin = max(first, 0)
         end = min(first + received.shape[1], n_samples)
+        own = np.zeros((ANTENNAS, n_samples), dtype=np.complex128) if clean else None
         if end > begin:
             total[:, begin:end] += received[:, begin - first:end - first]
+            if clean:
+                own[:, begin:end] = received[:, begin - first:end - first]
+        alone.append(own)
 
     if noise:
         sigma = math.sqrt(noise / 2)
         total += sigma * (rng.standard_normal(total.shape) + 1j * rng.standard_normal(total.shape))
 
     power = np.mean(np.abs(total) ** 2)
-    if power > 0:
-        total *= FULL_SCALE * 10 ** (level / 20) / math.sqrt(power)
+    gain = FULL_SCALE * 10 ** (level / 20) / math.sqrt(power) if power > 0 else 1.0
+    total *= gain
+    if clean:
+        return quantize(total), [own * gain for own in alone], gain
     return quantize(total)

@@ -318,7 +318,8 @@ class Combiner:
         """Natural-order inverse DFT output per data symbol, (N_data, 12 M, 2)."""
         cfg = item.cfg
         combined, symbols = self.combine(item, grid, store)
-        scaled = saturate(round_shift(combined, MRC_SHIFT + cfg.llr_shift))
+        shift = MRC_SHIFT + cfg.llr_shift if estimate.scale_shift is None else estimate.scale_shift
+        scaled = saturate(round_shift(combined, shift))
         phases = np.stack([phase_rotator(symbol_angle(estimate, s)) for s in symbols])
         return np.stack([inverse_dft(scaled[d], cfg.prbs, phases[d]) for d in range(len(symbols))])
 
@@ -336,7 +337,7 @@ class Combiner:
             despread[:, k % block] += times_j(transformed[:, k], 4 - int(q[k]))
         return despread.reshape(-1, 2)
 
-    def slot_llrs(self, item, symbols):
+    def slot_llrs(self, item, symbols, estimate=None):
         cfg = item.cfg
         re, im = symbols[:, 0], symbols[:, 1]
         if cfg.pi2bpsk:
@@ -344,6 +345,8 @@ class Combiner:
             raw = np.where(odd, im - re, re + im)
         else:
             raw = np.stack([re, im], axis=-1).reshape(-1)
+        if estimate is not None and estimate.llr_gain is not None:
+            raw = round_shift(raw * estimate.llr_gain, estimate.gain_shift)
         llr = formats.saturate(raw, formats.LLR_SLOT_MAX)
         c = gold.sequence(cfg.rnti * (1 << 15) + cfg.data_id, llr.size).astype(bool)
         return np.where(c, -llr, llr).astype(np.int64)
@@ -356,7 +359,7 @@ class Combiner:
 
         coded = cfg.coded_bits(self.tables)
         transformed = self.transform(item, grid, est_out, store)
-        llr = self.slot_llrs(item, self.soft_values(item, transformed))
+        llr = self.slot_llrs(item, self.soft_values(item, transformed), est_out)
         assert llr.size == coded
 
         if item.first:

@@ -5,6 +5,8 @@
 import argparse
 import math
 import sys
+import warnings
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -324,6 +326,373 @@ class Estimator:
         self.slope[context] = slope
         self.centre[context, hop] = centre
         return EstimateOut(theta0=theta0, dtheta=slope)
+
+
+# ============================================================================
+# Estimator, second algorithm
+# ============================================================================
+
+TWELFTH        = 2731
+FINE_SYMBOLS   = 28
+SYMBOL_RATE_HZ = 28000.0
+FINE_RANGE_HZ  = SYMBOL_RATE_HZ / FINE_SYMBOLS / 2
+ROUND_TURN     = TURN // 2
+RHO_ONE        = 256
+RHO_MAX        = (1 << 16) - 1
+WEIGHT_ONE     = 1 << 16
+SCALE_TARGET   = 14
+INV_SQRT_6M    = {m: int(math.floor(65536 / math.sqrt(6 * m) + 0.5)) for m in formats.FORMAT3_PRB_COUNTS}
+WINDOW_FORMAT3 = (0,)
+WINDOW_FORMAT4 = (0, 1, -1)
+
+
+def rotate_exact(x, phase):
+    """x times exp(j 2 pi phase / 65,536), rounded but not saturated."""
+    cos, sin = phasor(phase)
+    re = round_shift(x[..., 0] * cos - x[..., 1] * sin, PHASOR_SHIFT)
+    im = round_shift(x[..., 0] * sin + x[..., 1] * cos, PHASOR_SHIFT)
+    return np.stack([re, im], axis=-1)
+
+
+def power(x):
+    return x[..., 0] * x[..., 0] + x[..., 1] * x[..., 1]
+
+
+def normalize16(value):
+    """Mantissa in [2^15, 2^16) and exponent with value ~ mantissa x 2^(exponent - 16)."""
+    value = int(value)
+    bits = value.bit_length()
+    mantissa = value >> (bits - 16) if bits >= 16 else value << (16 - bits)
+    return mantissa, bits
+
+
+def resolve_slope(coarse, fine):
+    """Per-symbol slope: the fine 28-symbol step unwrapped with the coarse slope."""
+    if fine == (0, 0):
+        return coarse
+    step = angle(*fine)
+    alias = (FINE_SYMBOLS * coarse - step + ROUND_TURN) >> 16
+    return wrap_signed(round_shift((step + TURN * alias) * LINK_RECIPROCAL, 16))
+
+
+def coarse_pairs(count):
+    """DMRS pairs of the coarse correlation. With four DMRS symbols each pair spans
+    two spacings, which halves the coarse noise against adjacent pairs."""
+    return [(0, 1)] if count == 2 else [(0, 2), (1, 3)] if count == 4 else []
+
+
+def coarse_factor(positions):
+    """R = round(32,768 x pairs / P) of the coarse pairs, 0 without pairs."""
+    pairs = coarse_pairs(len(positions))
+    spacing = sum(positions[b] - positions[a] for a, b in pairs)
+    return (TURN * len(pairs) + spacing) // (2 * spacing) if spacing else 0
+
+
+def supported_offset(cfg, tables):
+    """Stated frequency offset range in Hz.
+
+    Half of the coarse slope's unambiguous range, because at three quarters the
+    coarse sum of the first slots wrapped often enough at -12 dB to double the error
+    rate. With one DMRS symbol three quarters of the fine step's range.
+    """
+    positions = sequences.dmrs_positions(cfg, tables)
+    pairs = coarse_pairs(len(positions))
+    if not pairs:
+        return 0.75 * FINE_RANGE_HZ
+    spacing = sum(positions[b] - positions[a] for a, b in pairs)
+    return 0.5 * SYMBOL_RATE_HZ / 2 * len(pairs) / spacing
+
+
+@dataclass
+class UserScale:
+    """Scale of one user's soft bits, fixed in its first slot."""
+    shift: int
+    gain: int
+    gain_shift: int
+    rho: int
+    last_weight: int = WEIGHT_ONE
+
+    def slot_gain(self, averaged):
+        """Gain of a slot whose estimate averages the given number of elements, relative
+        to the user's last slot, so that a poor SNR estimate never shrinks every slot."""
+        relative = min(WEIGHT_ONE, (estimate_weight(self.rho, averaged) << 16) // self.last_weight)
+        return round_shift(self.gain * relative, 16)
+
+
+def user_scale(layout, energy, bins_power, width, reps_log2, last_averaged=None):
+    """Pre-transform shift, LLR gain and per-antenna SNR from the first slot's sums.
+
+    energy is 12 times the residual energy and bins_power the power of the kept
+    bins, both summed over DMRS symbols, PRBs and antennas. last_averaged is the
+    element count of the user's last slot, None for a known channel.
+    """
+    from model import combiner
+
+    count, prbs = layout.count, layout.prbs
+    freedom = 4 * count * prbs * (12 - width)
+    energy = max(int(energy), 1)
+    bins_power = int(bins_power)
+
+    # Pre-transform shift
+    channel = bins_power // (144 * count * prbs)
+    noise = energy // (12 * freedom)
+    level = (channel * (channel + noise)).bit_length()
+    shift = max(0, (level + 1) // 2 - SCALE_TARGET)
+
+    # LLR gain
+    numerator = 48 * count * prbs * (12 - width) * INV_SQRT_6M[prbs]
+    mantissa, bits = normalize16(energy)
+    quotient = (numerator << 16) // mantissa
+    gain, quotient_bits = normalize16(quotient)
+    transform = combiner.transform_shift(prbs)
+    gain_shift = bits + 28 - quotient_bits - reps_log2 - transform - shift
+
+    # Per-antenna SNR, Q8.8
+    signal = (12 - width) * bins_power - width * energy
+    rho = min(RHO_MAX, max(1, (RHO_ONE * signal) // (12 * energy))) if signal > 0 else 1
+    return UserScale(shift, gain, gain_shift, rho, estimate_weight(rho, last_averaged))
+
+
+def estimate_weight(rho, averaged):
+    """Q16 weight rho N / (rho (N + 1) + 1) of an estimate averaged over N elements."""
+    if averaged is None:
+        return WEIGHT_ONE
+    denominator = rho * (averaged + 1) + RHO_ONE
+    return (2 * WEIGHT_ONE * rho * averaged + denominator) // (2 * denominator)
+
+
+class UserState:
+    def __init__(self):
+        self.coarse = (0, 0)
+        self.fine = (0, 0)
+        self.ramp = (0, 0)
+        self.centroid = [0, 0]
+        self.scale = None
+
+
+class EstimatorV2:
+    """Smoothed estimate, coarse and fine offset, own noise and LLR scale.
+
+    joint=False estimates every slot alone (store overwritten, offset from the
+    slot's own DMRS) and keeps the user's scale of its first slot.
+    """
+
+    def __init__(self, tables, joint=True, ramp=False):
+        self.tables = tables
+        self.joint = joint
+        self.ramp = ramp
+        self.store = np.zeros((formats.STORE_UNITS, 2, formats.ANTENNAS, 12, 2), dtype=np.int64)
+        self.users = {}
+
+    def release(self, context):
+        self.users.pop(context, None)
+
+    def _units(self, item, layout):
+        return [item.units[p] for p in range(layout.prbs)]
+
+    def _stored(self, item, layout):
+        units = self._units(item, layout)
+        return np.concatenate([self.store[unit, item.hop].transpose(1, 0, 2) for unit in units])
+
+    # ------------------------------------------------------------------------
+    # Steps
+    # ------------------------------------------------------------------------
+
+    def terms(self, item, grid, layout):
+        """t[d, k, antenna, re/im]: reference and window advance removed, unsaturated."""
+        columns = item.column * 12 + np.arange(12 * layout.prbs)
+        advance = (ADVANCE_STEP * np.arange(12 * layout.prbs, dtype=np.int64)) & (TURN - 1)
+        out = np.zeros((layout.count, 12 * layout.prbs, formats.ANTENNAS, 2), dtype=np.int64)
+        for d, symbol in enumerate(layout.positions):
+            received = np.asarray(grid[:, symbol, columns, :], dtype=np.int64).transpose(1, 0, 2)
+            phase = (advance - layout.reference(d)) & (TURN - 1)
+            out[d] = rotate_exact(received, phase[:, None])
+        return out
+
+    @staticmethod
+    def window(layout):
+        return WINDOW_FORMAT4 if layout.format4 else WINDOW_FORMAT3
+
+    def bins(self, terms, layout):
+        """G[d, prb, bin, antenna, re/im], exact sums of 12 subcarriers."""
+        count, prbs = layout.count, layout.prbs
+        blocks = terms.reshape(count, prbs, 12, formats.ANTENNAS, 2)
+        out = []
+        for n in self.window(layout):
+            if n == 0:
+                out.append(blocks.sum(axis=2))
+            else:
+                step = np.array([CYCLIC_STEP[(-n * k) % 12] for k in range(12)], dtype=np.int64)
+                out.append(rotate_exact(blocks, step[None, None, :, None]).sum(axis=2))
+        return np.stack(out, axis=2)
+
+    def expand(self, bins, layout, ramp):
+        """Per-subcarrier words (12 M, antenna, re/im) of bins with the ramp and advance put back."""
+        k = np.arange(12 * layout.prbs, dtype=np.int64)
+        advance = (ADVANCE_STEP * k) & (TURN - 1)
+        total = np.zeros((12 * layout.prbs, formats.ANTENNAS, 2), dtype=np.int64)
+        for index, n in enumerate(self.window(layout)):
+            step = np.array(CYCLIC_STEP, dtype=np.int64)[(n * (k % 12)) % 12]
+            phase = (step + ramp * k - advance) & (TURN - 1)
+            values = np.repeat(bins[:, index], 12, axis=0)
+            total += rotate_exact(values, phase[:, None])
+        return saturate_word(total)
+
+    @staticmethod
+    def residual(terms, raw):
+        """12 times the energy of the terms outside the kept bins, and the power of those bins."""
+        bins_power = int(np.sum(power(raw)))
+        return 12 * int(np.sum(power(terms))) - bins_power, bins_power
+
+    def align(self, scaled, layout, phases):
+        """Mean over DMRS symbols of the bins turned back by each symbol's phase."""
+        total = np.zeros(scaled.shape[1:], dtype=np.int64)
+        for d, phase in enumerate(phases):
+            total += rotate(scaled[d], (-phase) & (TURN - 1))
+        return saturate_word(round_shift(total, layout.count_log2))
+
+    # ------------------------------------------------------------------------
+    # One work item
+    # ------------------------------------------------------------------------
+
+    def process(self, item, grid):
+        cfg = item.cfg
+        if cfg.llr_shift:
+            warnings.warn("llr_shift is ignored by the v2 estimator, which scales the soft bits "
+                          "itself; the field is kept only for the v1 RTL", DeprecationWarning,
+                          stacklevel=2)
+        layout = Layout(cfg, item.slot, self.tables)
+        if item.repetition == 0 or item.context not in self.users:
+            self.users[item.context] = UserState()
+        user = self.users[item.context]
+        hop = item.hop
+        group_slot = item.repetition >> 1 if self.joint else 0
+        width = len(self.window(layout))
+
+        terms = self.terms(item, grid, layout)
+
+        # Delay ramp
+        ramp = 0
+        if self.ramp and not layout.format4 and layout.prbs > 1:
+            re, im = correlate(terms[:, 1:], terms[:, :-1])
+            user.ramp = (user.ramp[0] + re, user.ramp[1] + im)
+            ramp = angle(*user.ramp)
+            k = np.arange(12 * layout.prbs, dtype=np.int64)
+            terms = rotate_exact(terms, ((-ramp * k) & (TURN - 1))[None, :, None])
+
+        raw = self.bins(terms, layout)
+        scaled = saturate_word(round_shift(raw * TWELFTH, 15))
+
+        # Residual and first-slot scale
+        energy, bins_power = self.residual(terms, raw)
+        if user.scale is None:
+            last_slot = ((1 << cfg.reps_log2) - 1) >> 1 if self.joint else 0
+            user.scale = user_scale(layout, energy, bins_power, width, cfg.reps_log2,
+                                    (last_slot + 1) * layout.count * (12 // width))
+
+        # Coarse offset
+        if not self.joint:
+            user.coarse = (0, 0)
+        z = [0, 0]
+        for a, b in coarse_pairs(layout.count):
+            re, im = correlate(scaled[b], scaled[a])
+            z[0] += re
+            z[1] += im
+        user.coarse = (user.coarse[0] + z[0], user.coarse[1] + z[1])
+        factor = coarse_factor(layout.positions)
+        coarse = wrap_signed(round_shift(angle(*user.coarse) * factor, 15)) if factor else 0
+        slope = resolve_slope(coarse, user.fine)
+
+        # Fine offset and slot phase
+        centre_offsets = [round_shift(scale_small(slope, layout.count * l - layout.symbol_sum),
+                                      layout.count_log2) for l in layout.positions]
+        if group_slot == 0:
+            theta0 = 0
+            user.centroid[hop] = wrap_phase(round_shift(scale_small(slope, layout.symbol_sum),
+                                                        layout.count_log2))
+        else:
+            slot_bins = self.align(scaled, layout, [wrap_phase(p) for p in centre_offsets])
+            current = self.expand(slot_bins, layout, ramp)
+            measured = angle(*correlate(current, self._stored(item, layout)))
+            step = wrap_phase(measured - user.centroid[hop])
+            cos, sin = phasor(step)
+            user.fine = (user.fine[0] + int(cos), user.fine[1] + int(sin))
+            slope = resolve_slope(coarse, user.fine)
+            user.centroid[hop] = wrap_phase(measured)
+            theta0 = wrap_phase(measured - round_shift(scale_small(slope, layout.symbol_sum),
+                                                       layout.count_log2))
+
+        # Store update
+        phases = [wrap_phase(theta0 + scale_small(slope, l)) for l in layout.positions]
+        update = self.expand(self.align(scaled, layout, phases), layout, ramp)
+        weight = BLEND_WEIGHT[min(group_slot, 3)]
+        old = self._stored(item, layout) if group_slot else np.zeros_like(update)
+        new = saturate_word(old + round_shift(saturate_word(update - old) * weight, 15))
+        for p, unit in enumerate(self._units(item, layout)):
+            self.store[unit, hop] = new[12 * p:12 * (p + 1)].transpose(1, 0, 2)
+
+        # Soft-bit gain of this slot
+        scale = user.scale
+        gain = scale.slot_gain((group_slot + 1) * layout.count * (12 // width))
+        return EstimateOut(theta0=theta0, dtheta=slope, scale_shift=scale.shift,
+                           llr_gain=gain, gain_shift=scale.gain_shift)
+
+
+# ============================================================================
+# Genie estimator
+# ============================================================================
+
+@dataclass
+class Truth:
+    """One user's noise-free grids per repetition, true slope and noise power."""
+    grids: list
+    slope: float
+    noise: float
+
+
+class GenieEstimator:
+    """True channel, offset and noise power in the estimator's output format."""
+
+    def __init__(self, tables):
+        self.tables = tables
+        self.store = np.zeros((formats.STORE_UNITS, 2, formats.ANTENNAS, 12, 2), dtype=np.int64)
+        self.truth = {}
+        self.scales = {}
+
+    def release(self, context):
+        self.scales.pop(context, None)
+
+    def process(self, item, grid):
+        cfg = item.cfg
+        layout = Layout(cfg, item.slot, self.tables)
+        truth = self.truth[item.context]
+        clean = truth.grids[item.repetition]
+        columns = item.column * 12 + np.arange(12 * layout.prbs)
+
+        # True channel at symbol 0 of the slot
+        channel = np.zeros((formats.ANTENNAS, 12 * layout.prbs), dtype=np.complex128)
+        for d, symbol in enumerate(layout.positions):
+            turn = layout.reference(d) + truth.slope * symbol
+            channel += clean[:, symbol, columns] * np.exp(-2j * np.pi * turn / TURN)
+        channel /= layout.count
+        words = np.stack([channel.real, channel.imag], axis=-1).transpose(1, 0, 2)
+        words = saturate_word(np.floor(words + 0.5).astype(np.int64))
+        for p, unit in enumerate(item.units[:layout.prbs]):
+            self.store[unit, item.hop] = words[12 * p:12 * (p + 1)].transpose(1, 0, 2)
+
+        # Scale from the true powers
+        if item.repetition == 0 or item.context not in self.scales:
+            width = len(EstimatorV2.window(layout))
+            freedom = 4 * layout.count * layout.prbs * (12 - width)
+            energy = int(round(12 * freedom * truth.noise))
+            power_sum = float(np.mean(np.sum(np.abs(channel) ** 2, axis=0)))
+            bins_power = int(round(144 * layout.count * layout.prbs * power_sum))
+            self.scales[item.context] = user_scale(layout, energy, bins_power, width,
+                                                   cfg.reps_log2)
+        scale = self.scales[item.context]
+        return EstimateOut(theta0=0, dtheta=wrap_signed(int(round(truth.slope))),
+                           scale_shift=scale.shift, llr_gain=scale.gain,
+                           gain_shift=scale.gain_shift)
 
 
 # ============================================================================

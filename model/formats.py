@@ -121,6 +121,9 @@ class UserConfig:
     data_id: int = 0
     hop_id: int = 0
     group_hopping: int = 0
+
+    # Read only by the earlier estimator and combiner, which the RTL still implements.
+    # The receiver's own scaling ignores it.
     llr_shift: int = 0
 
     @property
@@ -213,6 +216,9 @@ class WorkItem:
 class EstimateOut:
     theta0: int
     dtheta: int
+    scale_shift: int = None
+    llr_gain: int = None
+    gain_shift: int = None
 
 
 # ============================================================================

@@ -7,8 +7,23 @@ group of the item. It hands the item to the combiner with two phase terms,
 ``theta0`` and ``dtheta``, so that the channel at slot symbol l is
 store x exp(j 2 pi (theta0 + dtheta x l) / 65,536). The RTL is
 ``pucch_estimator`` in ``rtl/subsystem/estimator/``, and the bit-exact model is
-``model/estimator.py``. Both follow every rule below, and the testbench checks
-them against each other on every estimate and store word.
+``model/estimator.py``.
+
+Two algorithms are defined. The first, from Estimation passes to Format 4
+cyclic-shift separation, is the one that the subsystem's RTL implements, and the
+testbench checks the RTL against the model's ``Estimator`` on every estimate and
+store word. The second, under Second algorithm, is the model's ``EstimatorV2``.
+The error-rate runs use it, and ``Receiver(tables, algorithm="v2")`` selects it
+for a whole model run. Its RTL is ``pucch_estimator_smooth`` (RTL of the second
+algorithm), which the subsystem does not instantiate yet. The combiner RTL takes
+the scale of both algorithms, but with this estimator the 16-PRB hopping cases
+at the top level miss the latency bound (run record "Second algorithm at the top
+level"). ``DEFAULT_ALGORITHM`` in ``model/receiver.py`` stays "v1" until the
+subsystem uses it, so the vector writer and the top-level comparisons still use
+the first algorithm.
+Reset, link loss, the DMRS reference and the estimate store are the same for
+both. Ports, throughput and resources up to Resources and timing are those of
+the first algorithm.
 
 Each item runs through three stages. A setup stage works out the DMRS layout,
 the hopping and the base sequence of the item while the previous item is still
@@ -70,13 +85,23 @@ next item may start its passes in the meantime.
 Reset
 -----
 
-While ``rst_n`` is low, and in the first clock after it rises, ``item_ready``
-and ``store_gnt`` are low and table writes are ignored. A reset drops the item
-in setup and the item in the passes without an estimate. The tables, the store
-and the phase state keep their contents. A user's first repetition overwrites
-its store units and phase state, so work that starts after the reset is not
-affected, while a user whose repetitions span the reset must be flushed by the
-scheduler.
+While ``rst_n`` is low, and in the first clock after it rises, table writes are
+ignored. A reset drops the item in setup and the item in the passes without an
+estimate. The tables keep their contents, and the store and the phase state of
+every entry are cleared. After ``rst_n`` rises the estimator writes zero to one
+store word a clock, 1,152 clocks in all, and to the phase state of entry e in
+the clock of store word e. ``item_ready`` and ``store_gnt`` are low from the
+assertion of ``rst_n`` until the clear ends, so an item or a store read that is
+offered in the first clock after the reset is taken 1,152 clocks later. A store
+read then returns zero for every word that no item has written since the reset.
+
+Link loss
+---------
+
+An item with ``link_ok`` at 0 comes from a slot whose samples were not all
+received. The estimator hands it to the combiner with ``theta0`` and ``dtheta``
+at zero. It reads no grid word, writes no store word and leaves the phase state
+of its entry unchanged, so the lost slot never enters the user's estimate.
 
 DMRS reference
 --------------
@@ -251,6 +276,261 @@ leaves an error on the block's outer subcarriers. With N_SF = 4 and a path
 36 samples late, for example, the phase error at the block edge is about 0.05
 turn.
 
+Second algorithm
+----------------
+
+The second algorithm is defined by the model's ``EstimatorV2`` and the combiner
+rules under Soft-bit scale of the second algorithm. The subsystem does not use
+its RTL yet, and until it does the subsystem and the vector writer follow the
+sections above. It keeps the ports, the estimate store and its arbitration, the
+work-item order and the ``theta0`` and ``dtheta`` convention. It changes four
+things. The estimate is smoothed across subcarriers before it is stored, format
+4 cyclic shifts are separated by a 12-point transform, the frequency offset
+comes from a coarse and a fine measurement that are both summed over the user's
+slots, and the estimator sets the soft-bit scale of the user from its own noise
+and channel measurements, so ``llr_shift`` is not used.
+
+The sums of one item are formed in the order of the steps below. Each item is
+one slot r of a user, counted from the user's first slot, with hop group
+h = r mod 2 and group slot n = floor(r / 2), which is 0 to 3. Steps 1 to 5 need
+each DMRS resource element once, so one grid pass is enough. Steps 6 to 10 work
+on the D x M x w x 4 scaled bins and one read of the user's store words, and
+step 11 writes the store words back.
+
+Notation
+~~~~~~~~
+
+The symbols of the steps are listed below. Phases are in 1/65,536 turn and wrap
+modulo 65,536, and wrap() returns the signed value in -32,768 .. 32,767.
+
+=============== ==================================================================
+Symbol          Meaning
+=============== ==================================================================
+D, l_d, L       number of DMRS symbols, slot symbol of DMRS symbol d, sum of l_d
+pairs, P, R     coarse pairs (0, 1) with two DMRS symbols and (0, 2) and (1, 3)
+                with four, P the sum of their spacings in symbols and
+                R = round(32,768 x pairs / P)
+M, W, w         PRBs of the user, kept bins (W = {0} for format 3, {0, 1, -1}
+                for format 4) and w = \|W\|
+y_d(k, a)       grid word of DMRS symbol d, allocation subcarrier k, antenna a
+A(k)            window advance 2,304 k mod 65,536
+ref_d(k)        DMRS phase of DMRS reference
+T[m]            round(65,536 m / 12), the cyclic-shift step table
+rot(x, p)       x times (cos p + j sin p) from the octant table, each part
+                round_shift by 15, not saturated
+rotsat(x, p)    rot(x, p) with both parts saturated to 18 bits
+sat             limit to -131,072 .. 131,071
+=============== ==================================================================
+
+Steps
+~~~~~
+
+The steps of one item are given below. Every sum is exact unless a rounding is
+stated, and the widths are the largest that the step can reach.
+
+==== ======================== =====================================================================
+Step Quantity                 Definition
+==== ======================== =====================================================================
+1    LS term                  t_d(k, a) = rot(y_d(k, a), A(k) - ref_d(k)), 19 bits
+2    bins                     G_d(p, 0, a) = sum over k = 0 .. 11 of t_d(12 p + k, a), and for
+                              format 4 G_d(p, n, a) = sum over k of rot(t_d(12 p + k, a),
+                              T[(-n k) mod 12]) for n = 1 and -1, 23 bits
+3    scaled bins              H_d = sat(round_shift(G_d x 2,731, 15)), the mean over the PRB
+4    residual and power       E = 12 x sum of \|t_d\|^2 - sum of \|G_d\|^2 and B = sum of
+                              \|G_d\|^2, over d, k or (p, n), and a, 54 bits; E below 1 is taken
+                              as 1
+5    coarse correlation       Z = sum over pairs (i, j), p, n and a of H_j x conj(H_i), 46 bits.
+                              C = C + Z, kept per user from repetition 0, 49 bits
+6    coarse slope             c = wrap(round_shift(angle(C) x R, 15)), or 0 with one DMRS symbol
+7    slope                    s = c while F = 0. Otherwise f = angle(F), alias
+                              x = floor((28 c - f + 32,768) / 65,536) and
+                              s = wrap(round_shift((f + 65,536 x) x 2,341, 16))
+8    centroid offsets         o_d = round_shift(s x (D l_d - L), log2 D)
+9    slot phase, n = 0        theta0 = 0 and centroid phase c_h = round_shift(s x L, log2 D)
+10   slot phase, n > 0        U = sat(round_shift(sum over d of rotsat(H_d, -o_d), log2 D)),
+                              V = spread(U), Y = sum over k and a of V x conj(S_h), 46 bits,
+                              m = angle(Y). The step e = m - c_h adds cos e and sin e of the
+                              octant table to F (19 bits each), step 7 is repeated with the new F,
+                              and then c_h = m and theta0 = m - round_shift(s x L, log2 D)
+11   update                   X = sat(round_shift(sum over d of rotsat(H_d, -(theta0 + s l_d)),
+                              log2 D)), then S_h = sat(S_h + round_shift(sat(spread(X) - S_h) x
+                              w_n, 15)) with w_n = 32,768, 16,384, 10,923 and 8,192 for n = 0 to 3
+12   user scale               at repetition 0 only, from E and B of that item (Noise and soft-bit
+                              scale)
+13   estimate weight          f(N) = floor((2 x 65,536 rho N + q) / (2 q)) with
+                              q = rho (N + 1) + 256, for N = (n + 1) x D x 12 / w, and
+                              v = min(65,536, floor(f(N) x 65,536 / f_L))
+14   soft-bit gain            g = round_shift(K x v, 16), 16 bits
+==== ======================== =====================================================================
+
+spread() turns the bins of each PRB into the store words of its 12 subcarriers
+and puts the window advance back. Word k = 12 p + j of antenna a is
+sat(sum over n in W of rot(B(p, n, a), T[(n j) mod 12] - A(k))). For format 3 it
+is the PRB mean rotated by -A(k), and for format 4 the user's own tap window.
+
+The item hands the combiner ``theta0``, ``dtheta`` = s, the shift t and gain
+shift q of the user scale, and the gain g of step 14. A user's state is C, F,
+c_A, c_B and the user scale, all cleared at repetition 0 and by a release.
+
+Offset estimation
+~~~~~~~~~~~~~~~~~
+
+The coarse measurement is the in-slot correlation of the DMRS pairs. It is
+taken on the PRB means, because a product of two means has a much smaller
+noise-times-noise term than a sum of products of single subcarriers. With four
+DMRS symbols each pair spans two DMRS spacings, so the coarse noise is about half
+that of adjacent pairs. The range is smaller, but the coarse slope only has to
+pick the right 1,000 Hz alias of the fine one, and with adjacent pairs 10-symbol
+users with additional DMRS picked the wrong alias in a third of the codewords at
+-12 dB (run record "Second estimator at the edges of the offset range"). C is
+summed over every slot of both hop groups, so the coarse slope improves with
+every slot, and it is unambiguous over the range of Frequency offset range of
+the second algorithm.
+
+The fine measurement is the phase step e between consecutive slots of one hop
+group, 28 symbols apart. Each slot's centroid phase m is measured against the
+store, which holds the group's earlier slots turned onto the phase of its first
+slot, so e is the true step plus noise whatever slope was used earlier. F holds
+the sum of the unit phasors of every step of both groups. Its angle is the mean
+step, known only modulo one turn (1,000 Hz), and step 7 picks the alias nearest
+to 28 times the current coarse slope. Because F and C are kept as sums and the
+choice is made again in every slot, a wrong alias in an early slot is dropped as
+soon as the coarse slope is good enough, and a start error never locks.
+
+The data of a slot are equalized with theta0 from the slot's own measured phase,
+so the phase noise of one slot's DMRS stays in its data, and with the slope s of
+that slot. A slot whose slope takes the wrong alias has its outer data symbols
+turned by up to 0.23 turn, and its soft bits are mostly lost. These two are the
+main losses against a receiver that is given the channel and the offset.
+
+Smoothing and cyclic-shift separation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the reference and the window advance are removed, a user's DMRS on one
+PRB is its channel, and the other users of a shared format 4 PRB sit 12 / N_SF
+bins away in the 12-point transform. Format 3 keeps bin 0, which is the plain
+mean over the 12 subcarriers. A delay ramp measured on one PRB at the operating
+SNR is noisier than the ramp itself, so no ramp is removed for 1-PRB users.
+Format 4 keeps bins -1, 0 and 1 of its own shift, which holds a channel with a
+mean delay of up to about one bin (2.8 us) and leaves out the other users'
+windows, since the nearest one starts at bin 2 with N_SF = 4.
+
+Wider format 3 users keep the PRB mean as well. The model's ``ramp`` option
+removes a delay ramp taken from the adjacent-subcarrier correlation summed over
+every DMRS of the user so far before the mean is formed, and puts it back in
+spread(). It is off and not part of this definition, because a ramp may only be
+removed where the model shows a gain, and with 16 PRBs it lost about 0.7 dB
+(run record "Block error rate of format 3 on 16 PRBs with 2 repetitions").
+
+Noise and soft-bit scale
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The residual of step 4 is 12 times the energy of the DMRS terms outside the kept
+bins, with 4 D M (12 - w) degrees of freedom, so the noise power per resource
+element and antenna is sigma^2 = E / (48 D M (12 - w)). The mean power of the
+kept bins per subcarrier and antenna is B / (576 D M), of which w sigma^2 / 12 is
+noise. The user scale is computed once, at repetition 0, with the steps below.
+
+==== ======================== =====================================================================
+Step Quantity                 Definition
+==== ======================== =====================================================================
+12a  pre-transform shift      G = floor(B / (144 D M)), Q = floor(E / (48 D M (12 - w))),
+                              t = max(0, floor((bitlength(G (G + Q)) + 1) / 2) - 14)
+12b  normalized residual      b = bitlength(E), e = E >> (b - 16), or E << (16 - b) when b < 16
+12c  gain mantissa            u = floor(48 D M (12 - w) x V_M x 65,536 / e), bu = bitlength(u),
+                              K = u >> (bu - 16), or u << (16 - bu) when bu < 16
+12d  gain shift               q = b + 28 - bu - ``reps_log2`` - S - t, with S the transform shift
+                              of the user's PRB count; q may be zero or negative
+12e  SNR per antenna          rho = min(65,535, max(1, floor(256 u_s / (12 E)))) with
+                              u_s = (12 - w) B - w E, or 1 when u_s is not positive (Q8.8)
+12f  last-slot weight         f_L = f(N_L) of step 13 for the user's last group slot,
+                              N_L = (floor((2^``reps_log2`` - 1) / 2) + 1) x D x 12 / w
+==== ======================== =====================================================================
+
+V_M is round(65,536 / sqrt(6 M)). Its values are given below.
+
+====== ======== ====== ======== ====== ========
+M      V_M      M      V_M      M      V_M
+====== ======== ====== ======== ====== ========
+1      26,755   5      11,965   10     8,461
+2      18,919   6      10,923   12     7,723
+3      15,447   8      9,459    15     6,908
+4      13,377   9      8,918    16     6,689
+====== ======== ====== ======== ====== ========
+
+For MRC with an estimate of error variance sigma_e^2 = sigma^2 / N, the
+despread value y of the unitary transform gives the log-likelihood ratio
+2 sqrt 2 Re(y) beta / (sigma^2 + beta sigma_e^2), with
+beta = P / (P + sigma_e^2) for channel power P per antenna. This is
+2 sqrt 2 Re(y) f / sigma^2 with f = rho N / (rho (N + 1) + 1), the weight of
+step 13. The combiner's value is y x sqrt(12 M) / 2^(S + t + 2), so
+K x 2^-q = 2^(``reps_log2`` + S + t + 4.5) / (sqrt(12 M) sigma^2). The gain
+therefore makes the soft bit of each slot 2^(``reps_log2`` + 2) / f_L times its
+ratio, and the decoder input, the sum shifted by ``reps_log2``, 4 / f_L times
+the ratio of the whole codeword, whatever the received level and the
+repetition count. f_L is at most 1. It falls to 0.085 for a one-slot estimate
+(N_L = 24) with rho at its floor, which raises that user's soft bits about 12
+times, and they saturate at step 11 of the combiner sooner.
+
+The scale of a user is fixed in its first slot, so all its slots are summed on
+one scale. Only the weight v changes, and it grows as the store averages more
+DMRS, so an early slot with a poor estimate counts less. The weights are taken
+relative to the user's last slot, because rho from one slot is noisy at the
+lowest SNR and reaches its floor of 1/256 in a deeply faded first slot. With
+absolute weights every soft bit of such a user was rounded to zero, and the
+polar decoder returns a zero payload for that, which passes its CRC.
+
+The shift t keeps the combined value near 2^12 before the inverse DFT, which
+holds from -60 dBFS to -10 dBFS of received level (run record "Second estimator
+over the received level"). A format 4 user on a shared PRB counts the other
+users' DMRS outside its window as noise, so its scale is lower than that of a
+user alone. This scales all its slots alike and does not change the decoder's
+decisions, apart from rounding.
+
+Fixed-point rules of the second algorithm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+round_shift, the angle and the octant table are those of Fixed-point rules.
+Products of the steps are exact before their rounding, and no sum wraps at the
+widths given. The integer divisions of steps 12a, 12c, 12e, 12f and 13 are floor
+divisions of non-negative values and may take many clocks, because each runs
+once an item at most.
+
+Frequency offset range of the second algorithm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coarse slope is unambiguous while the offset is below
+F_max = 14,000 x pairs / P Hz. With one DMRS symbol there is no coarse slope, and
+the fine step alone limits the offset to F_max = 500 Hz. The stated range keeps
+half of F_max as noise margin with two or four DMRS symbols and a quarter with
+one. At -12 dB and 8 repetitions, three quarters of F_max let noise carry the
+coarse sum of the first slots over the edge often enough to double the error
+rate of some configurations, while at the stated range no configuration lost
+more than the sampling error (run record "Second estimator at the edges of the
+offset range"). The ranges are given below.
+
+=========== ============= ================= =========== ============ ============
+``n_symb``  Add. DMRS     DMRS symbols      P / pairs   F_max        Stated range
+=========== ============= ================= =========== ============ ============
+4           either        1                 none        500 Hz       375 Hz
+5           either        0, 3              3           4,667 Hz     2,333 Hz
+6, 7        either        1, 4              3           4,667 Hz     2,333 Hz
+8           either        1, 5              4           3,500 Hz     1,750 Hz
+9           either        1, 6              5           2,800 Hz     1,400 Hz
+10, 11      off           2, 7              5           2,800 Hz     1,400 Hz
+12          off           2, 8              6           2,333 Hz     1,167 Hz
+13          off           2, 9              7           2,000 Hz     1,000 Hz
+14          off           3, 10             7           2,000 Hz     1,000 Hz
+10          on            1, 3, 6, 8        10 / 2      2,800 Hz     1,400 Hz
+11          on            1, 3, 6, 9        11 / 2      2,545 Hz     1,273 Hz
+12          on            1, 4, 7, 10       12 / 2      2,333 Hz     1,167 Hz
+13          on            1, 4, 7, 11       13 / 2      2,154 Hz     1,077 Hz
+14          on            1, 5, 8, 12       14 / 2      2,000 Hz     1,000 Hz
+=========== ============= ================= =========== ============ ============
+
+The range bounds the estimate only. The inter-carrier interference of a large
+offset is a separate loss.
+
 Estimate store
 --------------
 
@@ -307,18 +587,145 @@ finish its last item within 1,700 clocks of the last estimate.
 Resources and timing
 --------------------
 
-The out-of-context figures of ``make estimator-ooc`` at 61 MHz are given below,
-against the unit's line.
+The out-of-context figures of ``make estimator-ooc`` at 61 MHz (run 16 of the
+run record "Out-of-context runs of the estimator") are given below, against the
+unit's line.
 
 ============ ============ ========
 Resource     Used         Line
 ============ ============ ========
-LUT4         5,774        6,000
+LUT4         5,840        6,000
 EBR          11           12
 MULT18       17           16
-Fmax         76.8 MHz     61 MHz
+Fmax         81.7 MHz     61 MHz
 ============ ============ ========
 
 The multiplier line is exceeded by one. The multipliers are the 16 of the
 engine and one for the slope and phase products between the passes. The EBRs
 are the 9 store banks, the base sequence RAM and the octant table.
+
+RTL of the second algorithm
+---------------------------
+
+``pucch_estimator_smooth`` implements the second algorithm. It keeps the setup
+stage, the estimate store with its arbitration, and the reset and link-loss
+rules of the first, and replaces the passes by ``est_smooth_core``. The core
+issues at most one operation a clock into a single complex multiplier of four 24
+x 18 bit products. Every step of an item goes through it in turn, one antenna
+after the other: the LS terms, the format 4 transform, the bin powers of step 4,
+the scaling of the bins, the coarse correlation, the alignment, spread(), the
+correlation with the store, the blend and the scalar products of steps 6 to 11.
+A rounding stage and a result stage follow the products, so a result is written
+seven clocks after its operation is issued. The powers of the LS terms are
+squared on two multipliers of their own as the terms come out. The angles come
+from the CORDIC of the first algorithm, widened to 50-bit sums, and the user
+scale and the per-slot gain come from ``est_scale``, a serial unit of
+shift-and-add products and restoring divisions.
+
+``pucch_estimator_smooth`` has one more output than ``pucch_estimator``, listed
+below.
+
+================ ===== ===== ==========================================================
+Port             Width Dir   Meaning
+================ ===== ===== ==========================================================
+``est_scale``    28    out   ``estimate_scale_t`` of the item, valid with ``est_valid``
+================ ===== ===== ==========================================================
+
+The fields of ``estimate_scale_t`` are given below. They are the values t, g
+and q that the combiner specification defines under Soft-bit scale of the
+second algorithm.
+
+=============== ======= ============================================
+Field           Bits    Value
+=============== ======= ============================================
+``shift``       27:23   t, unsigned
+``gain``        22:7    g, unsigned
+``gain_shift``  6:0     q, two's complement
+=============== ======= ============================================
+
+An item with ``link_ok`` at 0 gives all three fields at zero, besides
+``theta0`` and ``dtheta``.
+
+Work memory
+~~~~~~~~~~~
+
+One 512 x 36 ``sram_sdp`` holds the scaled bins of the item and the state of
+every entry. Bin H_d(p, n, a) is at row 4 ((D x M + p) x w + n) + a, with the
+bins of d written before d + 1, and the state of entry e is at rows
+256 + 8 e + r for the rows r given below.
+
+===== ========================================================================
+Row   Content
+===== ========================================================================
+0     C, real part, bits 35 to 0
+1     C, imaginary part, bits 35 to 0
+2     [35:22] real and [21:8] imaginary part of C, bits 49 to 36
+3     [34:16] F, real part, [15:0] c_A
+4     [34:16] F, imaginary part, [15:0] c_B
+5     [27:23] t, [22:7] K, [6:0] q
+6     [32:16] f_L, [15:0] rho
+===== ========================================================================
+
+An item with repetition 0 starts from a zero state, and any other item reads
+its seven rows first. The user scale is found from the item's own sums when
+the item is repetition 0 or its kept rho is zero, which happens after a reset
+and when the user's first repetition came with ``link_ok`` at 0. This is the
+model's new user state for an entry that it has released. A kept rho is never
+zero. The reset sweep writes zero to the 256 state rows in its first 256
+clocks.
+
+Operation order
+~~~~~~~~~~~~~~~
+
+Grid words are fetched up to two words ahead of the operations, and store words
+one subcarrier ahead. Each grid word takes 4 operation clocks, or 9 in format 4.
+Each subcarrier of spread() takes 9 clocks in format 3 and 17 in format 4. An
+operation that reads the result of an earlier one is issued at least five clocks
+after it, which the empty clock after the LS operations and after the spread
+operations gives. The simulation model of the core stops on any pair of
+operations that comes closer.
+
+Throughput of the second algorithm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full slot of 16 users of 1 PRB with four DMRS symbols, as under
+Throughput, gives the figures below. They come from the case of
+``test_smooth_full_slot_clocks`` in ``tests/estimator`` with the grid grant
+always given. Withholding the grant on 20 % of clocks, as the test does, adds
+less than 2 %.
+
+========================================= ================ ==================
+Case                                      Clocks an item   Full slot
+========================================= ================ ==================
+Repetition 0, scale found                 614 (mean)       9,824
+Repetition 1, first slot of hop group B   479 (mean)       7,664
+Later slot of a hop group                 694 to 724       11,098 to 11,584
+========================================= ================ ==================
+
+The full slot is three times that of the first algorithm and does not fit the
+4,608 clocks of the back end. It stays inside the 23,040 clocks of one slot. An
+item of a 16-PRB user with four DMRS symbols takes 6,795 clocks in repetition 0,
+6,288 in repetition 1 and 8,483 to 8,515 in a later slot with ``GRID_LATENCY``
+at 4, as in the subsystem (the wide case of ``tests/estimator``).
+
+Resources and timing of the second algorithm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The out-of-context figures of ``make estimator-smooth-ooc`` at 61 MHz (run S9
+of the run record "Out-of-context runs of the estimator") are given below,
+against the unit's line.
+
+============ ============ ========
+Resource     Used         Line
+============ ============ ========
+LUT4         12,586       6,000
+EBR          12           12
+MULT18       10           16
+Fmax         67.3 MHz     61 MHz
+============ ============ ========
+
+The LUT line is exceeded about twice, by about 2,800 LUTs in ``est_scale`` and
+most of the rest in the core's per-antenna sums and operand selection. The EBRs
+are the 9 store banks, the base sequence RAM, the octant table and the work
+memory. Eight MULT18 are two for each of the four products, because their
+24-bit operand is split at 18 bits, and two square the LS terms.

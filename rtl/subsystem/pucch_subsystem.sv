@@ -418,6 +418,10 @@ module pucch_subsystem
     .in_ready         (est_ready),
     .in_item          (est_item),
     .in_estimate      (est_out),
+    // The first estimator's scale is the host's llr_shift with unit gain
+    .in_scale_shift   (5'd4 + 5'(est_item.cfg.llr_shift)),
+    .in_llr_gain      (16'd1),
+    .in_gain_shift    (7'sd0),
     .grid_req         (comb_grid_req),
     .grid_gnt         (comb_grid_gnt),
     .grid_buffer      (comb_grid_buffer),

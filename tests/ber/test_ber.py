@@ -118,6 +118,32 @@ def test_chain_decodes_two_format4_users_on_one_prb():
     assert outcome["counts"][0]["errors"] == 0
 
 
+def test_chain_decodes_with_the_second_estimator_and_the_genie():
+    curve = ber.Curve("R=4", (ber.format3(reps_log2=2, llr_shift=0),), (10.0,),
+                      modes=ber.V2_ALL)
+    outcome = ber.run_chunk((small_run(curve), 0, 0, 0, 2))
+    assert "failure" not in outcome, outcome.get("failure")
+    assert [mode["errors"] for mode in outcome["counts"]] == [0, 0, 0]
+    assert all(mode["slope_off"] == 0 for mode in outcome["counts"])
+
+
+def test_second_estimator_decodes_four_format4_users_on_one_prb():
+    users = tuple(ber.format4(1, index, reps_log2=1, llr_shift=0) for index in range(4))
+    curve = ber.Curve("x4", users, (10.0,), modes=(ber.V2_JOINT,), delay_spread=1e-6)
+    outcome = ber.run_chunk((small_run(curve), 0, 0, 0, 1))
+    assert "failure" not in outcome, outcome.get("failure")
+    assert outcome["counts"][0]["blocks"] == 4
+    assert outcome["counts"][0]["errors"] == 0
+
+
+def test_curves_of_one_stream_draw_the_same_codewords():
+    first = ber.Curve("a", (ber.format3(llr_shift=0),), (-2.0,), single_slot=True,
+                      modes=(ber.V2_JOINT,), stream=0)
+    second = replace(first, label="b")
+    run = ber.Run("test", "test", (first, second), codewords=2, errors=1, chunk=2, seed=7)
+    assert ber.run_chunk((run, 0, 0, 0, 2)) == ber.run_chunk((run, 1, 0, 0, 2))
+
+
 def test_chain_counts_errors_when_the_signal_is_absent():
     curve = ber.Curve("R=1", (ber.format3(llr_shift=13),), (-40.0,), single_slot=True)
     outcome = ber.run_chunk((small_run(curve), 0, 0, 0, 2))

@@ -28,7 +28,7 @@ module tb_combiner;
 
     logic [35:0]  grid_mem  [GRID_WORDS];
     logic [143:0] store_mem [STORE_ENTRIES];
-    logic [267:0] item_mem  [256];
+    logic [295:0] item_mem  [256];
     logic [63:0]  script    [4096];
 
     string dir;
@@ -46,6 +46,9 @@ module tb_combiner;
     logic               in_valid, in_ready;
     work_item_t         in_item;
     estimate_out_t      in_estimate;
+    logic [4:0]         in_scale_shift;
+    logic [15:0]        in_llr_gain;
+    logic signed [6:0]  in_gain_shift;
     logic               grid_req, grid_gnt, grid_buffer;
     logic [3:0]         grid_symbol, grid_column, grid_subcarrier;
     logic [3:0][35:0]   grid_rdata;
@@ -165,6 +168,7 @@ module tb_combiner;
         in_valid    = 1'b0;
         in_item     = '0;
         in_estimate = '0;
+        {in_scale_shift, in_llr_gain, in_gain_shift} = '0;
         rel_valid   = 1'b0;
         rel_context = '0;
 
@@ -187,7 +191,8 @@ module tb_combiner;
                     tbl_we   = 1'b0;
                 end
                 4'd2: begin
-                    {in_item, in_estimate} = item_mem[script[k][7:0]];
+                    {in_item, in_estimate, in_scale_shift, in_llr_gain, in_gain_shift}
+                        = item_mem[script[k][7:0]];
                     in_valid = 1'b1;
                     items_sent++;
                     while (!in_ready)
@@ -196,6 +201,7 @@ module tb_combiner;
                     in_valid    = 1'b0;
                     in_item     = 'x;
                     in_estimate = 'x;
+                    {in_scale_shift, in_llr_gain, in_gain_shift} = 'x;
                 end
                 4'd3: begin
                     while (items_done != items_sent)
@@ -205,6 +211,12 @@ module tb_combiner;
                     rel_context = script[k][4:0];
                     @(negedge clk);
                     rel_valid   = 1'b0;
+                end
+                4'd4: begin
+                    while (items_done != items_sent)
+                        @(negedge clk);
+                    $readmemh($sformatf("%s/grid_%0d.hex", dir, script[k][15:0]), grid_mem);
+                    $readmemh($sformatf("%s/store_%0d.hex", dir, script[k][15:0]), store_mem);
                 end
                 default: $fatal(1, "bad script word %h", script[k]);
             endcase

@@ -116,12 +116,16 @@ def make_item(rng, context, repetition, slot, link_ok=True, cfg=None):
                     column=int(rng.integers(0, 17 - cfg.prbs)), units=units, link_ok=link_ok)
 
 
-def scenario(rng, configs=USERS):
-    """Items and releases in issue order: ('item', item, estimate) or ('release', context)."""
+def scenario(rng, configs=USERS, scale=None):
+    """Items and releases in issue order: ('item', item, estimate) or ('release', context).
+    scale(context) gives the shift, gain and gain shift of the second algorithm."""
     steps = []
 
     def item(context, repetition, slot, link_ok=True):
         est = EstimateOut(int(rng.integers(0, 65536)), int(rng.integers(-2000, 2000)) & 0xFFFF)
+        if scale is not None:
+            est = dataclasses.replace(est, **dict(zip(("scale_shift", "llr_gain", "gain_shift"),
+                                                      scale(context))))
         steps.append(("item", make_item(rng, context, repetition, slot, link_ok,
                                         cfg=configs[context]), est))
 
@@ -144,14 +148,17 @@ def scenario(rng, configs=USERS):
 
 
 def run_model(steps, grid, store, tables):
+    """Model run of the steps. An item step may carry its own grid and store as
+    ('item', item, estimate, grid, store), as a chain run hands them over."""
     model = combiner.Combiner(tables)
     trace, records, done = [], [], []
     for step in steps:
         if step[0] == "release":
             model.release(step[1])
             continue
-        _, item, est = step
-        soft = model.process(item, grid[item.buffer], est, store)
+        item, est = step[1], step[2]
+        item_grid, item_store = (step[3], step[4]) if len(step) > 3 else (grid, store)
+        soft = model.process(item, item_grid[item.buffer], est, item_store)
         for index, (llr, acc) in enumerate(zip(soft.llr, soft.acc)):
             trace.append((item.context, index, int(llr), int(acc)))
         if soft.record:
@@ -177,32 +184,46 @@ def pack(fields):
     return value
 
 
+def scale_fields(item, est):
+    """Step-3 shift, gain and gain shift; the first algorithm is a gain of one."""
+    if est.scale_shift is None:
+        return combiner.MRC_SHIFT + item.cfg.llr_shift, 1, 0
+    return est.scale_shift, est.llr_gain, est.gain_shift
+
+
 def pack_item(item, est):
     cfg = pack([(getattr(item.cfg, name), width) for name, width in CFG_FIELDS])
     units = pack([(u, 6) for u in reversed(item.units)])
     word = pack([(cfg, 103), (item.context, 5), (item.slot, 15), (item.buffer, 1),
                  (item.repetition, 3), (item.hop, 1), (item.first, 1), (item.final, 1),
                  (item.column, 4), (units, 96), (item.link_ok, 1)])
-    return pack([(word, 231), (item.context, 5), (est.theta0, 16), (est.dtheta, 16)])
+    shift, gain, gain_shift = scale_fields(item, est)
+    return pack([(word, 231), (item.context, 5), (est.theta0, 16), (est.dtheta, 16),
+                 (shift, 5), (gain, 16), (gain_shift, 7)])
 
 
 def word36(re, im):
     return (int(re) & 0x3FFFF) | ((int(im) & 0x3FFFF) << 18)
 
 
-def write_vectors(folder, steps, grid, store, tables):
-    folder.mkdir(parents=True, exist_ok=True)
+def grid_words(grid):
+    return "\n".join(f"{word36(*grid[b, a, s, k]):09x}" for b in range(2) for a in range(4)
+                     for s in range(14) for k in range(192)) + "\n"
 
-    words = [word36(*grid[b, a, s, k]) for b in range(2) for a in range(4)
-             for s in range(14) for k in range(192)]
-    (folder / "grid.hex").write_text("\n".join(f"{w:09x}" for w in words) + "\n")
 
+def store_words(store):
     entries = []
     for unit in range(48):
         for hop in range(2):
             for k in range(12):
                 entries.append(sum(word36(*store[unit, hop, a, k]) << (36 * a) for a in range(4)))
-    (folder / "store.hex").write_text("\n".join(f"{e:036x}" for e in entries) + "\n")
+    return "\n".join(f"{e:036x}" for e in entries) + "\n"
+
+
+def write_vectors(folder, steps, grid, store, tables):
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "grid.hex").write_text(grid_words(grid))
+    (folder / "store.hex").write_text(store_words(store))
 
     script, items = [], []
     for index, value in enumerate(tables.dmrs_symbols):
@@ -212,10 +233,15 @@ def write_vectors(folder, steps, grid, store, tables):
     for step in steps:
         if step[0] == "release":
             script.append((3 << 60) | step[1])
-        else:
-            script.append((2 << 60) | len(items))
-            items.append(pack_item(step[1], step[2]))
-    (folder / "items.hex").write_text("\n".join(f"{w:067x}" for w in items) + "\n")
+            continue
+        if len(step) > 3:
+            # the testbench reloads both memories once the items before are done
+            (folder / f"grid_{len(items)}.hex").write_text(grid_words(step[3]))
+            (folder / f"store_{len(items)}.hex").write_text(store_words(step[4]))
+            script.append((4 << 60) | len(items))
+        script.append((2 << 60) | len(items))
+        items.append(pack_item(step[1], step[2]))
+    (folder / "items.hex").write_text("\n".join(f"{w:074x}" for w in items) + "\n")
     (folder / "script.hex").write_text("\n".join(f"{w:016x}" for w in script) + "\n")
 
 
@@ -376,6 +402,108 @@ def test_rtl_matches_model_at_overload(tables, simulator):
             assert item.cfg.llr_shift == 0 or not clamped.all()
 
     compare(BUILD / "overload", steps, grid, store, tables, simulator)
+
+
+# ============================================================================
+# Soft-bit scale of the second algorithm
+# ============================================================================
+
+def scale_source(rng, users):
+    """Shift and gain shift fixed per user, a gain drawn for every item."""
+    def scale(context):
+        shift, gain_shift, gains = users[context]
+        return shift, int(rng.choice(gains)), gain_shift
+    return scale
+
+
+TYPICAL_GAINS = tuple(range(1 << 14, 1 << 16, 997))
+EDGE_GAINS    = (0, 1, 65535, 32768)
+
+
+def llr_spread(trace):
+    llrs = np.array([entry[2] for entry in trace])
+    return (np.mean(np.abs(llrs) == 127), np.mean(llrs == 0),
+            np.mean((np.abs(llrs) > 0) & (np.abs(llrs) < 127)))
+
+
+def test_rtl_matches_model_own_scale(tables, simulator):
+    rng = np.random.default_rng(2030)
+    grid = random_grid(rng, 1500)
+    store = random_store(rng, 1500)
+    users = {0: (9, 18, TYPICAL_GAINS), 1: (10, 20, TYPICAL_GAINS), 2: (8, 17, TYPICAL_GAINS),
+             3: (9, 19, TYPICAL_GAINS), 4: (9, 18, TYPICAL_GAINS), 5: (11, 16, TYPICAL_GAINS)}
+    steps = scenario(rng, scale=scale_source(rng, users))
+    saturated, zero, inside = llr_spread(run_model(steps, grid, store, tables)[0])
+    assert inside > 0.5 and saturated > 0.001, (saturated, zero, inside)
+    compare(BUILD / "own_scale", steps, grid, store, tables, simulator)
+
+
+EDGE_USERS = {
+    "clamps": {0: (0, 30, EDGE_GAINS), 1: (0, 37, EDGE_GAINS), 2: (16, 37, EDGE_GAINS),
+               3: (16, -8, EDGE_GAINS), 4: (17, -9, EDGE_GAINS), 5: (14, 63, EDGE_GAINS)},
+    "beyond": {0: (3, 28, EDGE_GAINS), 1: (0, 38, EDGE_GAINS), 2: (31, -64, EDGE_GAINS),
+               3: (12, -1, EDGE_GAINS), 4: (9, 0, EDGE_GAINS), 5: (0, 36, EDGE_GAINS)},
+}
+
+
+@pytest.mark.parametrize("name", sorted(EDGE_USERS))
+def test_rtl_matches_model_own_scale_edges(tables, simulator, name):
+    """Shifts of 0 and 31 at step 3, gain shifts at and past both clamps, gains 0 and 65,535.
+    The products reach about 2^34, so the upper clamp is shown by its arithmetic only."""
+    rng = np.random.default_rng(2031 + len(name))
+    grid = combiner.saturate(random_grid(rng, 20000))
+    store = combiner.saturate(random_store(rng, 20000))
+    steps = scenario(rng, scale=scale_source(rng, EDGE_USERS[name]))
+    compare(BUILD / f"own_scale_{name}", steps, grid, store, tables, simulator)
+
+
+class ChainRecorder(combiner.Combiner):
+    """Model combiner that keeps every item with the grid and store it saw, and
+    every release that the receiver sends, as steps for the testbench."""
+
+    def __init__(self, tables):
+        super().__init__(tables)
+        self.steps = []
+        self.inside = False
+
+    def process(self, item, grid, est_out, store):
+        both = np.zeros((2,) + np.shape(grid), dtype=np.int64)
+        both[item.buffer] = grid
+        self.steps.append(("item", item, est_out, both, np.array(store, dtype=np.int64)))
+        self.inside = True
+        try:
+            return super().process(item, grid, est_out, store)
+        finally:
+            self.inside = False
+
+    def release(self, context):
+        if not self.inside:
+            self.steps.append(("release", context))
+        super().release(context)
+
+
+@pytest.mark.parametrize("name,level", [("f3_1prb_2reps", -24.0), ("f3_1prb_2reps", -54.0),
+                                        ("f4_shared_prb", -24.0), ("staggered_mixed", -14.0)])
+def test_rtl_matches_model_chain_own_scale(tables, simulator, name, level):
+    """Items, estimates, grids and stores of a model run with the second estimator."""
+    from model.estimator import EstimatorV2
+    from model.vectors import load_case
+    from test_combiner_scale import CASES, chain
+
+    case = load_case(CASES / f"{name}.json")
+    case["level"] = level
+    for user in case["users"]:
+        user.setdefault("cfg", {}).pop("llr_shift", None)
+        user["snr_db"] = -3.0
+    recorder = ChainRecorder(tables)
+    chain(case, tables, EstimatorV2(tables), recorder)
+    assert all(step[2].scale_shift is not None for step in recorder.steps if step[0] == "item")
+    saturated, zero, inside = llr_spread(run_model(recorder.steps, None, None, tables)[0])
+    assert inside > 0.5, (saturated, zero, inside)
+    unused_grid = np.zeros((2, 4, 14, 192, 2), np.int64)
+    unused_store = np.zeros((48, 2, 4, 12, 2), np.int64)
+    compare(BUILD / f"chain_{name}_{int(-level)}", recorder.steps, unused_grid, unused_store, tables,
+            simulator)
 
 
 def full_slot(rng, prbs, users):

@@ -60,6 +60,12 @@ class ScaleProbe(combiner.Combiner):
 
 
 def run_chain(case, tables):
+    probe = ScaleProbe(tables)
+    users, output = chain(case, tables, estimator.Estimator(tables), probe)
+    return users, output, probe.items
+
+
+def chain(case, tables, estimator_unit, combiner_unit):
     """Case through an ideal link: samples straight into slot blocks, every check passing."""
     users = case_users(case)
     slots = window_slots(case, users)
@@ -81,12 +87,11 @@ def run_chain(case, tables):
         blocks.append(SlotBlock(number, part, ok, False, formats.SAMPLES_PER_SLOT))
         events.append(CheckEvent(number, True))
 
-    probe = ScaleProbe(tables)
-    units = {"fft": fft, "estimator": estimator.Estimator(tables), "combiner": probe,
+    units = {"fft": fft, "estimator": estimator_unit, "combiner": combiner_unit,
              "decode": lambda words: decoder.decode_record(words, tables)}
     output = Receiver(tables, case["n_rb"], units=units).run(
         blocks, events, [(entry, cfg) for entry, cfg, *_ in users])
-    return users, output, probe.items
+    return users, output
 
 
 def wrong_signs(users, output, tables):

@@ -13,7 +13,7 @@ from pathlib import Path
 import numpy as np
 
 from model import formats
-from model.estimator import Estimator
+from model.estimator import Estimator, EstimatorV2
 from model.nr import sequences
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -31,6 +31,9 @@ RTL_FILES = [
     ROOT / "rtl" / "wrappers" / "asic" / "sram_sdp.sv",
     ROOT / "rtl" / "wrappers" / "asic" / "rom_sp.sv",
 ]
+SMOOTH_FILES = [path for path in RTL_FILES if path.name not in ("est_core.sv", "pucch_estimator.sv")]
+SMOOTH_FILES[-2:-2] = [RTL_DIR / "est_scale.sv", RTL_DIR / "est_smooth_core.sv",
+                       RTL_DIR / "pucch_estimator_smooth.sv"]
 BENCH = Path(__file__).resolve().parent / "tb_estimator.sv"
 
 SYMBOL_RATE = 28000.0
@@ -109,13 +112,28 @@ def build_scenario(specs, slot_count, first_slot, seed, snr_db=30.0, tables=None
     return Scenario(users, slots, grids, items)
 
 
-def run_model(scenario, tables):
-    estimator = Estimator(tables)
+def run_model(scenario, tables, start=0, smooth=False):
+    """Model outputs of the items from index start on, with a fresh estimator.
+
+    An item with link_ok low is not given to the model. The RTL hands it on
+    with zero phases and leaves the store and the entry's state alone. The
+    second algorithm adds the shift, gain and gain shift of the soft-bit scale.
+    """
+    estimator = EstimatorV2(tables) if smooth else Estimator(tables)
+    zero = (0, 0, 0) if smooth else ()
     outputs = []
+    index = 0
     for grid, items in zip(scenario.grids, scenario.items):
         for item in items:
+            index += 1
+            if index <= start:
+                continue
+            if not item.link_ok:
+                outputs.append((item.context, 0, 0, item.slot, *zero))
+                continue
             out = estimator.process(item, grid)
-            outputs.append((item.context, out.theta0, out.dtheta, item.slot))
+            scale = (out.scale_shift, out.llr_gain, out.gain_shift) if smooth else ()
+            outputs.append((item.context, out.theta0, out.dtheta, item.slot, *scale))
     return estimator, outputs
 
 
@@ -202,15 +220,16 @@ def write_case(case_dir, scenario, tables):
 # Verilator build and run
 # ============================================================================
 
-def build_bench(verilator, grid_latency=2):
+def build_bench(verilator, grid_latency=2, smooth=False):
     """Verilator binary of the testbench, built once per source version and latency.
 
     Test workers share the build folder, so the build holds a file lock.
     """
+    files = SMOOTH_FILES if smooth else RTL_FILES
     digest = hashlib.sha1()
-    for path in RTL_FILES + [BENCH, RTL_DIR / "est_tables.svh"]:
+    for path in files + [BENCH, RTL_DIR / "est_tables.svh"]:
         digest.update(path.read_bytes())
-    version = digest.hexdigest()[:12]
+    version = digest.hexdigest()[:12] + ("s" if smooth else "")
     obj_dir = BUILD / "bench" / f"{version}_latency{grid_latency}"
     binary = obj_dir / "Vtb_estimator"
     (BUILD / "bench").mkdir(parents=True, exist_ok=True)
@@ -219,22 +238,23 @@ def build_bench(verilator, grid_latency=2):
         if binary.exists():
             return binary
         for old in (BUILD / "bench").iterdir():
-            if old.is_dir() and not old.name.startswith(version):
+            if old.is_dir() and old.name.endswith(f"_latency{grid_latency}") \
+                    and old.name.split("_")[0].endswith("s") == smooth:
                 shutil.rmtree(old, ignore_errors=True)
         obj_dir.mkdir(parents=True)
         command = [verilator, "--binary", "--timing", "-j", "4", "-O2", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "-Wno-INITIALDLY", f"-I{RTL_DIR}", f"-GGRID_LATENCY={grid_latency}",
-                   "--top-module", "tb_estimator",
-                   "-Mdir", str(obj_dir), *map(str, RTL_FILES), str(BENCH)]
+                   "--top-module", "tb_estimator", *(["+define+ESTIMATOR_SMOOTH"] if smooth else []),
+                   "-Mdir", str(obj_dir), *map(str, files), str(BENCH)]
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0 or not binary.exists():
             raise RuntimeError("verilator build failed:\n" + result.stdout[-4000:] + result.stderr[-4000:])
     return binary
 
 
-def run_bench(binary, case_dir, seed=1, stall=30, reset_at=0):
+def run_bench(binary, case_dir, seed=1, stall=30, reset_at=0, restart_from=0):
     result = subprocess.run([str(binary), f"+case={case_dir}", f"+seed={seed}", f"+stall={stall}",
-                             f"+reset_at={reset_at}"],
+                             f"+reset_at={reset_at}", f"+restart_from={restart_from}"],
                             capture_output=True, text=True, timeout=600)
     if result.returncode != 0:
         raise RuntimeError("testbench failed:\n" + result.stdout[-4000:] + result.stderr[-4000:])
@@ -243,7 +263,7 @@ def run_bench(binary, case_dir, seed=1, stall=30, reset_at=0):
 
 def parse_log(path):
     log = {"outputs": [], "accepts": [], "store": {}, "bits": None, "done": None, "reset": None,
-           "errors": []}
+           "released": None, "item_open": None, "store_open": None, "errors": []}
     for line in path.read_text().splitlines():
         parts = line.split()
         if not parts:
@@ -253,8 +273,7 @@ def parse_log(path):
         elif parts[0] == "accept":
             log["accepts"].append((int(parts[1]), int(parts[2])))
         elif parts[0] == "out":
-            cycle, entry, theta0, dtheta, slot = map(int, parts[1:])
-            log["outputs"].append((cycle, entry, theta0, dtheta, slot))
+            log["outputs"].append(tuple(map(int, parts[1:])))
         elif parts[0] == "store":
             unit, hop, antenna, carrier = map(int, parts[1:5])
             log["store"][(unit, hop, antenna, carrier)] = (int(parts[5]), int(parts[6]))
@@ -264,6 +283,8 @@ def parse_log(path):
             # Only what follows the reset counts
             log["reset"] = int(parts[1])
             log["outputs"], log["accepts"] = [], []
+        elif parts[0] in ("released", "item_open", "store_open"):
+            log[parts[0]] = int(parts[1])
         elif parts[0] == "error":
             log["errors"].append(line)
         else:
@@ -278,7 +299,7 @@ def parse_log(path):
 def compare(log, model_outputs, estimator, units):
     """List of mismatches between the RTL log and the model."""
     problems = []
-    rtl = [(entry, theta0, dtheta, slot) for _, entry, theta0, dtheta, slot in log["outputs"]]
+    rtl = [tuple(row[1:]) for row in log["outputs"]]
     if len(rtl) != len(model_outputs):
         problems.append(f"{len(rtl)} outputs from the RTL, {len(model_outputs)} from the model")
     for index, (got, want) in enumerate(zip(rtl, model_outputs)):

@@ -41,7 +41,13 @@ module tb_estimator #(
   logic [3:0]        store_subcarrier;
   logic [3:0][35:0]  store_rdata;
 
+`ifdef ESTIMATOR_SMOOTH
+  import est_pkg::estimate_scale_t;
+  estimate_scale_t   est_scale;
+  pucch_estimator_smooth #(.GRID_LATENCY(GRID_LATENCY)) dut (.*);
+`else
   pucch_estimator #(.GRID_LATENCY(GRID_LATENCY)) dut (.*);
+`endif
 
   // ==========================================================================
   // Grid stub with random grants
@@ -78,8 +84,14 @@ module tb_estimator #(
   always_ff @(posedge clk) begin
     est_ready <= ($urandom % 4) != 0;
     if (est_valid && est_ready)
+`ifdef ESTIMATOR_SMOOTH
+      $fdisplay(log_file, "out %0d %0d %0d %0d %0d %0d %0d %0d", cycle, est_out.entry,
+                est_out.theta0, $signed(est_out.dtheta), est_item.slot, est_scale.shift,
+                est_scale.gain, est_scale.gain_shift);
+`else
       $fdisplay(log_file, "out %0d %0d %0d %0d %0d", cycle, est_out.entry, est_out.theta0,
                 $signed(est_out.dtheta), est_item.slot);
+`endif
   end
 
   // Foreign store reads while items run, to load the arbiter
@@ -152,21 +164,37 @@ module tb_estimator #(
         @(negedge clk);
       end
       rst_n = 1'b1;
+      $fdisplay(log_file, "released %0d", cycle);
 
       // First clock after the release
       #1;
       if (item_ready || store_gnt)
         $fdisplay(log_file, "error port open after reset at %0d", cycle);
+      fork
+        begin
+          while (!item_ready) @(negedge clk);
+          $fdisplay(log_file, "item_open %0d", cycle);
+        end
+        begin
+          while (!store_gnt) begin
+            @(negedge clk);
+            #1;
+          end
+          $fdisplay(log_file, "store_open %0d", cycle);
+        end
+      join
     end
   end
 
   initial begin
-    int file, slot_index, buffer, last_slot, sent;
-    logic restart;
+    int file, slot_index, buffer, last_slot, sent, line, restart_from;
+    logic restart, restarted;
     logic [$bits(work_item_t)-1:0] packed_item;
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "+case=DIR missing");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("stall=%d", grid_stall_percent)) grid_stall_percent = 30;
+    if (!$value$plusargs("restart_from=%d", restart_from)) restart_from = 0;
+    restarted = 1'b0;
     void'($urandom(seed));
     log_file = $fopen({case_dir, "/rtl_out.txt"}, "w");
     $fdisplay(log_file, "bits %0d", $bits(work_item_t));
@@ -185,7 +213,8 @@ module tb_estimator #(
     rst_n = 1'b1;
 
     // Items, one line each: slot index, buffer, packed item in hex. After a
-    // reset the tables are loaded again and the items start over.
+    // reset the tables are loaded again and the items start over from line
+    // restart_from.
     do begin
       restart = 1'b0;
       repeat (2) @(posedge clk);
@@ -195,7 +224,11 @@ module tb_estimator #(
       if (file == 0) $fatal(1, "no items.txt");
       last_slot = -1;
       sent = 0;
+      line = 0;
       while (!restart && $fscanf(file, "%d %d %h", slot_index, buffer, packed_item) == 3) begin
+        line++;
+        if (restarted && line <= restart_from)
+          continue;
         if (slot_index != last_slot) begin
           // Wait for the previous slot's outputs before its buffer is reused
           wait ((dut.core.state == 0 && dut.setup.state == 0 && !est_valid) || reset_seen);
@@ -224,6 +257,7 @@ module tb_estimator #(
         wait (rst_n);
         reset_seen = 1'b0;
         reset_at   = 0;
+        restarted  = 1'b1;
       end
     end while (restart);
     wait (dut.core.state == 0 && dut.setup.state == 0 && !est_valid);

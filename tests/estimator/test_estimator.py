@@ -2,6 +2,8 @@
 # test_estimator.py : estimator model checks and RTL smoke test
 # ============================================================================
 
+import dataclasses
+
 import numpy as np
 import pytest
 
@@ -360,8 +362,11 @@ def test_frequency_range_edges(n_symb, add_dmrs, limit, side, tables):
 # Reset in mid-traffic
 # ============================================================================
 
+STORE_WORDS = 1152
+
+
 def test_reset_mid_traffic(tables, format3):
-    """Ports stay shut in reset and the clock after; the items then run as new."""
+    """Ports stay shut in reset and through the clear; the items then run as new."""
     verilator = require_tool("verilator")
     estimator, outputs = bench.run_model(format3, tables)
     case_dir = bench.BUILD / "cases" / "reset"
@@ -369,4 +374,49 @@ def test_reset_mid_traffic(tables, format3):
     log = bench.run_bench(bench.build_bench(verilator), case_dir, reset_at=2600)
     assert log["reset"] is not None
     assert log["errors"] == []
-    assert bench.compare(log, outputs, estimator, range(12)) == []
+    assert log["item_open"] - log["released"] == STORE_WORDS
+    assert log["store_open"] - log["released"] >= STORE_WORDS
+    assert bench.compare(log, outputs, estimator, range(48)) == []
+
+
+def test_reset_clears_store_and_state(tables, format3):
+    """After a reset the later repetitions find a zero store and zero phase state.
+
+    The items restart at repetition 2, which blends into the store and starts
+    from the stored slope, so any word or slope kept through the reset shows.
+    """
+    verilator = require_tool("verilator")
+    restart_from = 2 * len(format3.items[0])
+    estimator, outputs = bench.run_model(format3, tables, start=restart_from)
+    kept, _ = bench.run_model(format3, tables)
+    case_dir = bench.BUILD / "cases" / "reset_restart"
+    bench.write_case(case_dir, format3, tables)
+    log = bench.run_bench(bench.build_bench(verilator), case_dir, reset_at=2600,
+                          restart_from=restart_from)
+    assert log["reset"] is not None
+    assert log["errors"] == []
+    assert bench.compare(log, outputs, estimator, range(48)) == []
+    assert bench.compare(log, outputs, kept, range(12)) != []
+
+
+# ============================================================================
+# Items from a slot with lost samples
+# ============================================================================
+
+def test_link_lost_items(tables):
+    """An item with link_ok low gives zero phases and changes nothing."""
+    verilator = require_tool("verilator")
+    scenario = bench.build_scenario(FORMAT3_USERS, slot_count=6, first_slot=20476, seed=3,
+                                    tables=tables)
+    lost = {(0, 2), (1, 1), (3, 5), (2, 0)}
+    for items in scenario.items:
+        for index, item in enumerate(items):
+            if (item.context, item.repetition) in lost:
+                items[index] = dataclasses.replace(item, link_ok=False)
+    estimator, outputs = bench.run_model(scenario, tables)
+    case_dir = bench.BUILD / "cases" / "link_lost"
+    bench.write_case(case_dir, scenario, tables)
+    log = bench.run_bench(bench.build_bench(verilator), case_dir)
+    assert log["errors"] == []
+    assert log["done"] == len(outputs)
+    assert bench.compare(log, outputs, estimator, range(48)) == []

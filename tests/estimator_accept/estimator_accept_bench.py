@@ -15,7 +15,8 @@ import numpy as np
 
 from model import channel as channel_model
 from model import fft, formats, tx
-from model.estimator import Estimator
+from model.formats import EstimateOut
+from model.estimator import Estimator, EstimatorV2
 from model.nr import sequences
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -32,16 +33,29 @@ TABLE_ORDER = ("polar_reliability", "rm_basis", "lowpapr12", "lowpapr24", "zc_pr
                "dmrs_symbols", "occ", "f4_dmrs_shift")
 
 COVERAGE_VARIABLE = "ESTIMATOR_ACCEPT_COVERAGE"
+CLEAR_CLOCKS = 1152
 SYMBOL_RATE = 28000.0
 N_RB = 51
 
 
-def rtl_files():
+# Sources of one estimator only, so that each build and its coverage hold one design
+ALGORITHMS = {
+    "v1": dict(top="pucch_estimator", model=Estimator, tag="rtl",
+               other=("est_smooth_core.sv", "est_scale.sv")),
+    "v2": dict(top="pucch_estimator_smooth", model=EstimatorV2, tag="smooth",
+               other=("est_core.sv",)),
+}
+TOPS = {settings["top"] + ".sv" for settings in ALGORITHMS.values()}
+
+
+def rtl_files(algorithm="v1"):
     """Estimator sources in compile order: packages first, top last."""
-    sources = sorted(RTL_DIR.glob("*.sv"))
+    settings = ALGORITHMS[algorithm]
+    sources = [path for path in sorted(RTL_DIR.glob("*.sv")) if path.name not in settings["other"]]
     packages = [path for path in sources if path.name.endswith("_pkg.sv")]
-    top = [path for path in sources if path.name == "pucch_estimator.sv"]
-    rest = [path for path in sources if path not in packages and path not in top]
+    top = [path for path in sources if path.name == settings["top"] + ".sv"]
+    rest = [path for path in sources
+            if path not in packages and path not in top and path.name not in TOPS]
     return [PACKAGE, *packages, *rest, *top, WRAPPER, ROM_WRAPPER]
 
 
@@ -131,6 +145,8 @@ def transmitted_case(name, users, first_slot, slot_count, tables, seed, n_rb=N_R
             user.payload = rng.integers(0, 2, cfg.payload_bits)
         slots = tx.transmit_slots(cfg, user.payload, tables, n_rb)
         start = slot_delta(cfg.first_slot, first_slot)
+        if start >= formats.SLOTS_PER_WRAP // 2:
+            start -= formats.SLOTS_PER_WRAP
         channels.append(channel_model.Channel(
             slots, start_slot=start, snr_db=user.snr_db, delay_spread=user.delay_spread,
             fading="rayleigh", frequency_offset=user.frequency, timing_offset=user.timing,
@@ -179,22 +195,32 @@ def grid_case(name, users, first_slot, grids):
 # Reference run
 # ============================================================================
 
-def run_model(case, tables, group_tables=None):
+def run_model(case, tables, group_tables=None, algorithm="v1", release=False):
     """Expected estimate and store words of every item, in issue order.
 
-    A reset starts group 1 with a new model. group_tables gives the tables in
-    force in a group where they differ.
+    A reset starts group 1 with a new model, because the reset clears the store
+    and every entry's state. group_tables gives the tables in force in a group
+    where they differ. An item with link_ok at 0 is not given to the model: it
+    leaves with zero phases and scale, and the store and its entry's state stay
+    as they were. release frees the entry after a user's final item, as the
+    model's receiver does.
     """
+    model = ALGORITHMS[algorithm]["model"]
     group_tables = group_tables or {}
-    estimator = Estimator(group_tables.get(0, tables))
+    estimator = model(group_tables.get(0, tables))
     group = 0
     case.expected, case.store_after = [], []
     for phase in case.phases:
         if phase.group != group:
-            estimator = Estimator(group_tables.get(phase.group, tables))
+            estimator = model(group_tables.get(phase.group, tables))
             group = phase.group
         for item in phase.items:
-            out = estimator.process(item, phase.grid)
+            if item.link_ok:
+                out = estimator.process(item, phase.grid)
+            else:
+                out = EstimateOut(theta0=0, dtheta=0, scale_shift=0, llr_gain=0, gain_shift=0)
+            if release and item.final:
+                estimator.release(item.context)
             case.expected.append(out)
             words = {}
             for p in range(item.cfg.prbs):
@@ -252,7 +278,13 @@ def pack_item(item):
 
 
 def pack_estimate(entry, out):
-    return ((entry & 31) << 32) | ((out.theta0 & 0xFFFF) << 16) | (out.dtheta & 0xFFFF)
+    """estimate_scale_t above estimate_out_t; the first algorithm gives no scale."""
+    scale = 0
+    if out.scale_shift is not None:
+        scale = (((out.scale_shift & 31) << 23) | ((out.llr_gain & 0xFFFF) << 7)
+                 | (out.gain_shift & 127))
+    estimate = ((entry & 31) << 32) | ((out.theta0 & 0xFFFF) << 16) | (out.dtheta & 0xFFFF)
+    return (scale << 37) | estimate
 
 
 def pack_antennas(words):
@@ -323,7 +355,7 @@ def write_case(case, tables, folder, poison=None):
                     raise ValueError(f"work_item_t is {width} bits, the bench expects 231")
                 words = case.store_after[index]
                 out.write(f"{phase_index} {phase.group} {value:058x} "
-                          f"{pack_estimate(item.context, case.expected[index]):010x} {len(words)}\n")
+                          f"{pack_estimate(item.context, case.expected[index]):017x} {len(words)}\n")
                 for (unit, hop, carrier), data in words.items():
                     out.write(f"{unit} {hop} {carrier} {pack_antennas(data):036x}\n")
                 reads += len(words)
@@ -345,17 +377,20 @@ def source_digest(files):
     return digest.hexdigest()[:12]
 
 
-def default_build(verilator):
+def default_build(verilator, algorithm="v1"):
     """The bench of the checked-out RTL, with line coverage when a coverage run asks for it."""
+    tag = ALGORITHMS[algorithm]["tag"]
     if os.environ.get(COVERAGE_VARIABLE):
-        return build(verilator, tag="coverage_bench", coverage=True)
-    return build(verilator)
+        return build(verilator, tag=f"coverage_{tag}", coverage=True, algorithm=algorithm)
+    return build(verilator, tag=tag, algorithm=algorithm)
 
 
-def build(verilator, files=None, tag="rtl", coverage=False, include=None, latency=GRID_LATENCY):
+def build(verilator, files=None, tag="rtl", coverage=False, include=None, latency=GRID_LATENCY,
+          algorithm="v1"):
     """Bench binary, built once per source version; workers share it under a lock."""
-    files = list(files or rtl_files())
-    version = source_digest(files + [BENCH]) + ("_cov" if coverage else "") + f"_latency{latency}"
+    files = list(files or rtl_files(algorithm))
+    version = (source_digest(files + [BENCH]) + ("_cov" if coverage else "")
+               + f"_latency{latency}_{algorithm}")
     home = BUILD / tag
     home.mkdir(parents=True, exist_ok=True)
     obj_dir = home / version
@@ -371,6 +406,8 @@ def build(verilator, files=None, tag="rtl", coverage=False, include=None, latenc
                    "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
                    f"-I{include or RTL_DIR}", f"-GGRID_LATENCY={latency}",
                    "--top-module", "tb_estimator_accept", "-Mdir", str(obj_dir)]
+        if algorithm == "v2":
+            command.append("+define+ESTIMATOR_SMOOTH")
         if coverage:
             command.append("--coverage-line")
         command += [str(path) for path in files] + [str(BENCH)]
@@ -392,6 +429,9 @@ class RunResult:
     grid_reads: dict
     resets: list
     wait_max: int
+    scales: dict = field(default_factory=dict)
+    clears: list = field(default_factory=list)
+    opens: dict = field(default_factory=dict)
 
 
 def run(binary, folder, timeout=300, **knobs):
@@ -401,12 +441,15 @@ def run(binary, folder, timeout=300, **knobs):
     coverage = os.environ.get(COVERAGE_VARIABLE)
     if coverage:
         run_name = f"{folder.name}_{hashlib.sha1(' '.join(arguments).encode()).hexdigest()[:8]}"
-        arguments.append(f"+verilator+coverage+file+{coverage}/{run_name}.dat")
+        target = Path(coverage) / binary.parent.parent.name
+        target.mkdir(parents=True, exist_ok=True)
+        arguments.append(f"+verilator+coverage+file+{target}/{run_name}.dat")
     result = subprocess.run(arguments, capture_output=True, text=True, timeout=timeout,
                             cwd=folder)
     text = result.stdout + result.stderr
     match = re.search(r"ESTIMATOR_ACCEPT PASS estimates=(\d+) reads=(\d+)", text)
     takes, outputs, grid_reads, resets, wait_max = {}, {}, {}, [], None
+    scales, clears, opens = {}, [], {}
     log = folder / "run.log"
     if log.exists():
         for line in log.read_text().splitlines():
@@ -416,13 +459,18 @@ def run(binary, folder, timeout=300, **knobs):
             elif parts[0] == "estimate":
                 outputs[int(parts[1])] = int(parts[2])
                 grid_reads[int(parts[1])] = int(parts[5])
+                scales[int(parts[1])] = tuple(int(value) for value in parts[6:9])
+            elif parts[0] == "clear":
+                clears.append(int(parts[1]))
+            elif parts[0] == "open":
+                opens.setdefault(parts[1], []).append(int(parts[2]))
             elif parts[0] in ("reset", "released"):
                 resets.append((parts[0], int(parts[1])))
             elif parts[0] == "wait_max":
                 wait_max = int(parts[1])
     passed = result.returncode == 0 and match is not None
     return RunResult(passed, int(match.group(1)) if match else 0, int(match.group(2)) if match else 0,
-                     text, takes, outputs, grid_reads, resets, wait_max)
+                     text, takes, outputs, grid_reads, resets, wait_max, scales, clears, opens)
 
 
 # ============================================================================

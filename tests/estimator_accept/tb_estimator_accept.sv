@@ -6,6 +6,7 @@
 
 module tb_estimator_accept
   import pucch_pkg::*;
+  import est_pkg::estimate_scale_t;
 #(
   parameter int GRID_LATENCY = 4
 );
@@ -39,7 +40,9 @@ module tb_estimator_accept
   int    timeout       = 2000000;
   int    wait_bound    = 1;
   int    corrupt_item  = -1;
+  int    corrupt_scale = -1;
   int    phase_barrier = 0;
+  int    clear_clocks  = 1152;
 
   longint cycle = 0;
   int     errors = 0;
@@ -68,6 +71,7 @@ module tb_estimator_accept
 
   work_item_t       items [MAX_ITEMS];
   estimate_out_t    estimates [MAX_ITEMS];
+  estimate_scale_t  scales [MAX_ITEMS];
   int               item_phase [MAX_ITEMS];
   int               item_group [MAX_ITEMS];
   int               item_read_first [MAX_ITEMS];
@@ -109,7 +113,7 @@ module tb_estimator_accept
   task automatic load_case();
     int fd, phase, buffer, group, reads;
     logic [230:0] item_word;
-    logic [36:0]  estimate_word;
+    logic [64:0]  estimate_word;
     int unit, hop, subcarrier;
     logic [143:0] data;
 
@@ -131,7 +135,8 @@ module tb_estimator_accept
       if (item_count >= MAX_ITEMS || read_total + reads > MAX_READS)
         $fatal(1, "ERROR case larger than %0d items or %0d reads", MAX_ITEMS, MAX_READS);
       items[item_count]           = work_item_t'(item_word);
-      estimates[item_count]       = estimate_out_t'(estimate_word);
+      estimates[item_count]       = estimate_out_t'(estimate_word[36:0]);
+      scales[item_count]          = estimate_scale_t'(estimate_word[64:37]);
       item_phase[item_count]      = phase;
       item_group[item_count]      = group;
       item_read_first[item_count] = read_total;
@@ -184,8 +189,14 @@ module tb_estimator_accept
   logic [5:0]        store_unit;
   logic [3:0]        store_subcarrier;
   logic [3:0][35:0]  store_rdata;
+  estimate_scale_t   est_scale;
 
+`ifdef ESTIMATOR_SMOOTH
+  pucch_estimator_smooth #(.GRID_LATENCY(GRID_LATENCY)) dut (.*);
+`else
   pucch_estimator #(.GRID_LATENCY(GRID_LATENCY)) dut (.*);
+  assign est_scale = '0;
+`endif
 
   // ==========================================================================
   // Grid memory and read port
@@ -227,6 +238,7 @@ module tb_estimator_accept
   endfunction
 
   task automatic allow_grid(work_item_t entry_item, int step);
+    if (!entry_item.link_ok) return;
     for (int symbol = 0; symbol < SYMBOLS_PER_SLOT; symbol++)
       if (is_dmrs(entry_item, symbol))
         for (int p = 0; p < prb_count(entry_item); p++)
@@ -294,15 +306,38 @@ module tb_estimator_accept
   endfunction
 
   logic after_release = 1'b0;
+  logic clear_start = 1'b0;
+  int   clear_left = 0;
+  logic item_open = 1'b1;
+  logic store_open = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (after_release && rst_n) begin
       $fdisplay(log_fd, "first_cycle %0d tbl_we %0d item_valid %0d store_req %0d", cycle, tbl_we,
                 item_valid, store_req);
-      if (item_ready) error_line("item_ready high in the first clock after the reset");
-      if (store_gnt) error_line("store_gnt high in the first clock after the reset");
       after_release <= 1'b0;
+    end
+
+    // Store clear after every reset
+    if (clear_start && rst_n) begin
+      $fdisplay(log_fd, "clear %0d", cycle);
+      clear_left = clear_clocks;
+      item_open  = 1'b0;
+      store_open = 1'b0;
+      clear_start <= 1'b0;
+    end
+    if (rst_n && clear_left > 0) begin
+      if (item_ready) error_line($sformatf("item_ready high %0d clocks into the clear",
+                                           clear_clocks - clear_left));
+      if (store_gnt) error_line($sformatf("store_gnt high %0d clocks into the clear",
+                                          clear_clocks - clear_left));
+      clear_left--;
+    end else if (rst_n) begin
+      if (!item_open && item_ready) $fdisplay(log_fd, "open item %0d", cycle);
+      if (!store_open && store_gnt) $fdisplay(log_fd, "open store %0d", cycle);
+      item_open  = item_open || item_ready;
+      store_open = store_open || store_gnt;
     end
     if (!rst_n) begin
       if (item_ready) error_line("item_ready high in reset");
@@ -406,6 +441,7 @@ module tb_estimator_accept
   logic est_hold;
   work_item_t    est_hold_item;
   estimate_out_t est_hold_out;
+  estimate_scale_t est_hold_scale;
 
   int read_queue [MAX_READS];
   int read_owner [MAX_READS];
@@ -419,29 +455,40 @@ module tb_estimator_accept
   endtask
 
   always @(posedge clk) begin
-    estimate_out_t expected_out;
+    estimate_out_t   expected_out;
+    estimate_scale_t expected_scale;
     est_ready <= chance(ready_pct);
 
-    if (rst_n && est_hold && (!est_valid || est_item != est_hold_item || est_out != est_hold_out))
+    if (rst_n && est_hold && (!est_valid || est_item != est_hold_item || est_out != est_hold_out
+                              || est_scale != est_hold_scale))
       error_line("estimate withdrawn or changed before it was taken");
-    est_hold      <= rst_n && est_valid && !est_ready;
-    est_hold_item <= est_item;
-    est_hold_out  <= est_out;
+    est_hold       <= rst_n && est_valid && !est_ready;
+    est_hold_item  <= est_item;
+    est_hold_out   <= est_out;
+    est_hold_scale <= est_scale;
 
     if (rst_n && est_valid && est_ready) begin
       if (next_estimate >= item_count || item_group[next_estimate] != group_now) begin
         error_line("estimate with no item expected");
       end else begin
         expected_out = estimates[next_estimate];
+        expected_scale = scales[next_estimate];
         if (next_estimate == corrupt_item) expected_out.theta0 ^= 16'h0001;
+        if (next_estimate == corrupt_scale) expected_scale.gain ^= 16'h0001;
         if (est_item != items[next_estimate])
           error_line($sformatf("item %0d: est_item differs from the item handed over", next_estimate));
         if (est_out != expected_out)
           error_line($sformatf("item %0d: est_out %0d %0d %0d, expected %0d %0d %0d",
                                next_estimate, est_out.entry, est_out.theta0, $signed(est_out.dtheta),
                                expected_out.entry, expected_out.theta0, $signed(expected_out.dtheta)));
-        $fdisplay(log_fd, "estimate %0d %0d %0d %0d %0d", next_estimate, cycle, est_out.theta0,
-                  $signed(est_out.dtheta), grid_reads);
+        if (est_scale != expected_scale)
+          error_line($sformatf("item %0d: est_scale %0d %0d %0d, expected %0d %0d %0d",
+                               next_estimate, est_scale.shift, est_scale.gain,
+                               $signed(est_scale.gain_shift), expected_scale.shift,
+                               expected_scale.gain, $signed(expected_scale.gain_shift)));
+        $fdisplay(log_fd, "estimate %0d %0d %0d %0d %0d %0d %0d %0d", next_estimate, cycle,
+                  est_out.theta0, $signed(est_out.dtheta), grid_reads, est_scale.shift,
+                  est_scale.gain, est_scale.gain_shift);
         allow_grid(items[next_estimate], -1);
         reads_left[next_estimate] = item_read_count[next_estimate];
         for (int r = 0; r < item_read_count[next_estimate]; r++) begin
@@ -501,7 +548,8 @@ module tb_estimator_accept
     store_expect[1]  <= store_expect[0];
     store_expect_slot[1] <= store_expect_slot[0];
     store_pending[0] <= rst_n && store_req && store_gnt;
-    if (rst_n && store_req) begin
+    if (!rst_n || clear_left > 0) store_wait = 0;
+    if (rst_n && clear_left == 0 && store_req) begin
       store_wait = store_gnt ? 0 : store_wait + 1;
       if (store_wait > store_wait_max) store_wait_max = store_wait;
     end
@@ -575,6 +623,7 @@ module tb_estimator_accept
     rst_n <= 1'b1;
     release_now <= 1'b0;
     after_release <= 1'b1;
+    clear_start <= 1'b1;
     reset_done = 1'b1;
     $fdisplay(log_fd, "released %0d", cycle);
   end
@@ -614,7 +663,9 @@ module tb_estimator_accept
     void'($value$plusargs("timeout=%d", timeout));
     void'($value$plusargs("wait_bound=%d", wait_bound));
     void'($value$plusargs("corrupt_item=%d", corrupt_item));
+    void'($value$plusargs("corrupt_scale=%d", corrupt_scale));
     void'($value$plusargs("phase_barrier=%d", phase_barrier));
+    void'($value$plusargs("clear_clocks=%d", clear_clocks));
     random_state = 32'(seed) * 32'h9E3779B9 + 32'h1234567;
     if (random_state == 0) random_state = 1;
 
@@ -634,6 +685,7 @@ module tb_estimator_accept
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+    clear_start <= 1'b1;
 
     forever begin
       @(posedge clk);

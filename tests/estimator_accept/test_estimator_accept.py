@@ -19,9 +19,23 @@ TURN = 65536
 # Fixtures and helpers
 # ============================================================================
 
+ALGORITHMS = ["v1", "v2"]
+
+
 @pytest.fixture(scope="session")
-def binary():
-    return bench.default_build(require_tool("verilator"))
+def binaries():
+    verilator = require_tool("verilator")
+    return {algorithm: bench.default_build(verilator, algorithm) for algorithm in ALGORITHMS}
+
+
+@pytest.fixture(params=ALGORITHMS)
+def algorithm(request):
+    return request.param
+
+
+@pytest.fixture
+def binary(binaries, algorithm):
+    return binaries[algorithm]
 
 
 def cfg(**fields):
@@ -34,9 +48,10 @@ def item_list(case):
     return [item for phase in case.phases for item in phase.items]
 
 
-def run_case(case, tables, binary, seed=1, **knobs):
+def run_case(case, tables, binary, seed=1, algorithm="v1", **knobs):
     """Model the case, play it through the bench and demand a clean, complete run."""
-    bench.run_model(case, tables)
+    case.name = f"{case.name}_{algorithm}"
+    bench.run_model(case, tables, algorithm=algorithm)
     folder = bench.case_folder(case.name)
     items, reads = bench.write_case(case, tables, folder)
     window = [phase.slot for phase in case.phases]
@@ -87,7 +102,7 @@ DMRS_SHAPES = {1: dict(n_symb=4, add_dmrs=0), 2: dict(n_symb=14, add_dmrs=0),
 
 
 @pytest.mark.parametrize("dmrs", [1, 2, 4])
-def test_format3_sizes(dmrs, tables, binary):
+def test_format3_sizes(dmrs, tables, binary, algorithm):
     shape = DMRS_SHAPES[dmrs]
     small = [
         bench.User(cfg(n_prb=1, start_prb=2, second_hop_prb=30, hop_id=17, pi2bpsk=1, **shape),
@@ -99,20 +114,20 @@ def test_format3_sizes(dmrs, tables, binary):
                        first_slot=1, **shape), entry=31, units=[1, 2, 3, 4], frequency=80.0),
     ]
     case = bench.transmitted_case(f"sizes_{dmrs}", small, 0, 4, tables, seed=10 + dmrs)
-    run_case(case, tables, binary, seed=dmrs, **STALLS)
+    run_case(case, tables, binary, algorithm=algorithm, seed=dmrs, **STALLS)
 
     wide = [bench.User(cfg(n_prb=16, start_prb=0, second_hop_prb=35, hop_id=222, group_hopping=2,
                            **shape), entry=20, units=[47 - p for p in range(16)],
                        frequency=-300.0, delay_spread=300e-9)]
     case = bench.transmitted_case(f"wide_{dmrs}", wide, 0, 4, tables, seed=20 + dmrs)
-    run_case(case, tables, binary, seed=dmrs + 7, **STALLS)
+    run_case(case, tables, binary, algorithm=algorithm, seed=dmrs + 7, **STALLS)
 
 
 # ============================================================================
 # Hopping, modulation and slot wrap
 # ============================================================================
 
-def test_hopping_and_wrap(tables, binary):
+def test_hopping_and_wrap(tables, binary, algorithm):
     users = [
         bench.User(cfg(n_prb=6, start_prb=0, second_hop_prb=20, hop_id=500, group_hopping=2,
                        reps_log2=3, first_slot=20476), entry=1, units=list(range(6, 12)),
@@ -129,7 +144,7 @@ def test_hopping_and_wrap(tables, binary):
     numbers = {sequences.group_and_sequence(user.cfg.hop_id, 2, phase.slot, 12 * user.cfg.prbs)[1]
                for user in users[:2] for phase in case.phases}
     assert numbers == {0, 1}
-    run_case(case, tables, binary, seed=11, **STALLS)
+    run_case(case, tables, binary, algorithm=algorithm, seed=11, **STALLS)
 
 
 # ============================================================================
@@ -141,14 +156,14 @@ def flat_taps(rng):
 
 
 @pytest.mark.parametrize("spread", [2, 4])
-def test_format4_shared_prb(spread, tables, binary):
+def test_format4_shared_prb(spread, tables, binary, algorithm):
     rng = np.random.default_rng(40 + spread)
     users = [bench.User(cfg(format4=1, occ_len4=int(spread == 4), occ_index=index, n_symb=12,
                             start_prb=9, second_hop_prb=21, hop_id=33, reps_log2=2, first_slot=8),
                         entry=4 + index, units=[10 + index], taps=flat_taps(rng), snr_db=30.0)
              for index in range(spread)]
     case = bench.transmitted_case(f"format4_{spread}", users, 8, 4, tables, seed=spread, noise=1.0)
-    run_case(case, tables, binary, seed=spread, **STALLS)
+    run_case(case, tables, binary, algorithm=algorithm, seed=spread, **STALLS)
 
     # Store words against each user's own transmitted channel
     for index, item in enumerate(item_list(case)):
@@ -198,11 +213,11 @@ def slope_outcome(case, binary, tables):
 
 
 @pytest.mark.parametrize("fraction, flip", [(0.8, False), (-0.8, True)])
-def test_offset_inside_range(fraction, flip, tables, binary):
+def test_offset_inside_range(fraction, flip, tables, binaries):
     users = range_users(abs(fraction), np.sign(fraction), flip)
     case = bench.transmitted_case(f"range_inside_{fraction}", users, 40, 8, tables, seed=8,
                                   noise=1.0)
-    outcome = slope_outcome(case, binary, tables)
+    outcome = slope_outcome(case, binaries["v1"], tables)
     for user in users:
         truth = slope_units(user.frequency)
         one_dmrs = user.cfg.n_symb == 4
@@ -214,12 +229,12 @@ def test_offset_inside_range(fraction, flip, tables, binary):
 
 
 @pytest.mark.parametrize("flip", [False, True])
-def test_offset_beyond_edge(flip, tables, binary):
+def test_offset_beyond_edge(flip, tables, binaries):
     """Slightly past the edge every configuration reads the alias f - 2 F_max."""
     users = range_users(1.03, flip=flip)
     case = bench.transmitted_case(f"range_beyond_{int(flip)}", users, 40, 8, tables, seed=9,
                                   noise=1.0)
-    outcome = slope_outcome(case, binary, tables)
+    outcome = slope_outcome(case, binaries["v1"], tables)
     for user in users:
         one_dmrs = user.cfg.n_symb == 4
         limit = user.frequency / 1.03
@@ -231,11 +246,11 @@ def test_offset_beyond_edge(flip, tables, binary):
                 assert abs(dtheta - alias) <= 0.03 * abs(alias) + 60, (user.entry, dtheta, alias)
 
 
-def test_offset_at_edge(tables, binary):
+def test_offset_at_edge(tables, binaries):
     """At exactly F_max the reading sits on the half-turn fold, so only its size is fixed."""
     users = range_users(1.0)
     case = bench.transmitted_case("range_edge", users, 40, 8, tables, seed=12, noise=1.0)
-    outcome = slope_outcome(case, binary, tables)
+    outcome = slope_outcome(case, binaries["v1"], tables)
     for user in users:
         one_dmrs = user.cfg.n_symb == 4
         edge = slope_units(user.frequency)
@@ -251,7 +266,7 @@ def test_offset_at_edge(tables, binary):
 # ============================================================================
 
 @pytest.mark.parametrize("reps_log2", [1, 2, 3])
-def test_phase_linking(reps_log2, tables, binary):
+def test_phase_linking(reps_log2, tables, binary, algorithm):
     users = [
         bench.User(cfg(n_prb=1, start_prb=4, second_hop_prb=33, reps_log2=reps_log2, hop_id=3,
                        first_slot=200), entry=7, units=[7], frequency=1200.0, snr_db=25.0),
@@ -264,7 +279,10 @@ def test_phase_linking(reps_log2, tables, binary):
     ]
     count = 1 << reps_log2
     case = bench.transmitted_case(f"linking_{count}", users, 200, count, tables, seed=reps_log2)
-    result = run_case(case, tables, binary, seed=reps_log2, **STALLS)
+    # The second estimator reads the store late in a long item, so only a slow
+    # reader keeps combiner reads pending when it does.
+    knobs = dict(STALLS, store_pct=5) if algorithm == "v2" else STALLS
+    result = run_case(case, tables, binary, algorithm=algorithm, seed=reps_log2, **knobs)
     if count == 8:
         assert result.wait_max == 1, "no combiner read met an estimator read"
 
@@ -278,13 +296,13 @@ def test_phase_linking(reps_log2, tables, binary):
             assert error < -15.0, (item.context, item.repetition, position, error)
 
 
-def test_same_entry_back_to_back(tables, binary):
+def test_same_entry_back_to_back(tables, binary, algorithm):
     """One user alone, so every item waits for the passes of the one before."""
     users = [bench.User(cfg(n_prb=2, start_prb=1, second_hop_prb=2, reps_log2=3, first_slot=400,
                             hop_id=44), entry=13, units=[18, 19], frequency=-1000.0)]
     case = bench.transmitted_case("back_to_back", users, 400, 8, tables, seed=13)
-    run_case(case, tables, binary, seed=13, item_idle=0, ready_pct=100, grant_pct=100,
-             store_pct=100)
+    run_case(case, tables, binary, algorithm=algorithm, seed=13, item_idle=0, ready_pct=100,
+             grant_pct=100, store_pct=100)
 
 
 # ============================================================================
@@ -295,7 +313,7 @@ def random_grid(rng, limit):
     return rng.integers(-limit, limit + 1, size=(4, 14, 192, 2))
 
 
-def test_store_unit_clearing(tables, binary):
+def test_store_unit_clearing(tables, binary, algorithm):
     """A new user's first slot of each hop group replaces what a finished user left."""
     rng = np.random.default_rng(77)
     old = bench.User(cfg(n_prb=3, start_prb=0, second_hop_prb=5, reps_log2=1, first_slot=0,
@@ -306,12 +324,12 @@ def test_store_unit_clearing(tables, binary):
              random_grid(rng, 900), random_grid(rng, 900), random_grid(rng, 900),
              random_grid(rng, 900)]
     case = bench.grid_case("clearing", [old, new], 0, grids)
-    run_case(case, tables, binary, seed=4, **STALLS)
+    run_case(case, tables, binary, algorithm=algorithm, seed=4, **STALLS)
     first_words = case.store_after[2]
     assert max(abs(int(v)) for w in first_words.values() for v in w.ravel()) < 131071
 
 
-def test_fixed_point_corners(tables, binary):
+def test_fixed_point_corners(tables, binary, algorithm):
     """Full-scale, zero and one-hot grids through every format."""
     full = np.full((4, 14, 192, 2), 131071, dtype=np.int64)
     full[..., 1] = -131072
@@ -336,7 +354,7 @@ def test_fixed_point_corners(tables, binary):
     case = bench.grid_case("corners", users, 9, grids)
     assert case.phases[0].items[-1].column == 15 or any(
         item.column + item.cfg.prbs == 16 for item in case.phases[0].items)
-    run_case(case, tables, binary, seed=6, **STALLS)
+    run_case(case, tables, binary, algorithm=algorithm, seed=6, **STALLS)
 
 
 # ============================================================================
@@ -379,19 +397,19 @@ def random_users(rng, count):
 
 
 @pytest.mark.parametrize("seed", [1, 2, 3])
-def test_random_traffic(seed, tables, binary):
+def test_random_traffic(seed, tables, binary, algorithm):
     rng = np.random.default_rng(1000 + seed)
     users = random_users(rng, 10)
     case = bench.transmitted_case(f"random_{seed}", users, 300, 10, tables, seed=seed)
-    run_case(case, tables, binary, seed=seed, **STALLS)
+    run_case(case, tables, binary, algorithm=algorithm, seed=seed, **STALLS)
 
 
 @pytest.mark.slow
 @pytest.mark.parametrize("seed", range(4, 16))
-def test_random_traffic_long(seed, tables, binary):
+def test_random_traffic_long(seed, tables, binary, algorithm):
     rng = np.random.default_rng(1000 + seed)
     users = random_users(rng, 16)
     case = bench.transmitted_case(f"random_{seed}", users, 300, 10, tables, seed=seed)
     knobs = dict(item_idle=int(rng.integers(0, 60)), ready_pct=int(rng.integers(30, 101)),
                  grant_pct=int(rng.integers(40, 101)), store_pct=int(rng.integers(20, 101)))
-    run_case(case, tables, binary, seed=seed, **knobs)
+    run_case(case, tables, binary, algorithm=algorithm, seed=seed, **knobs)

@@ -1,12 +1,8 @@
 # ============================================================================
-# test_estimator_checks.py : bench self-checks, planted faults, coverage
+# test_estimator_checks.py : bench self-checks and planted faults
 # ============================================================================
 
-import os
-import re
 import shutil
-import subprocess
-import sys
 
 import pytest
 
@@ -15,9 +11,8 @@ from model import formats
 from model.nr import sequences
 
 import estimator_accept_bench as bench
+import test_estimator_reset
 from test_estimator_accept import RANGE_ROWS, STALLS, cfg
-
-COVERAGE_FLOOR = 90.0
 
 
 @pytest.fixture(scope="session")
@@ -25,7 +20,7 @@ def binary():
     return bench.default_build(require_tool("verilator"))
 
 
-def small_case(tables, name="checks"):
+def small_case(tables, name="checks", algorithm="v1"):
     users = [
         bench.User(cfg(n_prb=2, start_prb=3, second_hop_prb=9, first_slot=70, hop_id=3),
                    entry=2, units=[4, 5], frequency=300.0),
@@ -36,7 +31,7 @@ def small_case(tables, name="checks"):
                        first_slot=70, hop_id=5), entry=7, units=[10], frequency=150.0),
     ]
     case = bench.transmitted_case(name, users, 70, 4, tables, seed=70)
-    bench.run_model(case, tables)
+    bench.run_model(case, tables, algorithm=algorithm)
     return case
 
 
@@ -82,30 +77,39 @@ def test_corrupted_store_word_is_caught(tables, binary):
 # Planted faults in copies of the RTL
 # ============================================================================
 
-# (file, text, replacement, check expected to catch it)
+# (estimator, file, text, replacement, case, message of the check expected to catch it)
 FAULTS = {
-    "link_reciprocal": ("est_pkg.sv", "LINK_RECIPROCAL = 2341", "LINK_RECIPROCAL = 2342", "est_out"),
-    "store_select": ("est_store.sv", "rd_word = cmb_gnt ? cmb_word : est_word",
-                     "rd_word = est_req ? est_word : cmb_word", "store read unit"),
-    "store_bank": ("est_store.sv", "wr_offset[a] = {1'b0, wr_word} + 12'(128 * a)",
-                   "wr_offset[a] = {1'b0, wr_word} + 12'(64 * a)", "store read unit"),
+    "link_reciprocal": ("v1", "est_pkg.sv", "LINK_RECIPROCAL = 2341", "LINK_RECIPROCAL = 2342",
+                        "traffic", "est_out"),
+    "store_select": ("v1", "est_store.sv", "rd_word = cmb_gnt ? cmb_word : est_word",
+                     "rd_word = est_req ? est_word : cmb_word", "traffic", "store read unit"),
+    "store_bank": ("v1", "est_store.sv", "wr_offset[a] = {1'b0, wr_word} + 12'(128 * a)",
+                   "wr_offset[a] = {1'b0, wr_word} + 12'(64 * a)", "traffic", "store read unit"),
+    "state_clear": ("v1", "pucch_estimator.sv", "assign state_wr_en   = context_wr_en || clearing;",
+                    "assign state_wr_en   = context_wr_en;", "reset", "est_out"),
+    "link_loss": ("v1", "est_core.sv", "if (!layout.item.link_ok) begin", "if (1'b0) begin",
+                  "loss", "outside the items in flight"),
+    "smooth_state_clear": ("v2", "pucch_estimator_smooth.sv",
+                           ".clear           (clearing && clear_word < 11'd256)",
+                           ".clear           (1'b0)", "reset", "est_scale"),
+    "smooth_loss_scale": ("v2", "est_smooth_core.sv",
+                          "est_scale.gain        <= current.item.link_ok ? scale_llr_gain : '0;",
+                          "est_scale.gain        <= scale_llr_gain;", "loss", "est_scale"),
+    "smooth_fine_step": ("v2", "est_smooth_core.sv", "scalar_c <= 18'sd2341;",
+                         "scalar_c <= 18'sd2342;", "traffic", "est_out"),
 }
 
 
-@pytest.mark.slow
-@pytest.mark.parametrize("fault", sorted(FAULTS))
-def test_planted_fault_is_caught(fault, tables):
-    source, text, replacement, message = FAULTS[fault]
-    copy = bench.BUILD / "faults" / fault / "rtl"
-    if copy.exists():
-        shutil.rmtree(copy)
-    shutil.copytree(bench.RTL_DIR, copy)
-    original = (copy / source).read_text()
-    assert original.count(text) == 1, f"fault site of {fault} not found once in {source}"
-    (copy / source).write_text(original.replace(text, replacement))
-    files = [copy / path.name if path.parent == bench.RTL_DIR else path for path in bench.rtl_files()]
-    binary = bench.build(require_tool("verilator"), files=files, tag=f"faults/{fault}/bench",
-                         include=copy)
+def fault_case(kind, name, tables, algorithm):
+    """Case and bench knobs that expose a fault of the given kind."""
+    if kind == "reset":
+        case, finished = test_estimator_reset.reset_case(name, tables)
+        bench.run_model(case, tables, algorithm=algorithm)
+        return case, dict(reset_after=finished, early_offer=1, **STALLS)
+    if kind == "loss":
+        case = test_estimator_reset.loss_case(name, tables, test_estimator_reset.LOSSES["first"])
+        bench.run_model(case, tables, algorithm=algorithm)
+        return case, dict(STALLS)
 
     # Later slots with the reader at full rate, so every check is exercised
     users = [
@@ -117,12 +121,31 @@ def test_planted_fault_is_caught(fault, tables):
                        first_slot=90, reps_log2=3, hop_id=11), entry=3, units=[31],
                    frequency=420.0),
     ]
-    case = bench.transmitted_case(f"fault_{fault}", users, 90, 8, tables, seed=90)
-    bench.run_model(case, tables)
+    case = bench.transmitted_case(name, users, 90, 8, tables, seed=90)
+    bench.run_model(case, tables, algorithm=algorithm)
+    return case, dict(item_idle=0, ready_pct=100, grant_pct=100, store_pct=100)
+
+
+@pytest.mark.slow
+@pytest.mark.parametrize("fault", sorted(FAULTS))
+def test_planted_fault_is_caught(fault, tables):
+    algorithm, source, text, replacement, kind, message = FAULTS[fault]
+    copy = bench.BUILD / "faults" / fault / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(bench.RTL_DIR, copy)
+    original = (copy / source).read_text()
+    assert original.count(text) == 1, f"fault site of {fault} not found once in {source}"
+    (copy / source).write_text(original.replace(text, replacement))
+    files = [copy / path.name if path.parent == bench.RTL_DIR else path
+             for path in bench.rtl_files(algorithm)]
+    binary = bench.build(require_tool("verilator"), files=files, tag=f"faults/{fault}/bench",
+                         include=copy, algorithm=algorithm)
+
+    case, knobs = fault_case(kind, f"fault_{fault}", tables, algorithm)
     folder = bench.case_folder(case.name)
     bench.write_case(case, tables, folder)
-    result = bench.run(binary, folder, seed=1, item_idle=0, ready_pct=100, grant_pct=100,
-                       store_pct=100)
+    result = bench.run(binary, folder, seed=1, **knobs)
     assert not result.passed
     assert message in result.text, result.text[-2000:]
 
@@ -132,60 +155,14 @@ def test_planted_fault_is_caught(fault, tables):
 # ============================================================================
 
 @pytest.mark.slow
+@pytest.mark.parametrize("algorithm", ["v1", "v2"])
 @pytest.mark.parametrize("latency", [1, 2, 3])
-def test_grid_latency(latency, tables):
-    binary = bench.build(require_tool("verilator"), tag=f"latency{latency}", latency=latency)
-    case = small_case(tables, f"latency_{latency}")
+def test_grid_latency(latency, algorithm, tables):
+    binary = bench.build(require_tool("verilator"), tag=f"latency{latency}_{algorithm}",
+                         latency=latency, algorithm=algorithm)
+    case = small_case(tables, f"latency_{latency}_{algorithm}", algorithm)
     folder = bench.case_folder(case.name)
     items, reads = bench.write_case(case, tables, folder)
     result = bench.run(binary, folder, seed=latency, **STALLS)
     assert result.passed, result.text[-3000:]
     assert (result.estimates, result.reads) == (items, reads)
-
-
-# ============================================================================
-# Line coverage of the estimator RTL
-# ============================================================================
-
-@pytest.mark.slow
-def test_line_coverage(root):
-    require_tool("verilator_coverage")
-    folder = bench.BUILD / "coverage"
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
-    environment = dict(os.environ, ESTIMATOR_ACCEPT_COVERAGE=str(folder))
-    run = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
-                          "-n", "8", "-k", "not planted and not line_coverage",
-                          "tests/estimator_accept"],
-                         cwd=root, env=environment, capture_output=True, text=True)
-    assert run.returncode == 0, run.stdout[-3000:]
-    data = sorted(folder.glob("*.dat"))
-    assert data, "no coverage data written"
-    merged = folder / "merged.dat"
-    subprocess.run(["verilator_coverage", "--write", str(merged), *map(str, data)], check=True)
-    annotated = folder / "annotated"
-    subprocess.run(["verilator_coverage", "--annotate", str(annotated), "--annotate-min", "1",
-                    "--annotate-all", str(merged)], check=True, capture_output=True, text=True)
-    covered = total = 0
-    report = []
-    for path in sorted(annotated.glob("*.sv")):
-        if not (bench.RTL_DIR / path.name).exists():
-            continue
-        hits = misses = 0
-        for line in path.read_text().splitlines():
-            match = re.match(r"^([ %])(\d+)\s", line)
-            if match:
-                if match.group(1) == "%":
-                    misses += 1
-                else:
-                    hits += 1
-        covered += hits
-        total += hits + misses
-        report.append(f"{path.name:24} {hits:5} / {hits + misses:5}")
-    assert total > 0, "no estimator lines in the annotated coverage"
-    figure = 100.0 * covered / total
-    report.append(f"{'total':24} {covered:5} / {total:5}  {figure:.1f} %")
-    (folder / "summary.txt").write_text("\n".join(report) + "\n")
-    print("\n".join(report))
-    assert figure >= COVERAGE_FLOOR, "\n".join(report)

@@ -48,8 +48,8 @@ def format4_users(spread):
             for user in range(16)]
 
 
-def measure(case, tables, binary, grant_pct, seed=1):
-    bench.run_model(case, tables)
+def measure(case, tables, binary, grant_pct, seed=1, algorithm="v1"):
+    bench.run_model(case, tables, algorithm=algorithm)
     folder = bench.case_folder(case.name)
     items, reads = bench.write_case(case, tables, folder)
     result = bench.run(binary, folder, seed=seed, grant_pct=grant_pct, **IDEAL)
@@ -134,3 +134,68 @@ TAIL_MISSED = pytest.mark.xfail(
 ])
 def test_full_slot_leaves_combiner_tail(name, kind, full_slots):
     assert full_slots[name][PHASES[kind]]["slot"] + COMBINER_TAIL <= BACK_END_BUDGET
+
+
+# ============================================================================
+# Second estimator
+# ============================================================================
+
+# Receiver specification, Throughput of the second algorithm: the largest full
+# slot of 16 users of 1 PRB with four DMRS symbols and every grant given, and
+# the largest item of a 16-PRB user with four DMRS symbols at GRID_LATENCY 4
+SLOT_CLOCKS = 23040
+SMOOTH_STATED = {"first": 9824, "group_b": 7664, "later": 11584}
+SMOOTH_WIDE = {0: 6795, 1: 6288, 2: 8515, 3: 8515}
+WITHHELD_SHARE = 1.02
+
+GROUP_B_SLOWER = pytest.mark.xfail(
+    strict=True, reason="a full slot of repetition 1 (first slot of hop group B) of 16 users of "
+    "1 PRB takes 7,680 clocks in this case, not the stated 7,664")
+SMOOTH_PHASES = {"first": 0, "group_b": 1, "later": 2}
+
+
+@pytest.fixture(scope="module")
+def smooth_binary():
+    return bench.default_build(require_tool("verilator"), "v2")
+
+
+@pytest.fixture(scope="module")
+def smooth_case_a(tables, smooth_binary):
+    case = bench.transmitted_case("throughput_smooth_a", full_slot_users(1), 500, 3, tables, seed=2)
+    return {grant: measure(case, tables, smooth_binary, grant, algorithm="v2")
+            for grant in (100, 80)}
+
+
+@pytest.mark.parametrize("kind", [
+    "first", pytest.param("group_b", marks=GROUP_B_SLOWER), "later"])
+def test_smooth_stated_figures(kind, smooth_case_a):
+    """Full slot of 16 users of 1 PRB within the stated figure and one slot."""
+    figures = smooth_case_a[100][SMOOTH_PHASES[kind]]
+    assert figures["slot"] <= min(SMOOTH_STATED[kind], SLOT_CLOCKS), figures["slot"]
+
+
+@pytest.mark.parametrize("kind", sorted(SMOOTH_PHASES))
+def test_smooth_withheld_grant(kind, smooth_case_a):
+    """Withholding the grid grant on 20 % of clocks adds less than 2 % to the full slot."""
+    given = smooth_case_a[100][SMOOTH_PHASES[kind]]["slot"]
+    withheld = smooth_case_a[80][SMOOTH_PHASES[kind]]["slot"]
+    assert withheld < WITHHELD_SHARE * given, (given, withheld)
+
+
+def test_smooth_wide_item(tables, smooth_binary):
+    """One 16-PRB user alone, one item a slot, each measured from take to estimate."""
+    users = [bench.User(formats.UserConfig(n_symb=14, add_dmrs=1, n_prb=16, reps_log2=2,
+                                           payload_bits=8, first_slot=600, start_prb=0,
+                                           second_hop_prb=20, hop_id=5),
+                        entry=9, units=list(range(16, 32)), frequency=-300.0)]
+    case = bench.transmitted_case("throughput_smooth_wide", users, 600, 4, tables, seed=6)
+    bench.run_model(case, tables, algorithm="v2")
+    folder = bench.case_folder(case.name)
+    items, reads = bench.write_case(case, tables, folder)
+    result = bench.run(smooth_binary, folder, seed=1, **IDEAL)
+    assert result.passed, result.text[-3000:]
+    assert (result.estimates, result.reads) == (items, reads)
+    clocks = {index: result.outputs[index] - result.takes[index] for index in range(items)}
+    for repetition, stated in SMOOTH_WIDE.items():
+        assert clocks[repetition] <= stated, (repetition, clocks)
+

@@ -22,6 +22,9 @@ module combiner
     output logic               in_ready,
     input  work_item_t         in_item,
     input  estimate_out_t      in_estimate,
+    input  logic [4:0]         in_scale_shift,
+    input  logic [15:0]        in_llr_gain,
+    input  logic signed [6:0]  in_gain_shift,
 
     // Grid read port
     output logic               grid_req,
@@ -73,15 +76,31 @@ module combiner
     // Table copies
     // ========================================================================
 
-    logic [13:0] dmrs_table [22];
-    logic [1:0]  occ_table [72];
+    logic [13:0] dmrs_word;
+    logic [6:0]  occ_address;
+    logic [1:0]  occ_word;
+    logic        dmrs_read, occ_read;
+    logic [4:0]  dmrs_address;
 
-    always_ff @(posedge clk) begin
-        if (tbl_we && tbl_id == TABLE_DMRS_SYMBOLS && tbl_addr < 11'd22)
-            dmrs_table[tbl_addr[4:0]] <= tbl_data[13:0];
-        if (tbl_we && tbl_id == TABLE_OCC && tbl_addr < 11'd72)
-            occ_table[tbl_addr[6:0]] <= tbl_data[1:0];
-    end
+    sram_sdp #(.DEPTH(22), .WIDTH(14)) dmrs_table (
+        .clk     (clk),
+        .wr_en   (tbl_we && tbl_id == TABLE_DMRS_SYMBOLS && tbl_addr < 11'd22),
+        .wr_addr (tbl_addr[4:0]),
+        .wr_data (tbl_data[13:0]),
+        .rd_en   (dmrs_read),
+        .rd_addr (dmrs_address),
+        .rd_data (dmrs_word)
+    );
+
+    sram_sdp #(.DEPTH(72), .WIDTH(2)) occ_table (
+        .clk     (clk),
+        .wr_en   (tbl_we && tbl_id == TABLE_OCC && tbl_addr < 11'd72),
+        .wr_addr (tbl_addr[6:0]),
+        .wr_data (tbl_data[1:0]),
+        .rd_en   (occ_read),
+        .rd_addr (occ_address),
+        .rd_data (occ_word)
+    );
 
     // ========================================================================
     // Item and controller state
@@ -113,6 +132,11 @@ module combiner
     logic soft_reading, soft_busy;
 
     assign cfg = item.cfg;
+
+    // The DMRS symbols of the offered item are read while the controller waits
+    // for it, so the word is there in the setup clock
+    assign dmrs_read    = (state == C_IDLE);
+    assign dmrs_address = 5'({cfg.n_symb - 4'd4, cfg.add_dmrs});
 
     logic [4:0] prbs;
     assign prbs = cfg.format4 ? 5'd1 : cfg.n_prb;
@@ -255,8 +279,7 @@ module combiner
                 end
                 C_SETUP: begin
                     plan      <= plan_of(prbs);
-                    data_mask <= ~dmrs_table[5'({cfg.n_symb - 4'd4, cfg.add_dmrs})]
-                                 & 14'((15'd1 << cfg.n_symb) - 15'd1);
+                    data_mask <= ~dmrs_word & 14'((15'd1 << cfg.n_symb) - 15'd1);
                     state     <= C_COUNT;
                 end
                 C_COUNT: begin
@@ -444,7 +467,9 @@ module combiner
 
     logic [135:0] store_head;
 
-    combiner_fifo #(.WIDTH(136), .DEPTH(RETURN_DEPTH)) store_return (
+    // Kept as an array, because the bypass of an SRAM version would cost
+    // about 140 LUTs at this width
+    combiner_fifo #(.WIDTH(136), .DEPTH(RETURN_DEPTH), .LOCAL_ARRAY(1'b1)) store_return (
         .clk       (clk),
         .rst_n     (rst_n),
         .clear     (1'b0),
@@ -472,7 +497,7 @@ module combiner
         .in_valid    (mrc_take),
         .grid_words  (grid_rdata),
         .store_words (widen(store_head)),
-        .shift       (5'd4 + 5'(cfg.llr_shift)),
+        .shift       (in_scale_shift),
         .out_valid   (mrc_valid),
         .out_re      (mrc_re),
         .out_im      (mrc_im)
@@ -712,6 +737,8 @@ module combiner
     logic signed [7:0] llr;
 
     assign occ_start = (cfg.occ_len4 ? 7'd24 : 7'd0) + 7'({cfg.occ_index, 3'd0}) + 7'({cfg.occ_index, 2'd0});
+    assign occ_read    = soft_rd_en;
+    assign occ_address = occ_start + 7'(occ_k);
 
     combiner_soft soft_values (
         .clk          (clk),
@@ -722,13 +749,15 @@ module combiner
         .occ_len4     (cfg.occ_len4),
         .pi2bpsk      (cfg.pi2bpsk),
         .points       (points),
+        .llr_gain     (in_llr_gain),
+        .gain_shift   (in_gain_shift),
         .symbol_start (soft_start),
         .symbol_last  (symbol_last),
         .ram_rd_en    (soft_rd_en),
         .ram_rd_addr  (soft_rd_addr),
         .ram_rd_data  (soft_rd_data),
         .occ_k        (occ_k),
-        .occ_q        (occ_table[occ_start + 7'(occ_k)]),
+        .occ_q        (occ_word),
         .reading      (soft_reading),
         .busy         (soft_busy),
         .llr_valid    (llr_valid),

@@ -178,27 +178,48 @@ module combiner_butterfly (
     // Operand and constant of product m_step (radix 3: one, radix 5: four)
     logic               issue;
     logic [1:0]         issue_index;
-    logic signed [19:0] op_re, op_im;
+    logic signed [19:0] operand_re, operand_im;
+    logic signed [17:0] op_high_re, op_high_im;
+    logic [17:0]        op_low_re, op_low_im;
     logic signed [15:0] op_constant;
+    logic [2:0]         constant_index;
     logic               op_valid, product_valid;
     logic [1:0]         op_index, product_index;
 
     assign issue       = m_busy && (m_step < m_products);
     assign issue_index = m_step[1:0];
 
+    // The operands are 20 bits wide, so only their upper 18 bits go to the
+    // multiplier. The two low bits times the constant, with the rounding
+    // term, come from this table, which saves a multiplier per product.
+    function automatic logic [17:0] low_term(input logic signed [15:0] constant, input int low);
+        return 18'(low * int'(constant) + 8192);
+    endfunction
+
+    function automatic logic [71:0] low_terms(input logic signed [15:0] constant);
+        return {low_term(constant, 3), low_term(constant, 2), low_term(constant, 1), low_term(constant, 0)};
+    endfunction
+
+    localparam logic [359:0] LOW_TERMS = {
+        low_terms(RADIX5_SIN_SUM), low_terms(RADIX5_SIN_DIF), low_terms(RADIX5_SIN1),
+        low_terms(RADIX5_COS), low_terms(RADIX3_SIN)
+    };
+
+    localparam logic [79:0] CONSTANTS = {
+        RADIX5_SIN_SUM, RADIX5_SIN_DIF, RADIX5_SIN1, RADIX5_COS, RADIX3_SIN
+    };
+
+    assign constant_index = (m_radix == 3'd3) ? 3'd0 : 3'd1 + 3'(issue_index);
+    assign operand_re     = m_re[3'd1 + 3'(issue_index)];
+    assign operand_im     = m_im[3'd1 + 3'(issue_index)];
+
     always_ff @(posedge clk) begin
-        op_re <= m_re[3'd1 + 3'(issue_index)];
-        op_im <= m_im[3'd1 + 3'(issue_index)];
-        if (m_radix == 3'd3)
-            op_constant <= RADIX3_SIN;
-        else
-            case (issue_index)
-                2'd0:    op_constant <= RADIX5_COS;
-                2'd1:    op_constant <= RADIX5_SIN1;
-                2'd2:    op_constant <= RADIX5_SIN_DIF;
-                default: op_constant <= RADIX5_SIN_SUM;
-            endcase
-        op_index <= issue_index;
+        op_high_re  <= 18'(operand_re >>> 2);
+        op_high_im  <= 18'(operand_im >>> 2);
+        op_low_re   <= LOW_TERMS[18*{constant_index, operand_re[1:0]} +: 18];
+        op_low_im   <= LOW_TERMS[18*{constant_index, operand_im[1:0]} +: 18];
+        op_constant <= CONSTANTS[16*constant_index +: 16];
+        op_index    <= issue_index;
     end
 
     logic signed [35:0] product_re, product_im;
@@ -215,8 +236,8 @@ module combiner_butterfly (
     end
 
     always_ff @(posedge clk) begin
-        product_re    <= op_re * op_constant + 36'sd8192;
-        product_im    <= op_im * op_constant + 36'sd8192;
+        product_re    <= (36'(op_high_re * op_constant) <<< 2) + 36'(op_low_re);
+        product_im    <= (36'(op_high_im * op_constant) <<< 2) + 36'(op_low_im);
         product_index <= op_index;
         if (product_valid) begin
             p_re[product_index] <= wide_t'(product_re >>> 14);

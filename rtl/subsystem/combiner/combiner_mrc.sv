@@ -92,14 +92,14 @@ module combiner_mrc (
         sum_im <= 39'(k1_sum) + 39'(k2_sum);
     end
 
-    // Round half up as ((sum >> (amount - 1)) + 1) >> 1, which keeps the
-    // rounding adder at the output width
+    // Round half up as ((2 sum >> amount) + 1) >> 1, which keeps the rounding
+    // adder at the output width and also holds for a shift of zero
     function automatic logic signed [17:0] finish(input logic signed [38:0] sum, input logic [4:0] amount);
-        logic signed [38:0] floor_part;
+        logic signed [39:0] floor_part;
         logic signed [19:0] rounded;
-        floor_part = sum >>> (amount - 5'd1);
-        if (floor_part[38:18] != {21{floor_part[38]}})
-            return floor_part[38] ? -18'sd131071 : 18'sd131071;
+        floor_part = $signed({sum, 1'b0}) >>> amount;
+        if (floor_part[39:18] != {22{floor_part[39]}})
+            return floor_part[39] ? -18'sd131071 : 18'sd131071;
         rounded = (20'(signed'(floor_part[18:0])) + 20'sd1) >>> 1;
         if (rounded[19:17] == 3'b001 || (rounded[19:17] == 3'b111 && rounded[16:0] == '0))
             return rounded[19] ? -18'sd131071 : 18'sd131071;

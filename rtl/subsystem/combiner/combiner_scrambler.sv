@@ -16,22 +16,34 @@ module combiner_scrambler
     output logic        flip
 );
 
+    localparam int JUMP_CLOCKS = 50;
+
     logic [30:0] x1, x2;
-    logic [4:0]  bit_index;
+    logic [5:0]  jump_count;
     logic        jumping;
 
-    // x2 after 1,600 steps is linear in c_init: one column of the jump matrix
-    // is added per clock instead of running the register 1,600 times
+    // 32 steps of the second register at once. Each new bit is the sum of four
+    // bits before it, so the later ones reuse the earlier ones.
+    function automatic logic [30:0] advance32(input logic [30:0] state);
+        logic [62:0] run;
+        run[30:0] = state;
+        for (int j = 0; j < 32; j++)
+            run[31 + j] = run[j] ^ run[j + 1] ^ run[j + 2] ^ run[j + 3];
+        return run[62:32];
+    endfunction
+
+    // The second register runs the 1,600 steps in 50 clocks of 32 steps,
+    // which is cheaper than a 31 x 31 jump matrix
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bit_index <= '0;
-            jumping   <= 1'b0;
+            jump_count <= '0;
+            jumping    <= 1'b0;
         end else if (load) begin
-            bit_index <= '0;
-            jumping   <= 1'b1;
+            jump_count <= '0;
+            jumping    <= 1'b1;
         end else if (jumping) begin
-            bit_index <= bit_index + 5'd1;
-            if (bit_index == 5'd30)
+            jump_count <= jump_count + 6'd1;
+            if (jump_count == 6'(JUMP_CLOCKS - 1))
                 jumping <= 1'b0;
         end
     end
@@ -46,10 +58,10 @@ module combiner_scrambler
 
     always_ff @(posedge clk) begin
         if (load)
-            x2 <= '0;
-        else if (jumping && c_init[bit_index])
-            x2 <= x2 ^ GOLD_JUMP[31*bit_index +: 31];
-        else if (advance && !jumping)
+            x2 <= c_init;
+        else if (jumping)
+            x2 <= advance32(x2);
+        else if (advance)
             x2 <= {x2[0] ^ x2[1] ^ x2[2] ^ x2[3], x2[30:1]};
     end
 

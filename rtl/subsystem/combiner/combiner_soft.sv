@@ -12,6 +12,8 @@ module combiner_soft (
     input  logic              occ_len4,
     input  logic              pi2bpsk,
     input  logic [7:0]        points,
+    input  logic [15:0]       llr_gain,
+    input  logic signed [6:0] gain_shift,
 
     input  logic              symbol_start,
     input  logic              symbol_last,
@@ -99,7 +101,6 @@ module combiner_soft (
     // ========================================================================
 
     logic       read_valid, read_first, read_final, read_last;
-    logic [3:0] read_k;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -107,17 +108,16 @@ module combiner_soft (
             read_first <= 1'b0;
             read_final <= 1'b0;
             read_last  <= 1'b0;
-            read_k     <= '0;
         end else begin
             read_valid <= issue;
             read_first <= (copy == '0);
             read_final <= (copy == copies - 3'd1);
             read_last  <= last_of_item && (symbol == symbols_per_copy - 8'd1);
-            read_k     <= format4 ? 4'(ram_rd_addr) : 4'd0;
         end
     end
 
-    assign occ_k = read_k;
+    // The OCC table is read with the soft buffer, so its word arrives with the value
+    assign occ_k = format4 ? 4'(ram_rd_addr) : 4'd0;
 
     logic signed [17:0] value_re, value_im;
     logic signed [19:0] turned_re, turned_im, sum_re, sum_im;
@@ -184,10 +184,10 @@ module combiner_soft (
     logic               emit_done;
     logic               flip;
 
-    logic scrambler_ready;
+    logic scrambler_ready, mask_ready;
 
     assign emit_done = emit_valid && (pi2bpsk || emit_second);
-    assign pop       = !queue_empty && scrambler_ready && (!emit_valid || emit_done);
+    assign pop       = !queue_empty && scrambler_ready && mask_ready && (!emit_valid || emit_done);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -221,18 +221,12 @@ module combiner_soft (
     end
 
     logic signed [20:0] raw;
-    logic signed [7:0]  bounded;
 
     always_comb begin
         if (pi2bpsk)
             raw = parity ? 21'(emit_im) - 21'(emit_re) : 21'(emit_re) + 21'(emit_im);
         else
             raw = emit_second ? 21'(emit_im) : 21'(emit_re);
-
-        if (raw[20:7] != {14{raw[20]}} || raw[7:0] == 8'h80)
-            bounded = raw[20] ? -8'sd127 : 8'sd127;
-        else
-            bounded = raw[7:0];
     end
 
     combiner_scrambler scrambler (
@@ -245,18 +239,130 @@ module combiner_soft (
         .flip    (flip)
     );
 
+    // ========================================================================
+    // Gain and rounding shift of the item
+    // ========================================================================
+
+    // The shift is clamped to -8 .. 37 without changing any result. Below -8
+    // every non-zero product saturates, and above 37 every product rounds to
+    // zero, because its magnitude is below 2^36.
+    function automatic logic [5:0] amount_of(input logic signed [6:0] value);
+        if (value < -7'sd8)
+            return 6'd0;
+        if (value > 7'sd37)
+            return 6'd45;
+        return 6'(value + 7'sd8);
+    endfunction
+
+    logic [15:0] gain;
+    logic [5:0]  amount;
+
+    always_ff @(posedge clk) begin
+        if (item_start) begin
+            gain   <= llr_gain;
+            amount <= amount_of(gain_shift);
+        end
+    end
+
+    // Bits of the product at and above amount + 9 must all equal its sign.
+    // Their mask is shifted into place one bit a clock after the item starts,
+    // which is cheaper than decoding it, and no value is emitted before it is
+    // complete.
+    logic [45:0] above;
+    logic [5:0]  mask_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            mask_count <= '0;
+        else if (item_start)
+            mask_count <= amount_of(gain_shift) + 6'd9;
+        else if (!mask_ready)
+            mask_count <= mask_count - 6'd1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (item_start)
+            above <= '1;
+        else if (!mask_ready)
+            above <= {above[44:0], 1'b0};
+    end
+
+    assign mask_ready = (mask_count == '0);
+
+    logic               g1_valid, g1_flip, g1_last;
+    logic signed [20:0] g1_raw;
+
+    logic               g2_valid, g2_flip, g2_last;
+    logic signed [36:0] g2_product;
+
+    logic               g3_valid, g3_flip, g3_last, g3_over, g3_negative;
+    logic signed [9:0]  g3_window;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            g1_valid <= 1'b0;
+            g2_valid <= 1'b0;
+            g3_valid <= 1'b0;
+        end else begin
+            g1_valid <= emit_valid;
+            g2_valid <= g1_valid;
+            g3_valid <= g2_valid;
+        end
+    end
+
+    // A 21 x 17 product, which synthesis splits over two multipliers
+    always_ff @(posedge clk) begin
+        g1_raw  <= raw;
+        g1_flip <= flip;
+        g1_last <= emit_done && emit_last;
+
+        g2_product <= 37'(g1_raw * $signed({1'b0, gain}));
+        g2_flip    <= g1_flip;
+        g2_last    <= g1_last;
+    end
+
+    // Round half up by the shift as ((2^9 p >> amount) + 1) >> 1, with amount
+    // the shift plus 8. Only ten bits of the shifted value are kept, and a
+    // value that does not fit them saturates.
+    logic signed [45:0] aligned, shifted;
+    logic [45:0]        differs;
+
+    assign aligned = {g2_product, 9'd0};
+    assign shifted = aligned >>> amount;
+    assign differs = aligned ^ {46{aligned[45]}};
+
+    always_ff @(posedge clk) begin
+        g3_window   <= shifted[9:0];
+        g3_over     <= |(differs & above);
+        g3_negative <= aligned[45];
+        g3_flip     <= g2_flip;
+        g3_last     <= g2_last;
+    end
+
+    logic signed [9:0] rounded;
+    logic signed [7:0] bounded;
+
+    always_comb begin
+        rounded = (g3_window + 10'sd1) >>> 1;
+        if (g3_over || g3_window > 10'sd254 || g3_window < -10'sd255)
+            bounded = g3_negative ? -8'sd127 : 8'sd127;
+        else
+            bounded = rounded[7:0];
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             llr_valid <= 1'b0;
             llr       <= '0;
             llr_last  <= 1'b0;
         end else begin
-            llr_valid <= emit_valid;
-            llr       <= flip ? -bounded : bounded;
-            llr_last  <= emit_done && emit_last;
+            llr_valid <= g3_valid;
+            llr       <= g3_flip ? -bounded : bounded;
+            llr_last  <= g3_valid && g3_last;
         end
     end
 
-    assign busy = reading || (in_flight != '0) || !queue_empty || emit_valid || llr_valid;
+    assign busy = reading || (in_flight != '0) || !queue_empty || emit_valid || g1_valid
+                  || g2_valid || g3_valid || llr_valid;
 
 endmodule

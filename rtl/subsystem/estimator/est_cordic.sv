@@ -4,12 +4,14 @@
 
 module est_cordic
   import est_pkg::*;
-(
+#(
+  parameter int WIDTH = CORR_W
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     start,
-  input  logic signed [CORR_W-1:0] in_re,
-  input  logic signed [CORR_W-1:0] in_im,
+  input  logic signed [WIDTH-1:0]  in_re,
+  input  logic signed [WIDTH-1:0]  in_im,
   output logic                     done,
   output logic signed [15:0]       phase
 );
@@ -20,13 +22,13 @@ module est_cordic
   typedef enum logic [1:0] {C_IDLE, C_SCALE, C_ROTATE} state_e;
 
   state_e                   state;
-  logic signed [CORR_W-1:0] big_re, big_im;
+  logic signed [WIDTH-1:0]  big_re, big_im;
   logic signed [WORK_W-1:0] x, y;
   logic [15:0]              z;
   logic [3:0]               iteration;
 
-  function automatic logic fits(input logic signed [CORR_W-1:0] value);
-    return (value[CORR_W-1:LIMIT_BITS-1] == '0) || (value[CORR_W-1:LIMIT_BITS-1] == '1);
+  function automatic logic fits(input logic signed [WIDTH-1:0] value);
+    return (value[WIDTH-1:LIMIT_BITS-1] == '0) || (value[WIDTH-1:LIMIT_BITS-1] == '1);
   endfunction
 
   // Control

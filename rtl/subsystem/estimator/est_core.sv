@@ -825,7 +825,9 @@ module est_core
   // No reset: both are written between the passes before anything reads them,
   // and the zero theta0 of a first slot is a synchronous clear
   always_ff @(posedge clk) begin
-    if (state == K_CENTRE && counter == 4'd1) begin
+    if (state == K_IDLE)
+      theta0 <= '0;
+    else if (state == K_CENTRE && counter == 4'd1) begin
       if (first_group)
         theta0 <= '0;
       else
@@ -887,6 +889,13 @@ module est_core
           slope       <= layout.previous;
           counter     <= '0;
           state       <= (layout.item.repetition < 3'd2 && layout.count == 3'd1) ? K_CENTRE : K_PASS;
+
+          // An item from a slot with lost samples goes out with zero phases and
+          // leaves the store and the entry's state alone
+          if (!layout.item.link_ok) begin
+            slope <= '0;
+            state <= K_OUTPUT;
+          end
         end
 
         K_PASS: if (pass_end) begin

@@ -40,6 +40,13 @@ package est_pkg;
     OP_BLEND = 3'd5
   } op_e;
 
+  // Soft-bit scale of an item for the combiner
+  typedef struct packed {
+    logic [4:0]        shift;
+    logic [15:0]       gain;
+    logic signed [6:0] gain_shift;
+  } estimate_scale_t;
+
   // ==========================================================================
   // Item layout from setup to the pass sequencer
   // ==========================================================================

@@ -37,7 +37,8 @@ module est_setup
   // Small tables
   // ==========================================================================
 
-  logic [3:0]  f4_shift [6];
+  // Packed, so the six shifts stay in flip-flops and no RAM is inferred
+  logic [5:0][3:0] f4_shift;
   logic        mask_rd_en, prime_rd_en;
   logic [4:0]  mask_rd_addr, prime_rd_addr;
   logic [13:0] mask_rd_data;

@@ -68,6 +68,28 @@ module pucch_estimator
   logic table_we;
   assign table_we = tbl_we && alive;
 
+  // Store and state clear after reset, one store word a clock. The write
+  // data need no mux, because the core's store and state write registers
+  // leave reset at zero and no item reaches the core before the sweep ends.
+  localparam int STORE_WORDS = 1152;
+
+  logic        clearing;
+  logic [10:0] clear_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing   <= 1'b1;
+      clear_word <= '0;
+    end else if (clearing) begin
+      clear_word <= clear_word + 11'd1;
+      if (clear_word == 11'(STORE_WORDS - 1))
+        clearing <= 1'b0;
+    end
+  end
+
+  logic open_ports;
+  assign open_ports = alive && !clearing;
+
   // ==========================================================================
   // Context state: slope and the centroid phase of each hop group
   // ==========================================================================
@@ -79,10 +101,15 @@ module pucch_estimator
   logic [15:0]       context_wr_slope, context_wr_centre;
   logic [2:0][15:0]  context_rd_data;
 
+  logic       state_wr_en;
+  logic [4:0] state_wr_addr;
+  assign state_wr_en   = context_wr_en || clearing;
+  assign state_wr_addr = clearing ? clear_word[4:0] : context_wr_addr;
+
   sram_sdp #(.DEPTH(32), .WIDTH(16)) context_slope (
     .clk     (clk),
-    .wr_en   (context_wr_en),
-    .wr_addr (context_wr_addr),
+    .wr_en   (state_wr_en),
+    .wr_addr (state_wr_addr),
     .wr_data (context_wr_slope),
     .rd_en   (context_rd_en),
     .rd_addr (context_rd_addr),
@@ -92,8 +119,8 @@ module pucch_estimator
   for (genvar h = 0; h < 2; h++) begin : g_context_centre
     sram_sdp #(.DEPTH(32), .WIDTH(16)) context_centre (
       .clk     (clk),
-      .wr_en   (context_wr_en && context_wr_hop == 1'(h)),
-      .wr_addr (context_wr_addr),
+      .wr_en   (clearing || (context_wr_en && context_wr_hop == 1'(h))),
+      .wr_addr (state_wr_addr),
       .wr_data (context_wr_centre),
       .rd_en   (context_rd_en),
       .rd_addr (context_rd_addr),
@@ -106,7 +133,7 @@ module pucch_estimator
   // ==========================================================================
 
   logic    setup_ready;
-  assign item_ready = setup_ready && alive;
+  assign item_ready = setup_ready && open_ports;
 
   logic    layout_valid, layout_ready;
   layout_t layout;
@@ -122,7 +149,7 @@ module pucch_estimator
     .tbl_data     (tbl_data),
     .busy         (active),
     .busy_entry   (active_entry),
-    .item_valid   (item_valid && alive),
+    .item_valid   (item_valid && open_ports),
     .item_ready   (setup_ready),
     .item         (item),
     .context_rd_en    (context_rd_en),
@@ -181,13 +208,13 @@ module pucch_estimator
   est_store store (
     .clk            (clk),
     .rst_n          (rst_n),
-    .wr_en          (store_wr_en),
-    .wr_word        (store_wr_word),
+    .wr_en          (store_wr_en || clearing),
+    .wr_word        (clearing ? clear_word : store_wr_word),
     .wr_data        (store_wr_data),
     .est_req        (store_rd_req),
     .est_gnt        (store_rd_gnt),
     .est_word       (store_rd_word),
-    .cmb_req        (store_req && alive),
+    .cmb_req        (store_req && open_ports),
     .cmb_gnt        (store_gnt),
     .cmb_unit       (store_unit),
     .cmb_hop        (store_hop),

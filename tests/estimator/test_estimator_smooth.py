@@ -1,0 +1,144 @@
+# ============================================================================
+# test_estimator_smooth.py : second-algorithm estimator RTL against the model
+# ============================================================================
+
+import dataclasses
+
+import numpy as np
+import pytest
+
+from conftest import require_tool
+
+import estimator_bench as bench
+from test_estimator import (ALIAS_USER, FORMAT3_USERS, FORMAT4_USERS, FULL_LOAD_USERS,
+                            MIXED_USERS, SLOPE_ERROR_HZ, WIDE_USERS, slot_spans)
+
+SLOT_CLOCKS     = 23040
+BACK_END_CLOCKS = 4608
+
+SCENARIOS = {
+    "format3": (FORMAT3_USERS, 6, 20476, 3),
+    "format4": (FORMAT4_USERS, 4, 137, 4),
+    "wide":    (WIDE_USERS, 4, 4095, 7),
+    "mixed":   (MIXED_USERS, 8, 17, 8),
+    "alias":   ([ALIAS_USER], 8, 700, 11),
+}
+
+
+def scenario(name, tables):
+    users, slots, first_slot, seed = SCENARIOS[name]
+    return bench.build_scenario(users, slot_count=slots, first_slot=first_slot, seed=seed,
+                                tables=tables)
+
+
+def run_case(name, case, tables, grid_latency=2, **options):
+    verilator = require_tool("verilator")
+    start = options.get("restart_from", 0)
+    estimator, outputs = bench.run_model(case, tables, start=start, smooth=True)
+    case_dir = bench.BUILD / "cases" / f"smooth_{name}"
+    width = bench.write_case(case_dir, case, tables)
+    log = bench.run_bench(bench.build_bench(verilator, grid_latency, smooth=True), case_dir,
+                          **options)
+    assert log["bits"] == width
+    assert log["errors"] == []
+    return estimator, outputs, log
+
+
+# ============================================================================
+# Bit for bit
+# ============================================================================
+
+@pytest.mark.parametrize("name, grid_latency", [
+    ("format3", 2),
+    ("format4", 2),
+    ("wide", 1),
+    ("mixed", 4),
+    ("alias", 2),
+])
+def test_smooth_matches_model(name, grid_latency, tables):
+    """Every estimate with its scale, and every store word, equal the model's."""
+    case = scenario(name, tables)
+    estimator, outputs, log = run_case(name, case, tables, grid_latency)
+    assert log["done"] == len(outputs)
+    problems = bench.compare(log, outputs, estimator, range(48))
+    assert problems == [], "\n".join(problems[:20])
+
+
+def test_smooth_compare_reports_mismatch(tables):
+    case = scenario("format4", tables)
+    estimator, outputs = bench.run_model(case, tables, smooth=True)
+    log = {"outputs": [(0, *row) for row in outputs], "store": {}}
+    for unit in range(12, 18):
+        for hop in range(2):
+            for antenna in range(4):
+                for carrier in range(12):
+                    log["store"][(unit, hop, antenna, carrier)] = tuple(
+                        int(v) for v in estimator.store[unit, hop, antenna, carrier])
+    assert bench.compare(log, outputs, estimator, range(12, 18)) == []
+    log["outputs"][5] = (*log["outputs"][5][:-2], log["outputs"][5][-2] + 1, log["outputs"][5][-1])
+    assert len(bench.compare(log, outputs, estimator, range(12, 18))) == 1
+
+
+def test_smooth_noisy_second_slot(tables):
+    """Repetition 1 with an in-slot slope 800 Hz off, as in the first algorithm's case."""
+    case = scenario("alias", tables)
+    user = case.users[0]
+    skewed = bench.User(**{**user.__dict__, "frequency": user.frequency + SLOPE_ERROR_HZ})
+    skewed.channel = user.channel.copy()
+    skewed.channel[1] *= np.exp(-2j * np.pi * SLOPE_ERROR_HZ * 20.5 / bench.SYMBOL_RATE)
+    rng = np.random.default_rng(12)
+    case.grids[1] = bench.slot_grid([skewed], tables, case.slots[1], 1, rng, 30.0)
+    estimator, outputs, log = run_case("alias_skewed", case, tables)
+    assert bench.compare(log, outputs, estimator, range(48)) == []
+
+
+# ============================================================================
+# Link loss and reset
+# ============================================================================
+
+def test_smooth_link_lost_items(tables):
+    """An item with link_ok low gives zero phases and scale and changes nothing."""
+    case = scenario("format3", tables)
+    lost = {(0, 2), (1, 1), (3, 5), (2, 0)}
+    for items in case.items:
+        for index, item in enumerate(items):
+            if (item.context, item.repetition) in lost:
+                items[index] = dataclasses.replace(item, link_ok=False)
+    estimator, outputs, log = run_case("link_lost", case, tables)
+    assert log["done"] == len(outputs)
+    assert bench.compare(log, outputs, estimator, range(48)) == []
+
+
+def test_smooth_reset_clears_store_and_state(tables):
+    """After a reset, later repetitions find a zero store and a cleared user state."""
+    case = scenario("format3", tables)
+    restart_from = 2 * len(case.items[0])
+    estimator, outputs, log = run_case("reset", case, tables, reset_at=3000,
+                                       restart_from=restart_from)
+    assert log["reset"] is not None
+    assert log["item_open"] - log["released"] == 1152
+    assert log["store_open"] - log["released"] >= 1152
+    assert bench.compare(log, outputs, estimator, range(48)) == []
+    kept, kept_outputs = bench.run_model(case, tables, smooth=True)
+    assert bench.compare(log, kept_outputs[restart_from:], kept, range(12)) != []
+
+
+# ============================================================================
+# Throughput
+# ============================================================================
+
+@pytest.mark.parametrize("limit", [
+    SLOT_CLOCKS,
+    pytest.param(BACK_END_CLOCKS, marks=pytest.mark.xfail(
+        strict=True, reason="one complex multiplier takes the four antennas in turn, so a full "
+                            "slot takes 7,664 to 11,584 clocks against the back end's 4,608")),
+])
+def test_smooth_full_slot_clocks(limit, tables):
+    """Full slot of 16 one-PRB users with four DMRS symbols, grid withheld on 20 %."""
+    case = bench.build_scenario(FULL_LOAD_USERS, slot_count=4, first_slot=300, seed=5,
+                                tables=tables)
+    estimator, outputs, log = run_case(f"full_load_{limit}", case, tables, stall=20)
+    assert bench.compare(log, outputs, estimator, range(16)) == []
+    spans = slot_spans(log, 16)
+    print(f"slot spans {spans} clocks")
+    assert max(spans) <= limit

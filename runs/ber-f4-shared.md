@@ -74,3 +74,43 @@ pi/2-BPSK and Doppler were not run. The link serializer, the bridge and the sche
 the chain. The copy of the harness used by this run had no slope-off column, which the committed
 harness adds, and otherwise decodes in the same way. Later changes to the decoder model do not alter
 the decoded payloads (see the run record of joint and per-slot estimation, Section 5).
+
+## 5. Second estimator
+
+The users were run again with the second estimator of the Receiver specification (estimator
+section, "Second algorithm"), which separates the cyclic shifts with a 12-point transform per PRB
+and DMRS symbol and keeps bins -1, 0 and 1 of each user's own shift, in place of the block sums.
+The users, payloads and counting are those of Section 1, with `llr_shift` 0 and unused, the joint
+receiver, and both 300 ns and 1 us RMS delay spread. Each point ran up to 400 codewords or 100
+errors. The run was the command below, started in a copy of `model/` and `tables/` taken at 20:21
+UTC, and took 2,218 s with seed 211.
+
+```
+cd <copy> && python3 -m model.ber est-f4 --workers 1 --minutes 120 --out build/ber-est
+```
+
+`make ber-est-f4` repeats it on the working tree. The errors, blocks and undetected errors are
+given below. A codeword of n users counts n blocks.
+
+| Case | Delay spread | -10 dB | -7 dB |
+|------|--------------|--------|-------|
+| NSF=2 alone | 300 ns | 23 / 400, 0.058 (0.039 to 0.085), 1 undet. | 2 / 400, 0.005 (0.001 to 0.018) |
+| NSF=2 x2 | 300 ns | 53 / 800, 0.066 (0.051 to 0.086), 4 undet. | 2 / 800, 0.003 (0.001 to 0.009) |
+| NSF=4 alone | 300 ns | 29 / 400, 0.073 (0.051 to 0.102), 2 undet. | 1 / 400, 0.003 (0.000 to 0.014) |
+| NSF=4 x4 | 300 ns | 100 / 1,320, 0.076 (0.063 to 0.091), 6 undet. | 12 / 1,600, 0.008 (0.004 to 0.013), 1 undet. |
+| NSF=2 alone | 1 us | 24 / 400, 0.060 (0.041 to 0.088), 3 undet. | 0 / 400, 0.000 (0.000 to 0.010) |
+| NSF=2 x2 | 1 us | 55 / 800, 0.069 (0.053 to 0.088), 5 undet. | 1 / 800, 0.001 (0.000 to 0.007), 1 undet. |
+| NSF=4 alone | 1 us | 39 / 400, 0.098 (0.072 to 0.131) | 3 / 400, 0.008 (0.003 to 0.022) |
+| NSF=4 x4 | 1 us | 102 / 1,280, 0.080 (0.066 to 0.096), 10 undet. | 4 / 1,600, 0.003 (0.001 to 0.006) |
+
+At both delay spreads the users of a shared PRB have the error rate of a user alone to within the
+intervals, so the transform separates the shifts at 1 us as well as at 300 ns. The error rate at
+-10 dB fell from 0.32 (NSF=2 alone) and 0.23 (NSF=4 alone) with the first estimator in Section 2
+to 0.06 and 0.07. The first estimator reached those rates near -7.1 dB and -8.1 dB, so the gain
+is about 2.9 dB with N_SF = 2 and 1.9 dB with N_SF = 4. Undetected errors remain about one in ten,
+which is the CRC6 property of Section 3.
+
+A user on a shared PRB takes the other users' DMRS outside its window as noise, so its soft bits
+are smaller than those of a user alone (mean decoder input 14.9 against 20.9 with N_SF = 4 at -10
+dB and 300 ns). The error rates above show no cost from it. The per-slot receiver, users of
+different powers or timing on one PRB and pi/2-BPSK were not run.

@@ -283,3 +283,12 @@ on. It was not built.
 
 Only the R = 8 curve at two points was repeated. The R = 2 and R = 4 curves, the floor run and the
 zero-offset run were not.
+
+## 7. Later records
+
+The results above are those of the first estimator, which the RTL still implements, with the
+host's `llr_shift`. They are kept as the reference for the second estimator. The run record
+"Block error rate of the second estimator against the genie" repeats the 1-PRB curves with the
+second estimator of the Receiver specification, estimator section, "Second algorithm", with a
+genie receiver beside it, and finds joint estimation ahead of per-slot estimation at every
+repetition count.

@@ -83,3 +83,11 @@ Offsets further out (for example 1,000 Hz, where the alias is 0 Hz) and the othe
 configurations of the estimator's range table were not run. Only 8 repetitions were run, so a hop
 group always had four slots. The 14-symbol configuration outside its 2,000 Hz range was not run. The
 link serializer, the bridge and the scheduler were not in the chain.
+
+## 5. Later records
+
+The results above are those of the first estimator, which the RTL still implements. The second
+estimator of the Receiver specification has no coarse slope with one DMRS symbol either, and its
+stated range for the 4-symbol configuration is 375 Hz. The run record "Second estimator at the
+edges of the offset range" shows that edge, with the edges of five configurations with two or four
+DMRS symbols.

@@ -60,3 +60,41 @@ DFT plans were not run. The link serializer, the bridge and the scheduler were n
 copy of the harness used by this run had no slope-off column, which the committed harness adds, and
 otherwise decodes in the same way. Later changes to the decoder model do not alter the decoded
 payloads (see the run record of joint and per-slot estimation, Section 5).
+
+## 5. Second estimator and the delay ramp
+
+The user was run again with the second estimator of the Receiver specification (estimator
+section, "Second algorithm"), once with the plain 12-subcarrier mean of each PRB and once with the
+model's `ramp` option, which removes a delay ramp taken from the adjacent-subcarrier correlation
+summed over every DMRS of the user so far before the mean and puts it back afterwards. Both
+receivers saw the same codewords. `llr_shift` is 0 and unused. A point stopped at 40 errors in both
+receivers or 160 codewords, in chunks of 4. The first run of the command, with points from -6 to
+-4 dB, had no error at all without the ramp, so the points were moved down and the run repeated.
+The run below was started in a copy of `model/` and `tables/` taken at 21:37 UTC and took 540 s
+with seed 212.
+
+```
+cd <copy> && python3 -m model.ber est-wide --workers 1 --minutes 80 --out build/ber-est
+```
+
+`make ber-est-wide` repeats it on the working tree. The errors and BLER are given below.
+
+| SNR (dB) | Mean of each PRB | BLER (95 % interval) | With the ramp | BLER (95 % interval) |
+|----------|------------------|----------------------|---------------|----------------------|
+|    -10.0 |          43 / 52 | 0.827 (0.703 to 0.906) |       48 / 52 | 0.923 (0.818 to 0.970) |
+|     -9.0 |          42 / 96 | 0.438 (0.343 to 0.537) |       61 / 96 | 0.635 (0.536 to 0.725) |
+|     -8.0 |         13 / 160 | 0.081 (0.048 to 0.134) |      49 / 160 | 0.306 (0.240 to 0.382) |
+|     -7.0 |          0 / 160 | 0.000 (0.000 to 0.023) |       4 / 160 | 0.025 (0.010 to 0.063) |
+|     -6.0 |          0 / 160 | 0.000 (0.000 to 0.023) |       1 / 160 | 0.006 (0.001 to 0.035) |
+
+The ramp loses about 0.7 dB. By an estimate that was not measured, the correlation of single
+subcarriers at -8 dB, summed over 1,528 adjacent pairs a slot, has a phase noise of about 0.13 rad
+against a ramp of 0.057 rad for the 300 ns profile, so the removed ramp is mostly noise and turns
+the outer subcarriers of every PRB.
+The ramp is therefore not part of the second estimator, as the design review's finding R10
+requires.
+
+The 10 % point moved from about -4.5 dB with the first estimator (Section 2) to about -8.1 dB,
+3.6 dB lower. No undetected error occurred and no soft bit reached 127 at the decoder input. Only
+160 codewords a point were run, so the 1 % point below -7 dB was not resolved, and 4 and 8
+repetitions were not run with 16 PRBs.

@@ -162,6 +162,7 @@ The runs that completed or reached placement are listed below.
 | 13 | doubled step factor, store banks as 1,024 x 18 | 6,199 | 5,865 | 11 | 17 | 76.76 MHz, pass |
 | 14 | prediction on the added multiplier, theta0 and alignments without reset, context RAM per field | 6,081 | 5,882 | 11 | 17 | 75.02 MHz, pass |
 | 15 | blend update register, phase stages and CORDIC datapath without reset | 5,774 | 5,885 | 11 | 17 | 76.80 MHz, pass |
+| 16 | store and state cleared after reset, link-lost items passed on, format 4 shift table in flip-flops | 5,840 | 5,921 | 11 | 17 | 81.71 MHz, pass |
 
 Run 9 added the half step of repetition 1 to the slope update (a compare with zero and a choice of
 rounding shift). It took 7 min 13 s with `make estimator-ooc`. Its critical path runs from the
@@ -176,9 +177,103 @@ Info:     Total LUT4s:      8487/83640    10%
 The EBR count holds the 9 store banks, the base sequence RAM and the octant table. The context
 state and the DMRS and prime tables went to distributed RAM.
 
+## Reset clear, link loss and the shift table (run 16)
+
+The store and the phase state used to keep their contents through a reset, and
+an item with `link_ok` at 0 was estimated like any other. After a reset the
+estimator now writes zero to the 1,152 store words and the 32 state entries,
+one a clock, with `item_ready` and `store_gnt` held low, and an item with
+`link_ok` at 0 goes out with zero phases and no store or state write. The
+clear drives only the store word address and the state RAM address, because
+the write data registers leave reset at zero. The format 4 shift table became a
+packed register, so synthesis no longer infers a distributed RAM for it and
+its memory waiver was removed. Run 16 took 3 min 55 s.
+
+```
+Info:     Total LUT4s:      5840/83640     6%
+Info:      Total DFFs:      5921/83640     7%
+Info: Max frequency for clock 'clk': 81.71 MHz (PASS at 61.00 MHz)    run 16
+```
+
+## Second algorithm
+
+`pucch_estimator_smooth` implements the second algorithm of the estimator
+specification. It is not in the subsystem, and `make estimator-smooth-ooc`
+runs it with the same flow, clock and seed as the runs above. Its core feeds
+one complex multiplier of four 24 x 18 products with one operation a clock,
+one antenna after the other, so the 24-bit operand needs two MULT18 a product.
+
+The first netlist (S1) was stopped in placement, once the store words were
+fetched ahead of the operations like the grid words. S2 routed and failed at
+55.91 MHz. Its critical path ran from the combined products through the
+rounding, the saturation, the accumulation over DMRS symbols, the rounding shift
+and the saturation into the aligned bin, 41 cells with 12.4 ns of routing. A
+rounding stage now follows the products, so a result lands seven clocks after
+its operation and the empty slots of the operation order were added. S3 was
+stopped when the netlist showed three MULT18 built for bin addresses, which are
+now shifts and adds. S4 failed at 59.80 MHz on the same accumulation, now from
+the rounding stage. The mean over DMRS symbols then moved one clock after the
+last sum (S5, stopped after placement at 64.53 MHz, because its new read of the
+accumulator added 416 LUTs), and S6 takes it from a register of the last sum. S7
+squares the LS terms on two multipliers of their own instead of four power
+operations for each grid word, which took about 3,000 clocks off the full first
+slot. It passed with 0.28 MHz to spare, on a path from the operation counter
+through a remainder by 3 into the phase of the issued operation. S8 counts the
+bin and antenna of the spread operations instead of dividing the counter by 3.
+S9 fetches grid words two ahead, with the grid port latency of 4 that the
+subsystem uses, lets the spread operations go on from one subcarrier to the
+next and from the alignment without a drain, and waits before the bin scaling
+only for the LS operations of the last five clocks. An item of a 16-PRB user in
+a later slot went from 11,752 to 8,515 clocks (the wide case of tests/estimator
+at a grid latency of 4).
+
+```
+Info:     Total LUT4s:     12364/83640    14%
+ERROR: Max frequency for clock 'clk': 59.80 MHz (FAIL at 61.00 MHz)   S4
+Info: Max frequency for clock 'clk': 61.28 MHz (PASS at 61.00 MHz)    S7
+Info:     Total LUT4s:     12460/83640    14%
+Info:      Total DFFs:      7886/83640     9%
+Info: Max frequency for clock 'clk': 67.95 MHz (PASS at 61.00 MHz)    S8
+Info:     Total LUT4s:     12586/83640    15%
+Info:      Total DFFs:      8070/83640     9%
+Info: Max frequency for clock 'clk': 67.29 MHz (PASS at 61.00 MHz)    S9
+```
+
+The S8 critical path runs from the PRB counter through the store word address
+and the arbitration into the read address of a store bank, with 10.6 ns of its
+14.7 ns in routing. In S9 it runs inside the scale unit, from rho through the
+weight product into the first remainder of the weight division. S9 took 5 min
+0 s. The synthesis with the hierarchy kept (`make
+estimator-smooth-hier`, on the S4 source) gives the split below, as LUT4 plus
+two per CCU2C.
+
+| Submodule | LUT4 and CCU2C |
+|---|---|
+| est_smooth_core | 7,652 |
+| est_scale | 2,808 |
+| est_setup | 818 |
+| est_cordic | 595 |
+| est_store | 420 |
+| est_gold | 279 |
+| RAM wrappers and top | 35 |
+
+The runs of the second algorithm are listed below.
+
+| Run | Change | LUT4 | DFF | EBR | MULT18 | Fmax |
+|---|---|---|---|---|---|---|
+| S1 | first netlist, grid words fetched ahead, bins and sums in flip-flops | | | 12 | 11 | stopped |
+| S2 | store words fetched ahead, phase products in consecutive clocks | 12,279 | 7,429 | 12 | 11 | 55.91 MHz, fail |
+| S3 | rounding stage | | | 12 | 11 | stopped |
+| S4 | bin addresses by shifts | 12,364 | 7,786 | 12 | 8 | 59.80 MHz, fail |
+| S5 | mean over DMRS symbols one clock later | 12,780 | 7,790 | 12 | 8 | stopped |
+| S6 | mean taken from a register of the last sum | 12,324 | 7,832 | 12 | 8 | 62.99 MHz, pass |
+| S7 | LS powers on a squarer of their own | 12,497 | 7,882 | 12 | 10 | 61.28 MHz, pass |
+| S8 | spread bin and antenna counted | 12,460 | 7,886 | 12 | 10 | 67.95 MHz, pass |
+| S9 | grid words two ahead, no drains in the spread and bin steps | 12,586 | 8,070 | 12 | 10 | 67.29 MHz, pass |
+
 ## Not met and not checked
 
-The LUT line is met with 226 to spare. The multiplier line is not, because the phase products
+The LUT line is met with 160 to spare (run 16). The multiplier line is not, because the phase products
 moved onto a seventeenth MULT18X18D. Moving them back would cost about 250 LUTs and put the
 unit over its LUT line again. The design as a whole uses 101 of the device's 156.
 
@@ -187,6 +282,15 @@ of run 15 with two lanes came to 988 fewer). The rest of the core is the sequenc
 generator and the phase bookkeeping, and the CORDIC takes 590. The lane count is fixed by the
 full-slot budget, because two lanes would need about 4,700 clocks for the estimator alone,
 over the 4,608 of the back end.
+
+The second algorithm (S9) uses 12,586 LUT4s, about twice the line of 6,000, with
+the EBR and MULT18 lines met. The soft-bit scale unit alone takes about 2,800,
+and the core's per-antenna accumulators and operand selection most of the rest.
+Its full slot of 16 one-PRB users takes 7,664 to 11,584 clocks against the
+4,608 of the back end (the case of test_smooth_full_slot_clocks in
+tests/estimator, grid grant always given). No LUT reduction was tried, and the
+single complex multiplier bounds the throughput: every grid word, store word
+and spread subcarrier takes four operations, one for each antenna.
 
 Only seed 1 was run, and hold timing was not checked (the nextpnr log gives setup only). The grid
 port latency was taken as 2 clocks for the runs; the testbench covers 1, 2 and 4. Setup clocks
