@@ -8,11 +8,15 @@ from dataclasses import dataclass
 import numpy as np
 
 from model.formats import SAMPLES_PER_SLOT, SLOTS_PER_WRAP, LossCause
-from model.link import BITS_PER_SAMPLE
+from model.link import BITS_PER_SAMPLE, stopped_before
 
 SlotBlock  = namedtuple("SlotBlock", "slot samples link_ok cut_short count")
 LossEvent  = namedtuple("LossEvent", "slot index cause")
 CheckEvent = namedtuple("CheckEvent", "slot passed")
+ResetEvent = namedtuple("ResetEvent", "slot index domain")
+
+# Domains whose reset alone restarts a crossing of the bridge
+CROSSING_RESETS = ("core", "link", "pin")
 
 CORE_PERIOD_BITS = 32 / 3
 
@@ -50,12 +54,33 @@ def signed16(value):
 # ============================================================================
 
 class WriteSide:
-    def __init__(self, bits, mask, params):
+    def __init__(self, bits, mask, params, gaps=(), holds=()):
         self.params = params
-        self.rx_time = np.flatnonzero(mask)
-        received = bits[self.rx_time].astype(np.int64)
+        clocked = np.flatnonzero(mask)
+        self.rx_time = clocked + stopped_before(clocked, gaps)
+        received = bits[clocked].astype(np.int64)
         self.lanes = [(received >> lane) & 1 for lane in (4, 0, 1, 2, 3)]
         self.segments, self.clock_lost = self.find_segments()
+        for begin, end, monitor in holds:
+            self.hold(begin, end, monitor)
+
+    def hold(self, begin, end, monitor=True):
+        """Crossing reset from begin to end: words in flight are lost and the group retrains.
+        Only a core or pin reset restarts the clock monitor, which adds its 64 cycles."""
+        p = self.params
+        training = p.up_bits if monitor else p.up_bits - p.release_bits
+        times = self.rx_time
+        before = int(np.searchsorted(times, begin)) - 1
+        after = int(np.searchsorted(times, end))
+        segments = []
+        for first, last, up_time in self.segments:
+            if first <= before:
+                segments.append((first, min(last, before), up_time))
+            if last >= after:
+                first = max(first, after)
+                segments.append((first, last, max(up_time, times[first] + training)))
+        self.segments = segments
+        self.clock_lost.append((begin, end + p.release_bits))
 
     def find_segments(self):
         """Clocked stretches that the monitor does not split, and monitor-lost intervals."""
@@ -124,6 +149,7 @@ class BridgeParams:
     up_bits: float = 64 * CORE_PERIOD_BITS + 4 * (2 + 128 * 128 + 4 * 128 + 8)
     pipe_bits: int = 17
     cdc_bits: float = 4 * CORE_PERIOD_BITS
+    reset_bits: float = 18 * CORE_PERIOD_BITS
 
 
 class Group:
@@ -178,13 +204,24 @@ class Bridge:
     def __init__(self, **overrides):
         self.params = BridgeParams(**overrides)
 
-    def run(self, bits_L, bits_R, masks):
+    def run(self, bits_L, bits_R, masks, gaps=(), resets=()):
+        """gaps lists outages as (bit, n_bits) of stopped clock before a stream bit.
+
+        resets lists domain resets as (bit time, domain, length in bits or None).
+        Each gives a ResetEvent at the bridge's output position. A core, link or
+        pin reset also holds both crossings, and a core or pin reset restarts
+        the bridge lost at slot 0 without a loss event.
+        """
         if isinstance(masks, dict):
             masks = (masks["L"], masks["R"])
         p = self.params
-        groups = [Group(WriteSide(np.asarray(bits), np.asarray(mask, dtype=bool), p))
+        resets = deque(sorted((time, domain, p.reset_bits if length is None else length)
+                              for time, domain, length in resets))
+        holds = [(time, time + length, domain != "link") for time, domain, length in resets
+                 if domain in CROSSING_RESETS]
+        groups = [Group(WriteSide(np.asarray(bits), np.asarray(mask, dtype=bool), p, gaps, holds))
                   for bits, mask in zip((bits_L, bits_R), masks)]
-        n_bits = len(bits_L)
+        n_bits = len(bits_L) + sum(count for _, count in gaps)
         slot_samples = p.slot_samples
         cdc = p.cdc_bits
 
@@ -214,8 +251,28 @@ class Bridge:
                         number_count = 0
                         number_known = False
 
-            heads = [group.head(time, cdc) for group in groups]
             position = (slot, index) if index < slot_samples else ((slot + 1) % SLOTS_PER_WRAP, 0)
+
+            # Domain resets
+            while resets and resets[0][0] <= time:
+                _, domain, _ = resets.popleft()
+                events.append(ResetEvent(position[0], position[1], domain))
+                if domain not in CROSSING_RESETS:
+                    continue
+                for group in groups:
+                    group.restart()
+                if domain == "link" and locked:
+                    events.append(LossEvent(position[0], position[1], int(LossCause.CLOCK_LOST)))
+                    if index == slot_samples:
+                        slot, index = position
+                elif domain != "link":
+                    slot, index = 0, 0
+                    number, number_count, number_known = 0, 0, False
+                locked = False
+                cadence = 0
+                position = (slot, index) if index < slot_samples else ((slot + 1) % SLOTS_PER_WRAP, 0)
+
+            heads = [group.head(time, cdc) for group in groups]
 
             # Locked
             if locked:

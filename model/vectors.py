@@ -15,6 +15,13 @@ from model.formats import Status, UserConfig
 
 ROOT = Path(__file__).resolve().parent.parent
 
+# Outages up to this length are played at the link pins. A longer one is
+# spliced into the slot stream, because the bridge model and the testbench
+# both run through every substitute slot of an outage in real time.
+PIN_OUTAGE_SLOTS = 64
+
+LINK_BITS_PER_US = 491.52
+
 
 # ============================================================================
 # Entry packing
@@ -118,7 +125,17 @@ def link_streams(case, users, tables):
     drops = [(group, first * link.BITS_PER_SAMPLE, count * link.BITS_PER_SAMPLE)
              for group, first, count in case["drops"]]
     slips = [(group, sample) for group, sample in case["slips"]]
-    return link.serialize(samples, case["link_first_slot"], drops=drops, slips=slips)
+    outages = []
+    if pin_outage(case):
+        outage = case["outage"]
+        first = outage["at"] * formats.SAMPLES_PER_SLOT + outage.get("index", 0)
+        outages.append((first, outage["slots"] * formats.SAMPLES_PER_SLOT))
+    return link.serialize(samples, case["link_first_slot"], drops=drops, slips=slips, outages=outages)
+
+
+def pin_outage(case):
+    outage = case.get("outage")
+    return bool(outage) and outage["slots"] <= PIN_OUTAGE_SLOTS
 
 
 def outage_blocks(first_slot, count):
@@ -132,16 +149,37 @@ def outage_blocks(first_slot, count):
         yield SlotBlock(slot, empty, link_ok, False, formats.SAMPLES_PER_SLOT)
 
 
-def run_case(case, tables):
+def reset_points(case, gaps=()):
+    """Domain resets of a case as (bit time, domain, length in bits or None)."""
+    from model import link
+
+    points = []
+    for reset in case.get("resets", []):
+        bit = (reset["slot"] * formats.SAMPLES_PER_SLOT + reset["index"]) * link.BITS_PER_SAMPLE
+        bit += int(link.stopped_before(bit, gaps))
+        length = reset.get("length_us")
+        points.append((bit, reset["domain"], None if length is None else length * LINK_BITS_PER_US))
+    return points
+
+
+def receiver_users(users):
+    """Entries as the receiver takes them, late ones written after a core or pin reset."""
+    return [(entry, cfg, "reset") if spec.get("late") else (entry, cfg) for entry, cfg, _, spec, _ in users]
+
+
+def run_case(case, tables, pins=None):
+    """Model run of a case. pins replaces the case's own link streams."""
     from model.bridge import Bridge, LossEvent
     from model.receiver import Receiver
 
     users = case_users(case)
-    pins = link_streams(case, users, tables)
-    blocks, events = Bridge().run(pins["L"], pins["R"], pins["masks"])
+    if pins is None:
+        pins = link_streams(case, users, tables)
+    blocks, events = Bridge().run(pins["L"], pins["R"], pins["masks"], pins["gaps"],
+                                  reset_points(case, pins["gaps"]))
 
     outage = case.get("outage")
-    if outage:
+    if outage and not pin_outage(case):
         # the outage is cut in at a slot boundary, with the slot arithmetic kept
         at = (case["link_first_slot"] + outage["at"]) % formats.SLOTS_PER_WRAP
         cut = next(i for i, block in enumerate(blocks) if block.slot == at)
@@ -156,7 +194,7 @@ def run_case(case, tables):
         blocks = blocks[:cut] + list(outage_blocks(at, jump)) + tail
 
     receiver = Receiver(tables, case["n_rb"])
-    output = receiver.run(blocks, events, [(entry, cfg) for entry, cfg, *_ in users])
+    output = receiver.run(blocks, events, receiver_users(users))
     return users, pins, blocks, events, output
 
 
@@ -191,6 +229,9 @@ def write_vectors(case, tables, folder):
     for group in ("L", "R"):
         stream = pins[group].astype(np.uint8) | (pins["masks"][group].astype(np.uint8) << 7)
         stream.tofile(folder / f"link_{group}.bin")
+    with open(folder / "gaps.txt", "w") as gaps:
+        for bit, count in pins["gaps"]:
+            gaps.write(f"{bit} {count}\n")
 
     with open(folder / "host.txt", "w") as host:
         host.write(f"n_rb {case['n_rb']}\n")
@@ -214,8 +255,8 @@ def write_vectors(case, tables, folder):
 
     with open(folder / "events.txt", "w") as log:
         for event in events:
-            log.write(" ".join(str(int(v)) if not isinstance(v, bool) else str(int(v))
-                               for v in event) + f" {type(event).__name__}\n")
+            log.write(" ".join(v if isinstance(v, str) else str(int(v)) for v in event)
+                      + f" {type(event).__name__}\n")
 
     problems = check_expectations(case, users, output)
     summary = {"case": case["name"], "results": len(output.results), "soft_slots": len(output.trace),

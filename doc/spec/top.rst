@@ -115,12 +115,26 @@ Top-level testbench
 The testbench in ``tests/top`` runs ``pucch_top`` in Verilator with the ASIC wrappers, the
 behavioural PLL, link, RGMII and SDRAM I/O models and an SDRAM device model. For every case file
 of ``tests/cases`` the model writes the link streams of both groups, which are driven onto the link
-pins bit by bit at 2.034 ns a bit (2.033 and 2.035 ns in the drift runs). The host library builds
+pins bit by bit at 2.034 ns a bit (2.033 and 2.035 ns in the drift runs). An outage is not held in
+the pin files. Its stream bit index and length come from a separate list, and the testbench holds
+clock, frame and data of both groups low for that time. The host library builds
 the register batches: the carrier width with reads of ID and of the trace STATUS register, the
 whole table file with a count read-back after each table, then every user entry and its
 arm bit. They are sent over RGMII 16 us apart, so the 2,048-byte receive buffer never holds more
 than two frames. The link clocks start 20 us after the last batch, so the bridge relocks on a
 running receiver, as after a cable is plugged in.
+
+The board oscillator and the PHY receive clock (rgmii_rxc) run off their nominal frequencies. The
+behavioural PLL_SYS follows the measured board clock period, so eth_clk and sdram_clk move with
+the board clock. The offsets of each set of runs are given in the next table, positive when fast.
+
+=====================  ==========  ==========
+Runs                   board_clk   rgmii_rxc
+=====================  ==========  ==========
+case files             +100 ppm    -100 ppm
+trace case             -100 ppm    +100 ppm
+reset and error cases  0           0
+=====================  ==========  ==========
 
 A case passes when all of the following hold:
 
@@ -134,27 +148,79 @@ A case passes when all of the following hold:
   model's soft-bit trace item by item,
 * every OK or CRC_FAIL report has left the RGMII pins within 500 us of the last sample of the
   user's last repetition at the link pins,
-* no sticky fault of the subsystem is set at the end of the run.
+* no sticky fault of the subsystem is set at the end of the run,
+* the SDRAM model has found no error, or the testbench stops with a fatal error.
 
 The first case (format 3, one PRB, two repetitions) runs in CI. The other case files run with
-``make top-test-slow``.
+``make top-test-slow``. The testbench and the run folders are placed in ``build/top``, or in the
+folder that the environment variable ``TOP_BENCH_BUILD`` names, so that runs from several trees
+do not share one binary.
 
-Reset and error cases run the same testbench with a pulse on the reset pin or with register
-batches sent during traffic (``tests/top/test_top_resets.py`` and ``tests/top/test_top_errors.py``,
-case files in ``tests/cases/resets``). The testbench logs every register access and every change of
-``domain_in_reset`` and ``soft_reset``. The cases are listed below.
+The outage of ``case_d_outage`` (40 slots) is played at the pins. The outage of
+``case_d_outage_long`` is 24,000 slots, longer than the 20,480-slot wrap of the slot number, and
+is not. The bridge and the scheduler run through every substitute slot in real time, so it is 12 s
+of simulated time, and the testbench ran ``case_d_outage`` at about 8 s of run time for each
+simulated millisecond, which puts the long case at about a day. The bridge model would also step
+through about 550 million core clocks. The long case is therefore spliced into the model's slot
+stream, checked through the bridge and the scheduler model, and failed at once at the top level,
+where it is a listed miss.
+
+The trace case (``tests/top/test_top_trace.py``) runs the first case file with two captures. The
+first is armed over RGMII at sample 1,000 of the second slot of the window, triggers on probe
+point 1 with a full mask on an antenna 0 value first seen at the pins at sample k (the trigger
+sample is k + 1) and ends 256 samples later. The second triggers on symbol 10 of the same slot and
+is ended by STOP. After each capture the host reads the trace registers and then the buffer from
+word 0, in 128-word requests sent in bursts of 16 at the minimum inter-frame gap. Every word must
+equal the sample at the link pins, the word at TRIGGER_ADDRESS must hold the trigger sample,
+OVERFLOW_COUNT must be 0, and the case's own checks must pass as well. A slow variant captures two
+slots after a symbol trigger, about 130 refresh intervals, and reads all of it back. A third test
+builds the testbench with a copy of the SDRAM controller that has a 2 ms refresh interval and a
+100 us power-up wait, and expects the run to stop on the SDRAM model's errors.
+
+Reset and error cases run the same testbench with a pulse on the reset pin, with register
+batches sent during traffic, or with a testbench force where the design has no request of its own
+(``tests/top/test_top_resets.py`` and ``tests/top/test_top_errors.py``, case files in
+``tests/cases/resets``). A reset case file gives each reset point as a window slot and sample. The
+model applies the domain's outcome at that point, so the statuses of users that a reset cuts or
+flushes are compared with the model's result records as well as with the rules. A soft reset
+batch is sent ahead of its point by its frame time and 0.75 us, and the request must reach the
+reset generator within 1 us of the point. The Ethernet and register-bus resets have no request, so
+the testbench holds the stages of their reset synchronizers low for the case's length. A result
+record that ends early is made by forcing ``res_last`` high on its second word, which the release
+unit also sees, so that record loses its last word. The testbench logs every register access,
+every change of ``domain_in_reset`` and ``soft_reset`` and every force. The cases are listed
+below.
 
 =============================  ===================================================================
-Case                           Checked against the specification
+Case                           Checked against the specification and the model
 =============================  ===================================================================
-core, decoder, link and trace  reset event and its domains, users kept, lost or flushed, entry and
-soft resets                    table writes refused with BUS_ERROR and ERROR[5] while a domain is
-                               held, STATUS[3], decoding of later users against the model
-reset pin                      the same, and the relock of both link groups
+core reset                     two requests 20 us apart while the decoder holds a 4-symbol user's
+                               record: reset events, table and entry writes refused with BUS_ERROR
+                               and ERROR[5] while held, STATUS[3], statuses against the model, the
+                               stale result dropped, users after the reload as the model
+decoder reset                  in traffic while a decoded result waits for its check, then idle:
+                               FLUSHED against the model, table writes refused, entry writes taken
+link reset                     late in a slot: loss point within 16 samples, relock, LINK_LOST
+                               statuses and later users against the model
+trace reset                    trace accesses refused, TRACE_BUSY during the reset, a capture armed
+                               after it triggers on a slot start and its readout equals the
+                               samples at the link pins
+Ethernet reset (forced)        730 us with two frame word errors inside it: a frame during the
+                               reset is lost and the first one after it is answered, the second
+                               loss event is dropped with ERROR[2], records and events that wait
+                               through the reset have no destination, the report counter restarts,
+                               later users as the model
+register-bus reset (forced)    1 us in the middle of a batch: registers at their reset values,
+                               the first access after the release taken, users and the report
+                               destination untouched. One operation ends with RESET (listed miss,
+                               every operation met during the reset ends with RESET).
+reset pin                      registers at their reset values, relock of both link groups,
+                               statuses against the model
 register errors                every error reply of the host and register interface, replayed
                                batches, report destination and ARP
 Ethernet frame errors          bad FCS and frames for another address are dropped and counted
 link frame word errors         the loss event and the users the scheduler reports, group L and R
+malformed record (forced)      ERROR[3], the record padded with zeros, the next record in step
 =============================  ===================================================================
 
 The runs show the following behaviour, which the sections named here rely on. After a core or

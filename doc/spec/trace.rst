@@ -126,8 +126,31 @@ read data hold                  tOH 2.7 ns, input      phi >= -4.5 ns
                                 1.0 ns minimum
 ==============================  =====================  ==========================
 
-The window is -1.7 ns to 1.3 ns, and phi is set to its middle, -0.2 ns, from the routed delays of
-the clock pin. READ_DELAY holds only inside this window.
+The window is -1.7 ns to 1.3 ns, and phi is aimed at its middle, -0.2 ns. READ_DELAY holds only
+inside this window.
+
+phi is the phase of the pin clock plus its own path to the SDRAM, taken modulo the 10 ns period.
+PLL_SYS makes the pin clock on CLKOS3 2.5 VCO cycles (5.0 ns, 180 degrees) behind sdram_clk on
+CLKOS2, and ``sdram_io`` drives the CLK pin from it through an ODDRX1F. The clock output path
+through the I/O cell and buffer is taken as 4.0 ns (assumed) and the board trace as 0.8 ns
+(assumed), which gives
+
+    phi = 5.0 ns + 4.0 ns + 0.8 ns - 10 ns = -0.2 ns.
+
+The next table compares the 180-degree output with a pin clock in phase with sdram_clk, for the
+same assumed path.
+
+===============  ==================  =====================================
+Pin clock phase  phi                 Clock output delay inside the window
+===============  ==================  =====================================
+0 degrees        4.8 ns              below 0.5 ns
+180 degrees      -0.2 ns             2.5 ns to 5.5 ns
+===============  ==================  =====================================
+
+An output path below 0.5 ns cannot be built, so the 180-degree output is kept and no inverted
+output register is used. The 180 degrees leave 1.5 ns of the window on either side of the assumed
+clock output delay. When the routed delay of the clock pin and the board are known, CLKOS3_FPHASE
+trims phi in steps of 0.25 ns, an eighth of a VCO cycle.
 
 Power-up and refresh
 ~~~~~~~~~~~~~~~~~~~~
@@ -220,6 +243,10 @@ one-clock pulse. With bit 8 of TRIGGER_MODE clear, the trigger fires when any en
 true. With bit 8 set, it fires when every enabled condition is true in the same clock. With no
 source enabled, only the TRIGGER command triggers. The probe bus is 16 points of 32 bits, and
 its assignment to subsystem signals is made by the shell top level.
+
+The shell registers the probe points one core_clk after the signals they show. A probe compare
+that matches the probe word of bridge sample k therefore fires while sample k + 1 is in the compare
+stage, and k + 1 is the trigger sample. The slot-event compares see the sample itself.
 
 Readout
 -------
@@ -348,8 +375,16 @@ Verification
 
 The SDRAM model of the testbench checks the power-up sequence, tRCD, tRP, tRAS (and its 100 us
 maximum), tRC, tRRD (14 ns, assumed), tRFC, tWR and tMRD, the bank states, bus contention and the
-largest refresh gap (15.6 us), and stores the data. The controller testbench writes and reads
+largest refresh gap (15.6 us), and stores the data. It holds the figures of the pin timing table
+and the clock path above. It sees the CLK pin 4.8 ns late, checks tIS and tIH of every input
+against the FPGA output delays, and drives a poison word on DQ while a read word is not valid at
+the FPGA input registers, so a pin clock phase outside the window fails the data checks as well.
+A run also fails when the model has seen no clock, or no LOAD MODE after the power-up wait and
+20 us, or when refresh has stopped by the end of the run. The top-level testbench stops with a
+fatal error on any error of the model. The controller testbench writes and reads
 spans across page, bank and buffer edges and random spans of up to 1,100 words. The trace
 testbench checks every word read back against the numbered samples of the bridge output, and
 covers each trigger source, AND and OR combination, the wrap, overflow counting, refusals and each
-domain reset alone in mid-capture with an access in the first clock after the release.
+domain reset alone in mid-capture with an access in the first clock after the release. The trace
+case of the top-level testbench captures at the pins and reads back over RGMII (Subsystem and Top
+Level, Top-level testbench).

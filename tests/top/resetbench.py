@@ -15,18 +15,16 @@ from host import protocol, registers, rgmii
 from host import tables as host_tables
 from model import formats, vectors
 from model import tables as table_file
-from model.bridge import Bridge
-from model.receiver import Receiver
 
 ROOT  = topbench.ROOT
-BUILD = ROOT / "build" / "top-resets"
+BUILD = topbench.BUILD / "resets"
 CASES = ROOT / "tests" / "cases" / "resets"
 
 BUILD_JOBS = 3
 
 RESET_NS    = topbench.RESET_NS
 BIT_PS      = topbench.BIT_PS
-RXC_NS      = 4 * 2.001
+RXC_NS      = topbench.RXC_NS
 CORE_NS     = 1000.0 / 46.08
 SAMPLE_BITS = 16
 FRAME_GAP   = 12
@@ -47,6 +45,14 @@ LOSS_MARGIN = 16
 
 # Stale result bit of the subsystem's sticky fault word
 FAULT_STALE = 8
+
+# A batch's first operation takes effect about this long after the end of its
+# frame, and each further operation one register step later
+EXECUTE_NS = 750.0
+STEP_NS    = 10 * CORE_NS
+
+# A soft reset request must land this close to the reset point of its case
+REQUEST_TOLERANCE_NS = 1000.0
 
 # ============================================================================
 # Host traffic
@@ -155,14 +161,13 @@ def model_run(case, tables, corrupt=()):
     users = vectors.case_users(case)
     pins = vectors.link_streams(case, users, tables)
     corrupt_frame_words(pins, corrupt)
-    blocks, events = Bridge().run(pins["L"], pins["R"], pins["masks"])
-    output = Receiver(tables, case["n_rb"]).run(blocks, events, [(entry, cfg) for entry, cfg, *_ in users])
-    return users, pins, events, output
+    users, pins, blocks, events, output = vectors.run_case(case, tables, pins)
+    return users, pins, blocks, events, output
 
 
 def idle_pins():
     stopped = np.zeros(2, dtype=np.uint8)
-    return {"L": stopped, "R": stopped, "masks": {"L": stopped.astype(bool), "R": stopped.astype(bool)}}
+    return {"L": stopped, "R": stopped, "masks": {"L": stopped.astype(bool), "R": stopped.astype(bool)}, "gaps": []}
 
 
 # ============================================================================
@@ -201,6 +206,7 @@ class Datagram:
 @dataclass
 class ResetRun(topbench.TopRun):
     model_events: list = field(default_factory=list)
+    model_blocks: list = field(default_factory=list)
     accesses: list = field(default_factory=list)
     configs: list = field(default_factory=list)
     domains: list = field(default_factory=list)
@@ -213,34 +219,37 @@ class ResetRun(topbench.TopRun):
     datagrams: list = field(default_factory=list)
     arp_replies: list = field(default_factory=list)
     bad_frames: list = field(default_factory=list)
+    stale: list = field(default_factory=list)
     end: int = 0
 
 
 def run(name, host, case=None, corrupt=(), pin_reset_ns=0, pin_reset_length_ns=0, tail_ns=100000,
-        timeout=900):
+        timeout=900, plusargs=()):
     # A module fixture runs once on every xdist worker that takes one of its tests
     folder = BUILD / "cases" / os.environ.get("PYTEST_XDIST_WORKER", "main") / name
     folder.mkdir(parents=True, exist_ok=True)
 
-    output, users, model_events = None, [], []
+    output, users, model_blocks, model_events = None, [], [], []
     pins = idle_pins()
     if case is not None:
-        users, pins, model_events, output = model_run(case, table_file.load(), corrupt)
+        users, pins, model_blocks, model_events, output = model_run(case, table_file.load(), corrupt)
 
     rgmii.write_stream(folder / "rx.txt", host.stream())
     n_bits = topbench.link_hex(pins, 0, folder / "link")
 
-    binary = topbench.build(BUILD / "tb", jobs=BUILD_JOBS)
+    binary = topbench.build(topbench.BUILD / "tb", jobs=BUILD_JOBS)
     log_path, tx_path = folder / "log.txt", folder / "tx.txt"
-    command = [str(binary), f"+link={folder / 'link'}", f"+bits={n_bits}", f"+rx={folder / 'rx.txt'}",
+    command = [str(binary), f"+link={folder / 'link'}", f"+gaps={folder / 'link.gaps'}", f"+bits={n_bits}",
+               f"+rx={folder / 'rx.txt'}",
                f"+tx={tx_path}", f"+log={log_path}", f"+tail_ns={tail_ns}",
                f"+pin_reset_ns={int(pin_reset_ns)}", f"+pin_reset_length_ns={int(pin_reset_length_ns)}"]
+    command += list(plusargs)
     result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     if result.returncode != 0 or "FATAL" in result.stdout:
         pytest.fail("testbench run failed:\n" + result.stdout[-3000:] + result.stderr[-3000:])
 
     outcome = ResetRun(case, output, users, [sent.operations for sent in host.sent if sent.operations],
-                       model_events=model_events)
+                       model_events=model_events, model_blocks=model_blocks)
     outcome.log = log_path.read_text().splitlines()
     if not outcome.log or not outcome.log[-1].startswith("end"):
         pytest.fail("testbench log has no end line")
@@ -250,8 +259,8 @@ def run(name, host, case=None, corrupt=(), pin_reset_ns=0, pin_reset_length_ns=0
     return outcome
 
 
-LOG_KINDS = {"acc", "done", "item", "res", "rec", "loss", "check", "slot", "cfg", "reg", "domains", "requests",
-             "pin", "rx_done", "fault", "end"}
+LOG_KINDS = {"acc", "done", "item", "sym", "res", "rec", "loss", "check", "slot", "cfg", "reg", "domains",
+             "requests", "pin", "force", "stale", "rx_done", "fault", "end"}
 
 
 def parse_probes(run):
@@ -273,6 +282,8 @@ def parse_probes(run):
             run.checks.append(tuple(int(value) for value in values))
         elif kind == "slot":
             run.slots.append(tuple(int(value) for value in values))
+        elif kind == "stale":
+            run.stale.append(int(values[0]))
         elif kind == "end":
             run.end = int(values[0])
 
@@ -451,7 +462,7 @@ def bridge_event_problems(run, before_slot):
     found = sorted([("loss", slot, index, cause) for slot, index, cause, _ in run.losses if slot < before_slot]
                    + [("check", slot, passed) for slot, passed, _ in run.checks if slot < before_slot])
     model = sorted([("loss", e.slot, e.index, int(e.cause)) if hasattr(e, "cause") else ("check", e.slot, int(e.passed))
-                    for e in run.model_events if e.slot < before_slot])
+                    for e in run.model_events if e.slot < before_slot and not hasattr(e, "domain")])
     if found != model:
         return [f"bridge events {found}, model {model}"]
     return []
@@ -525,6 +536,46 @@ def status_register_problems(run):
         if bool(access.rdata & registers.STATUS_RESET) != busy:
             problems.append(f"STATUS at {access.time} ns reads 0x{access.rdata:x} with the reset state {busy}")
     return problems
+
+
+def reset_ns(case, number=0):
+    """Pin time of a reset point of the case."""
+    point = case["resets"][number]
+    return pin_ns(point["slot"], point["index"])
+
+
+def reset_batch(host, at_ns, operations, label, position=0):
+    """A batch whose operation at position, a SOFT_RESET write, takes effect at about at_ns."""
+    frame = request_frame(host.sequence + 1, operations)
+    lead = 8 * (len(frame) + 8) + EXECUTE_NS + position * STEP_NS
+    return host.batch(at_ns - lead, operations, label)
+
+
+def request_problems(run, case):
+    """Soft reset requests rise at the case's soft reset points, in order."""
+    rises = [time for number, (time, value) in enumerate(run.requests)
+             if value and (number == 0 or not run.requests[number - 1][1])]
+    points = [pin_ns(point["slot"], point["index"]) for point in case["resets"]
+              if point["domain"] in ("core", "dec", "link", "trace")]
+    if len(rises) != len(points) or any(abs(rise - point) > REQUEST_TOLERANCE_NS
+                                        for rise, point in zip(rises, points)):
+        return [f"soft reset requests rise at {rises} ns, the case's points are at "
+                f"{[round(point) for point in points]} ns"]
+    return []
+
+
+def model_status_problems(run):
+    """Every reported status and slot against the model's result records, per entry."""
+    def statuses(records):
+        found = {}
+        for record in records:
+            result = formats.unpack_result(record)
+            found.setdefault(result["entry"], []).append((result["status"].name, result["slot"]))
+        return found
+
+    found, model = statuses(run.reports), statuses(run.model.results)
+    return [f"entry {entry}: reports {found.get(entry, [])}, model {model.get(entry, [])}"
+            for entry in sorted(set(found) | set(model)) if found.get(entry, []) != model.get(entry, [])]
 
 
 def setup(host, case, users, at_ns, label="setup"):

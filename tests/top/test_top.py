@@ -5,6 +5,7 @@
 import pytest
 
 import topbench
+from model import vectors
 from topbench import ROOT
 
 CASES = ROOT / "tests" / "cases"
@@ -13,16 +14,17 @@ CASES = ROOT / "tests" / "cases"
 FIRST_CASE = "f3_1prb_2reps"
 
 KNOWN_FAILURES = {
-    "link_drop_start": "the scheduler RTL issues no slot s-1 item for a user that the loss in slot s "
-                       "cuts, while the model still accumulates it; the results agree",
-    "case_d_outage": "the model splices the outage in at the slot level, so the pin streams "
-                     "carry no outage and the RTL serves the user that the model reports LINK_LOST",
-    "case_d_outage_long": "the model splices the outage in at the slot level, so the pin streams "
-                          "carry no outage and the RTL serves the user that the model reports LINK_LOST",
+    "case_d_outage_long": "the 24,000-slot outage is 12 s of simulated time, about a day of testbench run "
+                          "time, so it is spliced into the model at the slot level and checked by the "
+                          "scheduler tests only",
 }
 
 
 def check_case(name, bit_ps=topbench.BIT_PS):
+    case = vectors.load_case(CASES / f"{name}.json")
+    if case.get("outage") and not vectors.pin_outage(case):
+        pytest.fail(f"{name}: an outage of {case['outage']['slots']} slots is longer than the "
+                    f"{vectors.PIN_OUTAGE_SLOTS} slots played at the pins")
     run = topbench.run_case(CASES / f"{name}.json", bit_ps=bit_ps)
     problems = (topbench.register_problems(run) + topbench.result_problems(run)
                 + topbench.record_problems(run) + topbench.soft_problems(run)
@@ -63,3 +65,31 @@ def test_case(name):
 @pytest.mark.parametrize("bit_ps", [2033, 2035])
 def test_first_case_drifting_link(bit_ps):
     check_case(FIRST_CASE, bit_ps)
+
+
+# ============================================================================
+# Case definitions in the model
+# ============================================================================
+
+def test_outage_is_played_at_the_pins(tables):
+    case = vectors.load_case(CASES / "case_d_outage.json")
+    users, pins, blocks, events, output = vectors.run_case(case, tables)
+    outage = case["outage"]
+    first = outage["at"] * 15360 + outage["index"]
+    assert pins["gaps"] == [(16 * first, 16 * 15360 * outage["slots"])]
+
+    # Substitute slots through the outage, then a relock with the frame's slot count
+    lost = case["link_first_slot"] + outage["at"]
+    good = [block.slot for block in blocks if block.link_ok.any() and block.slot > lost]
+    assert good[0] == lost + outage["slots"] + 1
+    assert not vectors.check_expectations(case, users, output)
+
+
+def test_loss_ahead_of_the_last_symbol_event(tables):
+    """A loss early in slot 104 reaches the scheduler before symbol 13 of slot 103, so the
+    user that it cuts gets no slot 103 item."""
+    case = vectors.load_case(CASES / "link_drop_start.json")
+    _, _, _, events, output = vectors.run_case(case, tables)
+    loss = next(event for event in events if hasattr(event, "cause"))
+    assert (loss.slot, loss.index) == (104, 15)
+    assert [(trace.context, trace.slot) for trace in output.trace] == [(0, 102), (0, 103)]

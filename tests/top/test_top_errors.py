@@ -557,3 +557,43 @@ def test_corrupted_frame_word_cuts_users(group):
     problems += topbench.latency_problems(run)
     problems += bench.sequence_problems(run) + bench.fault_problems(run)
     assert not problems, "\n".join(problems)
+
+
+# ============================================================================
+# Result record that ends early at the report framer
+# ============================================================================
+
+@pytest.mark.slow
+def test_malformed_result_record():
+    case = vectors.load_case(bench.CASES / "malformed_record.json")
+    users = vectors.case_users(case)
+    host = bench.Host()
+    setup, _ = bench.setup(host, case, users, START_NS)
+    check = host.batch(bench.pin_ns(4, 7680), [R(registers.ERROR), W(registers.ERROR, registers.ERROR_RECORD_MALFORMED),
+                                               R(registers.ERROR), R(registers.RESULT_COUNT)], "after the first record")
+
+    # res_last is forced on the second word of the first record that the release unit sends
+    run = bench.run("malformed_record", host, case, plusargs=["+malformed_record=1"])
+    problems = bench.setup_problems(run, setup)
+
+    found, reply = batch_problems(run, check, [OK] * 4)
+    problems += found
+    if reply is not None:
+        errors = [read_value(reply, registers.ERROR, 0), read_value(reply, registers.ERROR, 1)]
+        if errors != [registers.ERROR_RECORD_MALFORMED, 0]:
+            problems.append(f"ERROR reads {errors} before and after its clear, expected ERROR[3] alone, then 0")
+
+    # The cut record is padded with zeros to the length that its first two words give, and
+    # the framer is in step for the next user. The force also ends the record inside the
+    # release unit, which reads its own res_last, so the last word is never offered.
+    model = {record[0] & 0x1F: record for record in run.model.results}
+    expected = [model[0][:2] + [0] * (len(model[0]) - 2), model[1]]
+    found = [topbench.without_cycles(record) for record in run.reports]
+    if found != [topbench.without_cycles(record) for record in expected]:
+        problems.append(f"reports {[[hex(w) for w in r] for r in found]}, expected entry 0 padded and entry 1 "
+                        f"as the model")
+    if run.bad_frames:
+        problems.append(f"frames not understood: {run.bad_frames}")
+    problems += bench.handoff_problems(run, {0, 1})
+    problems += bench.fault_problems(run)
+    assert not problems, "\n".join(problems)

@@ -20,16 +20,21 @@ from model import tables as table_file
 from model import vectors
 
 ROOT  = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "top"
+BUILD = Path(os.environ.get("TOP_BENCH_BUILD", ROOT / "build" / "top"))
 
 HOST_MAC  = bytes.fromhex("0242ac110002")
 HOST_IP   = bytes([192, 168, 50, 1])
 HOST_PORT = 40000
 
 BIT_PS     = 2034
-RXC_NS     = 8.004
+RXC_NS     = 8.0
 RESET_NS   = 1000.0
 LATENCY_NS = 500000.0
+
+# Board oscillator and PHY receive clock offsets of the cases, in ppm (fast).
+# The CI cases take both signs, and a run without them is at nominal.
+BOARD_PPM = 100
+RXC_PPM   = -100
 
 # One 64-operation batch takes about 14 us on the register bus, so frames are
 # sent 16 us apart and the 2,048-byte receive buffer never holds more than two
@@ -72,15 +77,22 @@ def locked(folder):
             fcntl.flock(handle, fcntl.LOCK_UN)
 
 
-def build(folder=BUILD / "tb", jobs=None):
-    """Compile the testbench once; a failed build fails the test."""
+def rxc_ns(ppm):
+    return RXC_NS / (1.0 + ppm * 1.0e-6)
+
+
+def build(folder=BUILD / "tb", jobs=None, replace=None):
+    """Compile the testbench once; a failed build fails the test.
+
+    replace maps a source file to a changed copy that is built in its place.
+    """
     for tool in ("verilator", "make", "g++"):
         if subprocess.run(["which", tool], capture_output=True).returncode != 0:
             pytest.fail(f"required tool '{tool}' is not on PATH")
     jobs = jobs or int(os.environ.get("TOP_BUILD_JOBS", "8"))
     with locked(folder):
         binary = folder / "tb_top"
-        sources = [ROOT / name for name in sim_sources()]
+        sources = [Path((replace or {}).get(name, ROOT / name)) for name in sim_sources()]
         newest = max(path.stat().st_mtime for path in sources)
         if binary.exists() and binary.stat().st_mtime > newest:
             return binary
@@ -129,7 +141,7 @@ def receive_stream(batches):
 
 
 def link_hex(pins, lead_bits, path):
-    """Hex pin files with bit 5 as the clock, after lead_bits of stopped clock."""
+    """Hex pin files with bit 5 as the clock, after lead_bits of stopped clock, and the outage list."""
     count = lead_bits + len(pins["L"])
     count += count % 2
     for group in ("L", "R"):
@@ -139,6 +151,9 @@ def link_hex(pins, lead_bits, path):
         with open(f"{path}.{group}.hex", "w") as handle:
             handle.write("\n".join(f"{value:02x}" for value in stream))
             handle.write("\n")
+    with open(f"{path}.gaps", "w") as handle:
+        for bit, bits in pins.get("gaps", []):
+            handle.write(f"{lead_bits + bit} {bits}\n")
     return count
 
 
@@ -166,7 +181,8 @@ class TopRun:
     fault: int = -1
 
 
-def run_case(path, tail_ns=200000, timeout=3600, simulate=True, bit_ps=BIT_PS):
+def run_case(path, tail_ns=200000, timeout=3600, simulate=True, bit_ps=BIT_PS,
+             board_ppm=BOARD_PPM, rxc_ppm=RXC_PPM):
     case = vectors.load_case(path)
     folder = BUILD / "cases" / (case["name"] if bit_ps == BIT_PS else f"{case['name']}_{bit_ps}ps")
     folder.mkdir(parents=True, exist_ok=True)
@@ -177,14 +193,17 @@ def run_case(path, tail_ns=200000, timeout=3600, simulate=True, bit_ps=BIT_PS):
     frames, stream = receive_stream(batches)
     rgmii.write_stream(folder / "rx.txt", stream)
 
-    host_ns = len(stream) * RXC_NS
-    lead_bits = int((host_ns + LINK_MARGIN_NS) * 1000 / bit_ps)
+    host_ns = len(stream) * rxc_ns(rxc_ppm)
+    # An even lead keeps every outage on a whole clock cycle of the pin driver
+    lead_bits = 2 * int((host_ns + LINK_MARGIN_NS) * 1000 / bit_ps / 2)
     n_bits = link_hex(pins, lead_bits, folder / "link")
 
     log_path = folder / "log.txt"
     tx_path = folder / "tx.txt"
-    command = ["tb_top", f"+link={folder / 'link'}", f"+bits={n_bits}", f"+rx={folder / 'rx.txt'}",
-               f"+tx={tx_path}", f"+log={log_path}", f"+tail_ns={tail_ns}", f"+bit_ps={bit_ps}"]
+    command = ["tb_top", f"+link={folder / 'link'}", f"+gaps={folder / 'link.gaps'}", f"+bits={n_bits}",
+               f"+rx={folder / 'rx.txt'}",
+               f"+tx={tx_path}", f"+log={log_path}", f"+tail_ns={tail_ns}", f"+bit_ps={bit_ps}",
+               f"+board_ppm={board_ppm}", f"+rxc_ppm={rxc_ppm}"]
     if simulate:
         command[0] = str(build())
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)

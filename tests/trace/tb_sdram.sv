@@ -8,7 +8,8 @@ module tb_sdram #(
     parameter int CLOCK_PS = 10000,
     parameter int T_RCD_PS = 20000,
     parameter int T_WR_PS  = 15000,
-    parameter int REFRESH_PS = 7700000
+    parameter int REFRESH_PS = 7700000,
+    parameter bit PIN_CLOCK_INVERTED = 1'b1
 );
 
     logic clk = 1'b0;
@@ -54,8 +55,9 @@ module tb_sdram #(
         .sd_dq_out, .sd_dq_oe, .sd_dq_in
     );
 
+    // PLL_SYS drives the pin clock at 180 degrees
     sdram_io pins (
-        .clk, .clk_shifted(clk), .rst_n,
+        .clk, .clk_shifted(PIN_CLOCK_INVERTED ? !clk : clk), .rst_n,
         .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
         .sd_dq_out, .sd_dq_oe, .sd_dq_in,
         .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,

@@ -72,8 +72,9 @@ module tb_trace
         .sd_dq_out, .sd_dq_oe, .sd_dq_in
     );
 
+    // PLL_SYS drives the pin clock at 180 degrees
     sdram_io pins (
-        .clk(sdram_clk), .clk_shifted(sdram_clk), .rst_n(sdram_rst_n),
+        .clk(sdram_clk), .clk_shifted(!sdram_clk), .rst_n(sdram_rst_n),
         .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
         .sd_dq_out, .sd_dq_oe, .sd_dq_in,
         .sdram_clk(sdram_clk_pin), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,

@@ -48,10 +48,13 @@ def test_full_page_write_efficiency(controller_run):
     assert efficiency * 400 >= 280
 
 
-# The model must object to a controller built with figures that break it
+# The model must object to a controller built with figures that break it, and
+# to a pin clock in phase with the pin registers, which puts the clock edge at
+# the SDRAM 4.8 ns after the command changes
 @pytest.mark.parametrize("parameter,value,message", [
     ("T_RCD_PS", 5000, "tRCD"),
     ("REFRESH_PS", 16_000_000, "refresh interval exceeded"),
+    ("PIN_CLOCK_INVERTED", 0, "tIS: command or address too late"),
 ])
 def test_model_flags_broken_controller(parameter, value, message):
     name = f"sdram_{parameter.lower()}"

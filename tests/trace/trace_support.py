@@ -4,6 +4,7 @@
 
 import fcntl
 import hashlib
+import os
 import shutil
 import subprocess
 from dataclasses import dataclass, field
@@ -12,7 +13,7 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "trace"
+BUILD = Path(os.environ.get("TRACE_BENCH_BUILD", ROOT / "build" / "trace"))
 
 FIRST_SLOT = 100
 SLOT_SAMPLES = 15360

@@ -12,7 +12,9 @@ module pll_sys (
 );
 
     // PFD 25 MHz, VCO 500 MHz. One VCO cycle is 90 degrees of eth_clk, and
-    // the SDRAM pin clock lags sdram_clk by 2.5 VCO cycles (180 degrees)
+    // the SDRAM pin clock lags sdram_clk by 2.5 VCO cycles (180 degrees).
+    // The clock pin's own output path and trace, about 4.8 ns, then put its
+    // edge at the SDRAM 0.2 ns ahead of the next sdram_clk edge.
     (* FREQUENCY_PIN_CLKI   = "25" *)
     (* FREQUENCY_PIN_CLKOP  = "125" *)
     (* FREQUENCY_PIN_CLKOS  = "125" *)

@@ -2,6 +2,8 @@
 // sdram_model.sv : 8M x 32 SDR SDRAM model with timing checks
 // ============================================================================
 
+`timescale 1ps / 1ps
+
 module sdram_model #(
     parameter int    CLOCK_PS          = 10000,
     parameter int    T_RCD_PS          = 20000,
@@ -14,8 +16,23 @@ module sdram_model #(
     parameter int    T_WR_PS           = 15000,
     parameter int    T_MRD_CYCLES      = 2,
     parameter int    POWER_UP_PS       = 200000000,
+    parameter int    INIT_PS           = 20000000,
     parameter int    REFRESH_GAP_PS    = 15625000,
-    parameter int    ERRORS_SHOWN      = 20
+
+    // Pin timing, every figure assumed
+    parameter int    T_IS_PS           = 1500,
+    parameter int    T_IH_PS           = 800,
+    parameter int    T_AC_PS           = 5400,
+    parameter int    T_OH_PS           = 2700,
+    parameter int    BOARD_PS          = 800,
+    parameter int    CLOCK_OUT_PS      = 4000,
+    parameter int    OUTPUT_MIN_PS     = 3000,
+    parameter int    OUTPUT_MAX_PS     = 6000,
+    parameter int    INPUT_SETUP_PS    = 2500,
+    parameter int    INPUT_MIN_PS      = 1000,
+
+    parameter int    ERRORS_SHOWN      = 20,
+    parameter bit    SHOW_REFRESH      = 1'b1
 ) (
     input  logic        clk,
     input  logic        cke,
@@ -39,6 +56,8 @@ module sdram_model #(
         CMD_REFRESH   = 4'b0001,
         CMD_MODE      = 4'b0000
     } command_e;
+
+    localparam logic [31:0] POISON = 32'hDEAD_BEEF;
 
     // ========================================================================
     // State
@@ -152,18 +171,60 @@ module sdram_model #(
     endfunction
 
     // ========================================================================
+    // Clock at the SDRAM
+    // ========================================================================
+
+    // The clock port is the FPGA's pin clock as the PLL makes it. The device
+    // sees it after the FPGA clock output delay and the board trace, while
+    // every other pin changes at its launching edge in simulation, so the
+    // output figures are applied to those pins by the checks below.
+    logic device_clk = 1'b0;
+
+    always @(clk)
+        device_clk <= #(CLOCK_OUT_PS + BOARD_PS) clk;
+
+    // ========================================================================
+    // Input setup and hold
+    // ========================================================================
+
+    realtime edge_at      = -1.0e9;
+    realtime command_at   = -1.0e9;
+    realtime data_at      = -1.0e9;
+    logic    data_sampled = 1'b0;
+
+    // Pins are checked from the end of the power-up wait, because the device
+    // ignores them before it and the reset of the pin registers is
+    // asynchronous.
+    always @(cke or cs_n or ras_n or cas_n or we_n or ba or a or dqm) begin
+        if (powered && $realtime + OUTPUT_MIN_PS + BOARD_PS - edge_at < T_IH_PS)
+            fail("tIH: command or address changed too soon after the clock");
+        command_at = $realtime;
+    end
+
+    always @(dq) begin
+        if (!drive) begin
+            if (data_sampled && $realtime + OUTPUT_MIN_PS + BOARD_PS - edge_at < T_IH_PS)
+                fail("tIH: write data changed too soon after the clock");
+            data_at = $realtime;
+        end
+    end
+
+    // ========================================================================
     // Command decoder
     // ========================================================================
 
     command_e command;
 
-    always @(posedge clk) begin
+    always @(posedge device_clk) begin
         cycle++;
+        edge_at = $realtime;
         command = cs_n ? CMD_NOP : command_e'({1'b0, ras_n, cas_n, we_n});
 
         need(cke, "CKE low is not supported by the model");
         if (!powered && since(power_start) >= POWER_UP_PS)
             powered = 1'b1;
+        if (powered && edge_at - command_at < OUTPUT_MAX_PS + BOARD_PS + T_IS_PS)
+            fail("tIS: command or address too late for the clock");
         if (command != CMD_NOP) begin
             need(powered, "command before the power-up wait ended");
             need(since(last_refresh) >= T_RFC_PS, "tRFC: command too soon after REFRESH");
@@ -230,7 +291,8 @@ module sdram_model #(
                     if (since(gap_start) > longest_gap)
                         longest_gap = since(gap_start);
                     refreshes++;
-                    $display("F %0d", cycle);
+                    if (SHOW_REFRESH)
+                        $display("F %0d", cycle);
                 end else begin
                     init_refreshes++;
                 end
@@ -266,6 +328,7 @@ module sdram_model #(
         end
 
         // One burst word a cycle, wrapping within the page
+        data_sampled = 1'b0;
         if (burst_on) begin
             longint address;
             need(bank_open[burst_bank], "burst to a bank that was closed");
@@ -273,6 +336,9 @@ module sdram_model #(
             if (burst_write) begin
                 logic [31:0] value;
                 need(!drive, "data bus contention: write data during read data");
+                if (edge_at - data_at < OUTPUT_MAX_PS + BOARD_PS + T_IS_PS)
+                    fail("tIS: write data too late for the clock");
+                data_sampled = 1'b1;
                 value = fetch(address);
                 for (int byte_index = 0; byte_index < 4; byte_index++)
                     if (!dqm[byte_index])
@@ -288,11 +354,36 @@ module sdram_model #(
             burst_column = burst_column + 1'b1;
         end
 
-        // Read data valid from this edge to the next
-        drive       <= out_valid[cycle % 16];
-        drive_value <= out_value[cycle % 16];
+        drive_read(out_valid[cycle % 16], out_value[cycle % 16]);
         out_valid[cycle % 16] = 1'b0;
     end
+
+    // ========================================================================
+    // Read data at the FPGA input registers
+    // ========================================================================
+
+    // Data launched on this edge is good at the FPGA input registers only
+    // from tAC after it, and the previous word only until tOH after it, both
+    // taken back across the board and the FPGA input path. The model drives a
+    // poison word in between, so that a capture edge outside the window reads
+    // a wrong word and fails the data checks.
+    localparam int POISON_FROM_PS = T_OH_PS + BOARD_PS + INPUT_MIN_PS;
+    localparam int POISON_UNTIL_PS = T_AC_PS + BOARD_PS + INPUT_SETUP_PS;
+
+    task automatic drive_read(input logic valid, input logic [31:0] value);
+        if (!valid && !drive)
+            return;
+        fork
+            begin
+                #(POISON_FROM_PS);
+                drive       = 1'b1;
+                drive_value = POISON;
+                #(POISON_UNTIL_PS - POISON_FROM_PS);
+                drive       = valid;
+                drive_value = value;
+            end
+        join_none
+    endtask
 
     // ========================================================================
     // Controller reset
@@ -318,7 +409,16 @@ module sdram_model #(
     // Summary
     // ========================================================================
 
+    // A run that ends with no clock, or past the power-up wait and the
+    // initialization time without a LOAD MODE, fails as well, because the
+    // checks above see no command in either case.
     task automatic report();
+        if (cycle == 0)
+            fail("no clock at the SDRAM");
+        else if (!mode_set && since(power_start) > longint'(POWER_UP_PS) + longint'(INIT_PS))
+            fail("not initialized after the power-up wait");
+        if (mode_set && !gap_reported && since(gap_start) > REFRESH_GAP_PS)
+            fail("refresh interval exceeded at the end of the run");
         $display("M errors=%0d refreshes=%0d longest_gap_ps=%0d ready_cycle=%0d cycles=%0d writes=%0d reads=%0d",
                  errors, refreshes, longest_gap, ready_cycle, cycle, write_words, read_words);
     endtask

@@ -1,88 +1,209 @@
 # Top-level cases at the pins
 
-Every case file in `tests/cases` was run through `pucch_top` in the Verilator testbench of
-`tests/top` with `python3 -m pytest -q tests/top/test_top.py -m "slow or not slow" -n 8`. Each run
-drives both link groups bit by bit from the model's streams, loads the whole table file and the
-user entries over RGMII and checks the UCI reports, the release unit's output, the handoff records
-and the accumulated soft bits of every work item against the model. The first case
+Every case file in `tests/cases` runs through `pucch_top` in the Verilator testbench of `tests/top`.
+Each run drives both link groups bit by bit from the model's streams, loads the whole table file
+and the user entries over RGMII and checks the UCI reports, the release unit's output, the handoff
+records and the accumulated soft bits of every work item against the model. The first case
 (`f3_1prb_2reps`) also runs in CI.
 
 ## Outcome
 
-The last run, on the tree of 11:48, gave 19 passed and 3 expected failures in 5.6 minutes with
-eight workers (16 case files, two drift runs of the first case and the three file-list tests). The
-outcome per case is listed below. Every case that runs also meets the latency bound.
+The last runs were made at 22:30 on the shared tree at 37be216, with the uncommitted work of that
+time in it (among it the node decoder named under Latency), with
+`TOP_BENCH_BUILD=build/top-link/final python3 -m pytest tests/top/test_top.py -m "slow or not slow" -n 3`
+and then the reset and error files with `--dist loadscope`. The three latency cases passed in
+61 s and the other case files in 4.4 minutes, 21 passed and 1 expected failure in all. An earlier
+run at 19:50 on a copy of 1f34a9c with the changes of this record gave the same outcome, except
+that both full-load cases missed the latency bound with the decoder of run 24 and
+`case_r11_mixed_slot` needed a scheduler that was not yet in that commit. The outcome per case is
+listed below.
 
-| Case                  | Outcome | Note                                                     |
-|-----------------------|---------|----------------------------------------------------------|
-| f3_1prb_2reps         | pass    | also with the link bit at 2,033 ps and 2,035 ps          |
-| f3_16prb_2reps_hop    | pass    |                                                          |
-| f3_16prb_8reps_hop    | pass    |                                                          |
-| f4_shared_prb         | pass    |                                                          |
-| staggered_mixed       | pass    |                                                          |
-| case_a_back_to_back   | pass    | 32 users                                                 |
-| full_load_16x1        | pass    |                                                          |
-| full_load_8x2         | pass    |                                                          |
-| short_among_full      | pass    |                                                          |
-| link_drop_middle      | pass    |                                                          |
-| link_drop_end         | pass    |                                                          |
-| slip_one_group        | pass    |                                                          |
-| case_b_slip_rm        | pass    |                                                          |
-| case_c_clock_stop     | pass    |                                                          |
-| link_drop_start       | xfail   | soft-bit trace has one item fewer than the model         |
-| case_d_outage         | xfail   | outage not in the pin streams                            |
-| case_d_outage_long    | xfail   | outage not in the pin streams                            |
+| Case                  | Outcome | Note                                                            |
+|-----------------------|---------|-----------------------------------------------------------------|
+| f3_1prb_2reps         | pass    | also with the link bit at 2,033 ps and 2,035 ps                 |
+| f3_16prb_2reps_hop    | pass    |                                                                 |
+| f3_16prb_8reps_hop    | pass    |                                                                 |
+| f4_shared_prb         | pass    |                                                                 |
+| staggered_mixed       | pass    |                                                                 |
+| case_a_back_to_back   | pass    | 32 users                                                        |
+| case_r11_mixed_slot   | pass    |                                                                 |
+| full_load_16x1        | pass    | worst user 382.4 us                                             |
+| full_load_8x2         | pass    | worst user 410.8 us                                             |
+| short_among_full      | pass    | worst user 358.9 us                                             |
+| link_drop_start       | pass    | listed miss before, model rule changed                          |
+| link_drop_middle      | pass    |                                                                 |
+| link_drop_end         | pass    |                                                                 |
+| slip_one_group        | pass    |                                                                 |
+| case_b_slip_rm        | pass    |                                                                 |
+| case_c_clock_stop     | pass    |                                                                 |
+| case_d_outage         | pass    | listed miss before, outage now in the pin streams               |
+| case_d_outage_long    | xfail   | not run at the pins, 12 s of simulated time                     |
 
-In `link_drop_start` the loss in slot 104 reaches the scheduler 0.8 us into the slot, before the
-last symbol event of slot 103. The scheduler RTL then cuts entry 1 and never issues its slot-103
-item, while the model still combines and accumulates that item. The results, records and all
-other soft bits agree.
+## Loss ahead of the last symbol event
 
-    item 0 103 1 2832620
-    loss 104 15 0 2796877
-    res 00200d01 0 2801760
+In `link_drop_start` the link clock stops at sample 16 of slot 104. The clock-lost event reaches
+the scheduler 0.78 us into the slot, and the symbol 13 event of slot 103 comes 36.2 us into it,
+because every symbol event follows the end of its FFT window by the FFT and grid latency. The
+scheduler cuts entry 1 on the loss event and never issues its slot 103 item. The model handled
+the symbol event first and combined that item, so its soft-bit trace had one item more.
 
-The outage cases are spliced into the model at the slot level, with the slot numbers of the
-later blocks moved on. The pin streams carry no outage and the original slot numbers, so the RTL
-serves the user that the model reports LINK_LOST.
+    sym 103 12 1 2795988
+    loss 104 15 0 2796986
+    sym 103 13 1 2832490
+    item 0 103 1 2832751
+
+The RTL's order is kept as the rule, and the model now places every symbol event 1,120 samples
+after the end of its window, with loss events at their loss points. The first run of the case
+with the symbol probe, at 18:55, gave delays of 1,122 samples for symbols 0 to 12 and 1,137
+samples for symbol 13, and the lines above are from it. The same change found that the model took
+every boundary check before the first loss at its first slot block and left the loss event of a
+failed check waiting to the end of the run. Checks are now taken at the slot start that follows
+them, with the loss event of a failed check beside them.
+
+## Outages at the pins
+
+The link model now stops clock, frame and data of both groups for an outage and lets the frame's
+slot count run on, and the testbench holds the pins low for the listed stopped time, so the
+outage is no longer cut into the model at the slot level. `case_d_outage` stops the link at
+sample 16 of slot 104 for 40 slots. The bridge runs substitute slots 104 to 144 and relocks at
+slot 145, and entry 0, whose first slot 124 passes while the link is down, is reported LINK_LOST.
+
+    loss 104 15 0 2796356
+    slot 144 0 22796442
+    slot 145 1 23290467
+    check 145 1 23790350
+
+The lines above are from the first run of the case, at 18:55, whose 24.5 ms of simulated time
+took about 197 s, so the 24,000-slot outage of `case_d_outage_long` (12 s) would take about a
+day. It stays spliced into the model and fails at once at the top level as a listed miss.
+
+## Domain resets
+
+Every reset case now takes its reset points from its case file, and the model applies the
+domain's outcome at that point, so the statuses are compared with the model as well as with the
+rules. The reset and error files gave 20 passed and 1 expected failure, in 8.2 minutes in the run
+of 19:50 and in 4.8 minutes in the run of 22:30.
+
+| Test                                      | Outcome | Note                                              |
+|-------------------------------------------|---------|---------------------------------------------------|
+| test_core_reset_in_mid_traffic            | pass    | stale result between the two resets               |
+| test_decoder_reset_flushes_pending_users  | pass    | CI                                                |
+| test_link_reset_cuts_users_in_flight      | pass    |                                                   |
+| test_trace_reset_leaves_traffic_alone     | pass    | 32 words read back equal the pin samples          |
+| test_reset_pin_in_mid_traffic             | pass    |                                                   |
+| test_ethernet_reset_alone                 | pass    | forced, ERROR[2] from the second loss event       |
+| test_register_bus_reset_alone             | pass    | forced                                            |
+| test_register_bus_reset_operations        | xfail   | 12 operations end with RESET, one expected        |
+| test_malformed_result_record              | pass    | forced, ERROR[3]                                  |
+| other tests of test_top_errors.py         | pass    | 11 tests, link frame word errors of L and R       |
+
+The core reset case first placed its reset at 2.2120 ms, 2.6 us after the 4-symbol user's result
+had left the decoder, and no stale result came back. Moved into the 4 us between the record's last
+word (2.2054 ms) and its result, to 2.2074 ms, it gave a stale result at 2.2096 ms with the decoder
+of run 24. The decoder in the shared tree of 20:50 reads that record sooner and decodes it faster,
+which closed the window, so entry 2 became an 8-PRB user with 300 payload bits (a 146-word record,
+N = 1,024). In the run of 22:30 its record's last word reached the decoder at 2.2460 ms and the
+stale result came back at 2.2763 ms, with the reset at 2.2599 ms, 14 us and 16 us from the two
+ends.
+
+The register-bus reset answered the operation in flight and all 11 after it with RESET, 12 of the
+22 operations of the batch, where the interface specification has the later ones wait for the
+bridge.
 
 ## Latency
 
 The latency is measured from the last sample of a user's last repetition at the link pins to the
-end of its UCI report frame at the RGMII pins. The worst user of each case is listed below.
+end of its UCI report frame at the RGMII pins. The first run below is the one of 19:50, with the
+decoder RTL of run 24 (decoder_core.sv of 167c7c9) at 61.44 MHz. Both full-load cases missed the
+bound there, because each codeword takes two thirds longer than at 92.16 MHz. The reports came
+31.8 us apart for 16 x 1 PRB and 67.8 us apart for 8 x 2 PRB, against 21.2 us and 45.2 us at
+92.16 MHz.
 
-| Case                | Users | Worst latency (us) |
-|---------------------|-------|--------------------|
-| f3_1prb_2reps       | 1     | 81.2               |
-| f3_16prb_8reps_hop  | 1     | 411.7              |
-| full_load_16x1      | 16    | 419.2              |
-| full_load_8x2       | 8     | 468.3              |
-| short_among_full    | 16    | 358.9              |
-| case_a_back_to_back | 32    | 362.0              |
+The second run was made at 22:30 on the shared tree at 37be216, with
+`TOP_BENCH_BUILD=build/top-link/final python3 -m pytest tests/top/test_top.py -n 3` on the three
+cases, which passed in 61 s. Its decoder RTL was the uncommitted node decoder of the working tree:
+decoder_core.sv of 21:35 (SHA-256 4cedcbd1), decoder_loader.sv of 20:48, decoder_rm.sv of 19:57,
+and the new decoder_pe.sv and decoder_sort.sv of 19:04, all on top of 167c7c9. The worst user of
+each case in both runs is listed below.
 
-The 4-symbol user of `short_among_full` ends at sample 4,399 but is reported 358.9 us later,
-because a decoded result is released only after the boundary check of its last slot. The
-8 x 2-PRB case leaves 31.7 us of the 500 us bound.
+| Case              | Users | Worst user, run 24 decoder | Margin (us) | Worst user, 22:30 tree | Margin (us) |
+|-------------------|-------|----------------------------|-------------|------------------------|-------------|
+| full_load_16x1    | 16    | 15, 597.2 us               | -97.2       | 15, 382.4 us           | 117.6       |
+| full_load_8x2     | 8     | 7, 660.4 us                | -160.4      | 7, 410.8 us            | 89.2        |
+| short_among_full  | 16    | 15, 371.4 us               | 128.6       | 0, 358.9 us            | 141.1       |
 
-## Decode cycle field
+The latency of every user in the run of 22:30 is given in the next three tables, with the times
+of the simulation, first for `full_load_16x1`.
 
-The decode cycle field of a result counts dec_clk cycles from the first record word accepted. The
-decoder accepts the first word of the next record while it still decodes the previous one, so in
-the full-load cases every later user shows the wait as well (in `full_load_8x2` the first user
-shows 6,301 cycles as in the model, the later ones 7,211 to 11,244 against the model's 6,301). The
-testbench compares the field apart and requires only that it is not below the model's standalone
-count.
+| User | Last sample (us) | Report end (us) | Latency (us) | Margin (us) |
+|------|------------------|-----------------|--------------|-------------|
+| 0    |        2,816.052 |       2,915.824 |         99.8 |       400.2 |
+| 1    |        2,816.052 |       2,935.662 |        119.6 |       380.4 |
+| 2    |        2,816.052 |       2,954.436 |        138.4 |       361.6 |
+| 3    |        2,816.052 |       2,973.226 |        157.2 |       342.8 |
+| 4    |        2,816.052 |       2,992.000 |        175.9 |       324.1 |
+| 5    |        2,816.052 |       3,010.790 |        194.7 |       305.3 |
+| 6    |        2,816.052 |       3,029.589 |        213.5 |       286.5 |
+| 7    |        2,816.052 |       3,048.379 |        232.3 |       267.7 |
+| 8    |        2,816.052 |       3,067.153 |        251.1 |       248.9 |
+| 9    |        2,816.052 |       3,085.951 |        269.9 |       230.1 |
+| 10   |        2,816.052 |       3,104.717 |        288.7 |       211.3 |
+| 11   |        2,816.052 |       3,123.515 |        307.5 |       192.5 |
+| 12   |        2,816.052 |       3,142.305 |        326.3 |       173.7 |
+| 13   |        2,816.052 |       3,161.079 |        345.0 |       155.0 |
+| 14   |        2,816.052 |       3,179.854 |        363.8 |       136.2 |
+| 15   |        2,816.052 |       3,198.492 |        382.4 |       117.6 |
+
+The users of `full_load_8x2` follow.
+
+| User | Last sample (us) | Report end (us) | Latency (us) | Margin (us) |
+|------|------------------|-----------------|--------------|-------------|
+| 0    |        2,796.993 |       2,947.445 |        150.5 |       349.5 |
+| 1    |        2,796.993 |       2,984.945 |        188.0 |       312.0 |
+| 2    |        2,796.993 |       3,022.077 |        225.1 |       274.9 |
+| 3    |        2,796.993 |       3,059.226 |        262.2 |       237.8 |
+| 4    |        2,796.993 |       3,096.358 |        299.4 |       200.6 |
+| 5    |        2,796.993 |       3,133.514 |        336.5 |       163.5 |
+| 6    |        2,796.993 |       3,170.647 |        373.7 |       126.3 |
+| 7    |        2,796.993 |       3,207.779 |        410.8 |        89.2 |
+
+The users of `short_among_full` follow. User 0 is the 4-symbol user that ends at sample 4,399 and
+waits for the boundary check of its slot.
+
+| User | Last sample (us) | Report end (us) | Latency (us) | Margin (us) |
+|------|------------------|-----------------|--------------|-------------|
+| 0    |        2,459.370 |       2,818.250 |        358.9 |       141.1 |
+| 1    |        2,816.052 |       2,902.817 |         86.8 |       413.2 |
+| 2    |        2,816.052 |       2,921.591 |        105.5 |       394.5 |
+| 3    |        2,816.052 |       2,940.382 |        124.3 |       375.7 |
+| 4    |        2,816.052 |       2,959.156 |        143.1 |       356.9 |
+| 5    |        2,816.052 |       2,977.930 |        161.9 |       338.1 |
+| 6    |        2,816.052 |       2,996.744 |        180.7 |       319.3 |
+| 7    |        2,816.052 |       3,015.534 |        199.5 |       300.5 |
+| 8    |        2,816.052 |       3,034.308 |        218.3 |       281.7 |
+| 9    |        2,816.052 |       3,053.106 |        237.1 |       262.9 |
+| 10   |        2,816.052 |       3,071.872 |        255.8 |       244.2 |
+| 11   |        2,816.052 |       3,090.671 |        274.6 |       225.4 |
+| 12   |        2,816.052 |       3,109.461 |        293.4 |       206.6 |
+| 13   |        2,816.052 |       3,128.235 |        312.2 |       187.8 |
+| 14   |        2,816.052 |       3,146.985 |        330.9 |       169.1 |
+| 15   |        2,816.052 |       3,165.647 |        349.6 |       150.4 |
 
 ## Not checked
 
-No domain reset, register error or Ethernet frame error is applied at the top level. The
-four-state run, coverage and the netlist smoke test were not run.
+The four-state run, coverage and the netlist smoke test were not run. The 24,000-slot outage is
+not played at the pins, and no case stops the clock of one group alone for longer than a sample
+period.
 
-## Re-run after the last unit changes
+## Drifting board and receive clocks
 
-The set was run again with `python3 -m pytest -q tests/top -m "slow or not slow" -n 6` on the tree
-that carries the decoder flush, the estimator's half step and the case files at -24 dBFS. It gave
-19 passed and 3 xfailed in 278 s, the same outcome as above, and every user of every passing case
-met the 500 us check. The spacing of the full-load reports was 21.2 us (16 x 1 PRB) and 45.2 us
-(8 x 2 PRB), and the last report of each came 318.1 us and 316.6 us after the first. The worst
-latencies of that run were not printed, so the figures in the latency table are from the first run.
+The case runs now drive the board oscillator 100 ppm fast and rgmii_rxc 100 ppm slow (8.0008 ns),
+where rgmii_rxc was 8.004 ns before, and the behavioural PLL_SYS follows the board clock. The
+testbench also stops with a fatal error on any SDRAM model error (runs/trace-top.md). The slow set
+was run with `TOP_BENCH_BUILD=build/top-trace python3 -m pytest -q tests/top/test_top.py -m slow -n 2`
+on the shared tree of 19:27, which held decoder changes of another unit in progress. It gave
+10 passed, 8 failed and 1 expected failure in 26 minutes. Every failure was the decode cycle field
+alone, below the model's count (for example `result 0xce0: 995 decode cycles, below the model's
+996`), and no run reported an SDRAM model error, a result, record or soft-bit difference, or a
+missed latency. The CI case `f3_1prb_2reps` passed with these clocks on the tree of 18:58, before
+those decoder changes reached it.
