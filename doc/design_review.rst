@@ -63,7 +63,7 @@ are listed in the following table.
      - Every crossing is reset as a unit. A reset of either end is synchronized into the other,
        both pointers or toggles clear together, neither port accepts a transfer until both ends
        are out of reset, and flushed users are reported FLUSHED.
-     - test_handoff_resets (tests/combiner), test_core_reset_alone and test_link_reset_alone (tests/shell), test_rtl_reset_in_mid_record (tests/decoder), test_decoder_reset_flushes_pending_users (tests/scheduler), the reset tests of tests/trace and tests/host
+     - test_handoff_resets (tests/combiner), test_core_reset_alone and test_link_reset_alone (tests/shell), test_rtl_reset_in_mid_record (tests/decoder), test_decoder_reset_flushes_pending_users (tests/scheduler), the reset tests of tests/trace and tests/host, each domain reset alone at the pins against the model (test_top_resets.py, tests/top)
    * - R7
      - A one-sample slip in one group passes every loss detector. Eight missing eclk cycles in
        group L paired L sample k+1 with R sample k for good, giving wrong CRC results and wrong
@@ -161,15 +161,15 @@ listed in the following table, with the state of their fix.
        items holds the slot start for thousands of clocks, past the map-load deadline, so slot
        n+1 is written through an old map.
      - high
-     - A symbol event only marks the users due, in one clock, and a separate issuer sends their items at the lowest priority. Statuses wait in a 32-entry queue. The worst map load is 986 clocks against the 1,118-clock deadline.
+     - A symbol event only marks the users due, in one clock, and a separate issuer sends their items at the lowest priority. Statuses wait in a 32-entry queue. The worst map load is 1,010 clocks against the 1,118-clock deadline.
      - test_symbol_burst_does_not_hold_slot_start and test_full_admission_meets_map_deadline (tests/scheduler)
    * - D4
      - One 12-PRB format 3 user and fifteen format 4 users on 4 PRBs end in slot n-1 while the same
        mix starts in slot n. The finishing users still hold 27 store units at admission, and
        27 + 27 = 54 exceeds the 48 units, so 6 users are rejected although every other rule passes.
      - medium
-     - None in this build. More units need 11 EBRs instead of 9, over the estimator's line, so the rejection stays and the limit is stated with its arithmetic.
-     - test_store_units_exhausted and test_rtl_store_units_refused (tests/scheduler)
+     - The cap of 18 PRB-users a slot, which the back-end load needs as well, leaves each side at most 18 units, 36 of the 48. A unit shortage remains possible only after an overrun, while flushed users wait for their open items.
+     - test_store_units_never_exhausted, test_prb_user_cap_rejects_mixed_slot and test_rtl_prb_user_cap (tests/scheduler)
    * - D5
      - A register batch sets a core soft reset and then writes a user entry. The write lands while
        the core is still in reset, is answered OK and is lost, so the user is later rejected or
@@ -188,8 +188,8 @@ listed in the following table, with the state of their fix.
      - The Ethernet transmit clock reaches 139.6 MHz out of context. Placement in the full device
        is expected to take back about a third, leaving about 105 MHz against 125 MHz.
      - medium
-     - Not fixed. The fabric paths were pipelined, and the remaining limit is the block RAM read without its output register in the SRAM wrapper (139.0 MHz against 166 MHz).
-     - make host-ooc, runs/host-ooc.md (listed miss)
+     - The SRAM wrappers gained an output-register option (DP16KD REGMODE OUTREG on the FPGA), used by the four eth_clk read ports, and the fabric paths behind them were shortened. eth_clk reached 168.2 MHz on seed 1 and 167.2 MHz on seed 2 against 166.25 MHz (run 29). With the ICMP echo responder added, eth_clk reaches 150.3 MHz on seed 1 and 154.6 to 163.0 MHz on seeds 2 to 7 (run 32), a listed miss of the margin target. 125 MHz closes on every seed.
+     - make host-ooc, runs/host-ooc.md runs 29 and 32 (listed miss), tests/host/test_sram_output_reg.py
    * - D8
      - Two format 4 users with N_SF = 4 and the same OCC index on one PRB are both admitted,
        because the PRB rule counts a shared PRB once. Their DMRS are identical, both estimates
@@ -203,3 +203,59 @@ listed in the following table, with the state of their fix.
      - low
      - Reports go only to the destination written into registers 0x5A to 0x5D, or to the first host whose write is accepted until then.
      - test_reports_follow_destination_registers_only (tests/host)
+
+Review of the decoder clock and estimator changes
+-------------------------------------------------
+
+The decoder closed 64 MHz alone and 50 MHz in the device against 92.16 MHz with its cycle budget
+spent, and the estimator gained little from 4 to 8 repetitions. The plan was changed to a 61.44 MHz
+decoder clock with a node-based list decoder and a 23,000-cycle budget, a coarse and fine offset
+estimator, smoothing across subcarriers, and LLR scaling from the receiver's own estimates. The
+changed plan was given with the requirements only to a reviewer outside it, and the faults shown are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R10
+     - Format 3, 1 PRB, 300 ns mean delay. A delay ramp measured on one PRB has 0.27 rad deviation
+       at -2.5 dB and 0.44 rad at -4.7 dB, and putting it back costs 4.0 and 7.6 dB of SINR against
+       a genie, where a plain 12-subcarrier average costs about 1 dB.
+     - high
+     - A 1-PRB user's estimate is the plain 12-subcarrier average. The ramp for wider users lost
+       about 0.7 dB at 16 PRBs in the model, so it is not used. The second estimator stays 2.75 to
+       5.48 dB behind the genie at 1 to 8 repetitions against the 2 dB target, a listed miss, with the
+       offset and slot-phase estimate at low SNR as the cause.
+     - runs/ber-estimator.md, runs/ber-wide.md (model), tests/estimator/test_model_v2.py
+   * - R11
+     - Fifteen format 4 users on 4 PRBs and one 12-PRB format 3 user pass every admission rule but
+       make 27 PRB-users, about 23,000 core clocks of estimation and combining.
+     - high
+     - Admission caps a slot at 18 PRB-users, derived from the back end's 851 core clocks a
+       PRB-user, the decoder budget and the 500 us bound. The mixed slot is served up to the cap and
+       its later users are rejected.
+     - test_prb_user_cap_rejects_mixed_slot and test_rtl_prb_user_cap (tests/scheduler), case file
+       case_r11_mixed_slot.json
+   * - R12
+     - The list-4 decoder used 15,076 LUTs and its sort held the device to 50 MHz; an 8-path sort
+       doubles the compare network.
+     - high
+     - List size 4 kept. The registered sort (144.91 MHz) and one processing element (136.44 MHz)
+       were timed alone, and the node decoder closes 83.66 MHz out of context against 82 MHz with
+       18,928 and 20,143 cycles for the two full-load cases against 23,000. It uses 17,184 LUTs
+       against 9,500, a listed miss.
+     - make decoder-parts-ooc and decoder-ooc, runs/decoder-ooc.md, tests/decoder, runs/top-pnr.md
+   * - R13
+     - At 1,900 Hz with a 2,000 Hz range, after 8 slots at -4.7 dB, about one codeword in eight reads
+       a 4,000 Hz error.
+     - low
+     - The stated offset range is half the unambiguous range with two or four DMRS symbols, and
+       375 Hz with one. At -12 dB and 8 repetitions the range edges match 0 Hz within the intervals
+       for six configurations.
+     - runs/ber-offset-range.md (model)

@@ -50,6 +50,7 @@ check and the whole-design synthesis and pack. Longer runs are make targets outs
 | `make top-pack` | whole-design synthesis, memory origin check (`scripts/check_memories.py`), primary network plan (`scripts/plan_globals.py`) and pack |
 | `make top-pnr`, `make -j4 top-pnr-seeds` | whole-design pack, placement (static placer) and timing-driven routing (router1) in one run per seed (`TOP_SEED`, `TOP_SEEDS`), then the clock-target and hold check, the primary network check, the report summary and, for `top-pnr`, the placement picture |
 | `make estimator-hier` | estimator synthesis with the hierarchy kept, cells of each submodule |
+| `make estimator-smooth-ooc`, `make estimator-smooth-hier` | the same two runs for the estimator of the second algorithm (`pucch_estimator_smooth`), which the subsystem does not use yet |
 | `make verif-decoder-slow`, `make verif-estimator-slow` | acceptance testbenches with their slow cases, coverage and planted faults |
 | `make mutate` | the planted-fault check alone |
 
@@ -69,14 +70,15 @@ that holds it and the commit that added that record.
 | Whole design placed and routed | 65,356 LUT cells (78%), 112 EBRs, 100 MULT18; static placer and router1; every clock but dec_clk meets its target (core_clk 49.30 MHz, link_clk 134.4 and 146.6 MHz, eth_clk 130.6 MHz, RGMII 130.1 MHz, sdram_clk 120.4 MHz); bitstream made by ecppack; the route was untimed, and the cb2e868 netlist routed the same way misses core_clk | runs/top-pnr.md, netlist of 74d91ef |
 | Every clock and the core reset on a primary network | plan checked on the netlist in CI, assignment read back from the routed log | runs/top-pnr.md, 74d91ef |
 | Every unit's RTL matches the model bit for bit | FFT and grid, estimator, combiner, decoder, scheduler, release, link bridge | tests/<unit>, commits of each unit |
-| Top-level cases at the pins against the model | 14 of 17 case files pass, every soft bit and payload | runs/top-cases.md, 1b82529 |
-| Top-level reset and error cases | soft reset of each domain, reset pin, every register error reply, Ethernet frame errors and link frame word errors, 17 tests pass | tests/top/test_top_resets.py and test_top_errors.py, 6a424bd |
-| Latency bound at full load (simulation, RTL at nominal clocks) | 419.2 us for 16 x 1 PRB, 468.3 us for 8 x 2 PRB, against 500 us | runs/top-cases.md, 1b82529 |
+| Top-level cases at the pins against the model | 18 of 19 case files pass, every soft bit and payload, with outages and link drops at the pins; the 24,000-slot outage is not run at the pins | runs/top-cases.md (run of 22:30) |
+| Top-level reset and error cases | each domain reset alone in mid-traffic (core, decoder, link and trace by request, Ethernet and register bus forced), reset pin, trace readout after a trace reset, a stale result after a core reset, every register error reply, ERROR[2] and ERROR[3], Ethernet frame errors and link frame word errors, statuses against the model's domain resets; 20 tests pass and 1 is a listed miss | runs/top-cases.md (run of 19:50) |
+| Trace at the top level | a probe-point and a slot-event capture, and a 31,285-sample capture across about 132 refresh intervals, read back over RGMII equal the link pins with the trigger positions; no sample dropped, capture FIFO high-water mark 258 of 512; SDRAM model errors fail every top-level run | runs/trace-top.md |
+| Latency bound at full load (simulation, RTL at nominal clocks, dec_clk 61.44 MHz) | worst user 382.4 us for 16 x 1 PRB and 410.8 us for 8 x 2 PRB against 500 us, with the node decoder in the tree at 22:30; the decoder of run 24 gave 597.2 us and 660.4 us | runs/top-cases.md (run of 22:30) |
 | Decoder cycle budget | 32,874 and 35,508 dec_clk cycles against 36,000 | runs/decoder-ooc.md, cda9c88; tests/decoder_accept, 800d9e7 |
 | Acceptance testbenches written from the specification | decoder 98.5% and estimator 97.1% line coverage | tests/decoder_accept 800d9e7, tests/estimator_accept ed47e4a |
 | No FPGA primitive above the wrappers | primitive lint, seen to fail on a planted primitive | tests/shell, 2b7c37b |
 | Pin and bank plan from the Trellis database, every port with pin and I/O standard | constraints/pins.lpf | doc/spec/shell.rst, 2b7c37b |
-| Out-of-context timing inside the clock with margin | FFT 71.7 MHz and grid 73.0 MHz (with the per-antenna controls of 237e32a), combiner 69.8 MHz, estimator 76.8 MHz against 61 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md (run on 313a03e), runs/combiner-ooc.md fd4af02, runs/estimator-ooc.md cb2e868, runs/trace-ooc.md a0bac01 |
+| Out-of-context timing inside the clock with margin | FFT 71.7 MHz and grid 73.0 MHz (with the per-antenna controls of 237e32a), combiner 68.7 MHz, estimator 76.8 MHz against 61 MHz; slot scheduler 79.19 MHz and release 92.20 MHz against 61.4 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md (run on 313a03e), runs/combiner-ooc.md gain run 5, runs/estimator-ooc.md cb2e868, runs/scheduler-ooc.md run 10, runs/trace-ooc.md a0bac01 |
 | Error rates against SNR from the model | runs 1 to 5 of the BLER plan | runs/ber-*.md, 95478c2 (linking rerun at R = 8 after the half step in the estimator commit that follows it) |
 | Planted-fault check | 4 of 4 drawn faults caught, one in the pin constraints | tests/cases/mutations.tsv, 585552c |
 
@@ -86,9 +88,9 @@ that holds it and the commit that added that record.
 |---|---|---|
 | dec_clk closure | Decoder out of context 64.27 MHz against 92.16 MHz (123 MHz target), run 24; worst path in the loader's soft-bit stream step, 70 percent routing | runs/decoder-ooc.md, 167c7c9 |
 | dec_clk and core_clk margin at the top level | routed dec_clk 50.34 MHz against 92.16 MHz (decoder loader into the handoff read enable); core_clk 49.30 MHz on 74d91ef and 43.00 MHz on cb2e868 against 46.08 MHz, limited by the slot scheduler in both; both routes ran without timing constraints, seed 1 only | runs/top-pnr.md, 74d91ef and cb2e868 |
-| Resource lines | decoder 15,076 LUTs against 9,500 (run 24, 167c7c9); scheduler and release about 7,800 plus Ethernet and registers 4,317 against 4,500 shared | runs/*-ooc.md |
-| eth_clk margin | 139.0 MHz out of context against the 166 MHz margin target (125 MHz closes) | runs/host-ooc.md |
-| Back-end slot budget | combiner 13,615 core clocks for a full slot against 4,608; latency is still met because the decoder sets the pace | runs/combiner-ooc.md |
+| Resource lines | decoder 15,076 LUTs against 9,500 (run 24, 167c7c9); combiner 8,356 LUTs against 8,000 with the soft-bit gain stage (gain run 5, runs/combiner-ooc.md); scheduler and release 8,259 (runs/scheduler-ooc.md) plus Ethernet and registers 5,194 (run 32, runs/host-ooc.md) against 4,500 shared | runs/*-ooc.md |
+| eth_clk margin | 150.3 MHz on seed 1 against 166.25 MHz out of context, 154.6 to 163.0 MHz on seeds 2 to 7, mean 156.2 MHz with the ICMP echo responder (run 32); 125 MHz closes on every seed | runs/host-ooc.md, run 32 |
+| Back-end slot budget | combiner 13,663 core clocks for a full slot against 4,608; latency is still met because the decoder sets the pace | runs/combiner-ooc.md |
 | Joint estimation gain | joint phase-linked estimation loses to per-slot estimation at 4 and 8 repetitions (R = 8, -5 dB: BLER 0.042 against 0.007) | runs/ber-linking.md |
 | Release items not yet run | coverage of the whole RTL (units only so far), smoke test on the synthesized netlist, four-state Icarus run of the top level, full-length Verilator rate runs, format 1 extension | |
 
@@ -115,15 +117,20 @@ Signal processing and model
   inverse DFT is silent, and even the largest shift (15) cannot bring a 1-PRB user above about
   29,600 grid units per antenna into range. Every case file runs at -24 dBFS for that reason, and
   the full-load cases use one shift for all users, which leaves several users outside the target
-  band.
+  band. The combiner RTL already takes the scale of the second algorithm, which needs no host
+  setting, but with the second estimator in the subsystem the 16-PRB hopping cases miss the
+  latency bound (502.1 and 562.3 us against 431.7 and 427.7 us, runs/combiner-ooc.md), so the
+  subsystem and the model's default stay on the first algorithm.
 - Combining is maximum-ratio without per-subcarrier equalization, which leaves a 2 to 6 percent
   soft-value error at 100 ns delay spread and more with larger spread.
 - The decoder uses list size 4, because list 8 does not fit its line at the required throughput.
   The model shows about 0.15 dB on the long codes and up to 0.5 dB on the CRC6 code
   (runs/ber-list-size.md). With CRC6 about one block error in ten passes the CRC with a wrong
   payload (runs/ber-f4-shared.md).
-- The Reed-Muller decoder scores all 2^A messages (about 2,200 cycles at A = 11) instead of using a
-  fast Hadamard transform.
+- The Reed-Muller decoder relies on the structure of the standard's basis (column 0 all ones,
+  columns 1 to 5 giving every 5-bit value once). The model refuses another table, but the RTL
+  does not check it. Its 32-to-1 bin selection takes about 540 of its 1,344 LUTs
+  (runs/decoder-rm-ooc.md).
 - The model has no single-slot mode. The one-slot BLER reference decodes repetition 0 of a
   2-repetition transmission alone.
 - The channel model applies whole-sample timing offsets only, interpolates Doppler every 256
@@ -160,12 +167,16 @@ RTL and timing
 - The decoder (15,076 LUTs against 9,500, run 24) is over its line; the timing work of 167c7c9 added
   about 880 LUTs and removed about 1,600 flip-flops. The estimator (5,774 LUT4 against
   6,000, runs/estimator-ooc.md) uses 17 multipliers against its line of 16, because the slope and
-  phase products moved to a multiplier of their own. The scheduler and release (about 7,800 LUTs)
-  and the Ethernet and register blocks (4,317) together exceed their shared 4,500-LUT line. The scheduler alone closes at 52.6 MHz out of
-  context, less than a third above core_clk.
-- eth_clk reaches 139.0 MHz out of context against the 166 MHz margin target, limited by block RAM
-  reads without the output register in the FPGA SRAM wrapper (D7).
-- The combiner needs 13,615 core clocks for a full slot of 16 one-PRB users against the plan's
+  phase products moved to a multiplier of their own. The scheduler and release (7,048 and 1,211 LUTs,
+  runs/scheduler-ooc.md run 10) and the Ethernet and register blocks (5,194, run 32 of runs/host-ooc.md) together exceed their
+  shared 4,500-LUT line by 8,076 LUTs. Out of context the scheduler reaches 79.19 MHz and the
+  release 92.20 MHz against 61.4 MHz, seed 1 only; that netlist has not been routed in the whole
+  device.
+- eth_clk misses the 166.25 MHz margin target out of context on every one of seeds 1 to 7 (150.3 MHz
+  on the committed seed, 163.0 MHz at best; runs/host-ooc.md, run 32). The worst paths run from the receive
+  buffer's head into the parser with about 70 percent routing. The block RAM reads of D7 use the
+  RAMs' output registers now.
+- The combiner needs 13,663 core clocks for a full slot of 16 one-PRB users against the plan's
   4,608, because one transform engine serves every pass. The latency bound is still met, because
   the decoder sets the pace.
 - The estimator's full slot takes up to 4,830 clocks when the grid port is withheld on 45 percent
@@ -179,54 +190,88 @@ RTL and timing
   20 clocks longer for four-DMRS users with group hopping, hidden behind the previous item. The
   model still generates the 16-step Gold jump tables that the RTL no longer uses, which a lint
   waiver in est_pkg.sv covers.
-- The estimator's sine table is an inferred ROM placed in block RAM, not behind an SRAM wrapper.
-  The estimator ignores a work item's link_ok and keeps its store and phase state through a reset.
+- The estimator RTL of the second algorithm (pucch_estimator_smooth) matches the model bit for
+  bit in tests/estimator but is not in the subsystem. It uses 12,586 LUT4s against the unit's
+  line of 6,000 (runs/estimator-ooc.md, run S9) and takes 7,664 to 11,584 core clocks for a
+  full slot of 16 one-PRB users against the back end's 4,608.
+- A core reset clears the estimate store and the estimator's state over 1,152 clocks, which the
+  estimator acceptance tests check for both estimators. After a lost first repetition on an
+  entry that an earlier user left, pucch_estimator_smooth goes on with that user's coarse sum
+  and user scale, where the specification starts the user afresh, and its full slot of
+  repetition 1 takes 7,680 clocks in the acceptance case against the stated 7,664 (both listed
+  misses in tests/estimator_accept).
 - The out-of-context runs of the combiner use the heap placer, because the static placer left three
   block RAMs overlapped.
+- The combiner is 356 LUTs over its line of 8,000 (gain run 5 in runs/combiner-ooc.md). The
+  soft-bit gain stage of the receiver's own scale added 374 LUTs to a unit that had 88 to spare,
+  three attempts left it 287 over, and moving its tables and three FIFOs behind the SRAM
+  wrappers added 114.
+- The combiner's 136-bit store-word FIFO, its block lists and its twiddle, input-order and sine
+  tables are still inferred above the wrappers and waived one by one in
+  constraints/memory_waivers.tsv. The lists are read in the clock of their address, which the SRAM
+  wrappers do not give, the FIFO's SRAM version would cost about 140 LUTs, and rom_sp.sv takes its
+  contents as an unpacked array parameter, which Icarus Verilog 13 rejects, so no unit behind it
+  can run the four-state test.
 - nextpnr reports no hold analysis and ignores set_false_path. The crossing bounds recorded so far
   are the worst path per pair of clock domains, not a report of every crossing path.
 
 Scheduler, link and loss
-- In link_drop_start the loss of slot 104 reaches the scheduler before slot 103's last symbol
-  event. The RTL then cuts the item, while the model still accumulates it, so the soft-bit trace
-  differs by one item (results agree). The case is a listed miss in tests/top.
-- The outage cases are spliced into the model at the slot level and are not in the pin streams, so
-  they are listed misses at the top level.
+- Work items and loss cuts follow the order in which their events reach the scheduler. The model
+  places every symbol event 1,120 samples after its FFT window, so a loss point from 1,100 to 1,140
+  samples after a window end can fall on either side in the RTL, and no case uses one. Right after
+  a relock the bridge drains its FIFO at one sample a clock, which makes that delay longer in
+  samples, and the model does not follow it.
+- The 24,000-slot outage (case_d_outage_long) is not played at the pins, because it is 12 s of
+  simulated time, about a day of testbench run time. It is spliced into the model at the slot
+  level, checked through the bridge and the scheduler model only, and a listed miss at the top
+  level. The RTL scheduler testbench plays no outage of that length. No case stops the clock of
+  one group alone for longer than a sample period.
 - The slip case removes one sample period of group R's clock instead of adding a sample, because
   the link model can only remove clock.
-- A one-clock race can let a waiting non-final item go just ahead of a final item marked in the
-  same clock for the other slot; the model does not have it. The map-load bound is not shown for a
-  relock slot start less than about 230 clocks after its loss event.
-- 48 store units can refuse users that pass every other rule (one 12-PRB user and fifteen format 4
-  users on 4 PRBs ending while the same mix starts, 27 + 27 > 48 units, D4).
+- A race of up to two clocks can let a waiting non-final item go just ahead of a final item marked
+  in the same clocks for the other slot; the model does not have it. The map-load bound is not
+  shown for a relock slot start less than about 250 clocks after its loss event.
+- Admission caps every slot at 18 PRB-users, so the worst slot that passes the PRB rules (one
+  12-PRB user and fifteen format 4 users on 4 PRBs, 27 PRB-users, R11) is served only up to the
+  cap and its last nine users are rejected. The cap is derived for the back-end pace and for the
+  decoder pace one at a time; a slot of wide format 3 items followed by long decodes is bounded
+  by neither, and the combiner's 851 clocks a PRB-user exclude arbiter waits.
 - The link receiver assumes that IDDRX2F delivers the earliest bit on Q0 and that DELAYF steps up
   on a rising MOVE with DIRECTION low; neither is checked on hardware. The bridge model differs from
   the RTL in the length of a cut-short substitute slot and places underflow and overflow loss points
   within 16 samples. A core reset retrains both links (137.5 us).
 - A table write in the first core clock after a core reset is ignored by the estimator, while the
   register file, which is not reset by the core reset, still counts it.
-- The top-level reset cases check users cut by a core, link or pin reset only against the
-  specification's status rules, because the model has no soft resets. Register steps are 10 core
-  clocks apart, so the first access after a release is placed to within one step. Trace readout
-  data after a trace reset, an Ethernet or register-bus reset alone, ERROR[2] and ERROR[3], and a
-  stale result after a core reset are not covered at the top level (tests/top/test_top_resets.py,
-  tests/top/test_top_errors.py).
+- A register-bus reset alone answers RESET to every operation of a batch that the packet parser
+  reaches while the register bridge is down, where the interface specification has one operation
+  end with RESET and the later ones run once the bridge is up. It is a listed miss in
+  tests/top/test_top_resets.py.
+- The model decodes a record as soon as its final item is combined, so a decoder reset that meets
+  a record still being decoded is not modelled, and the reset cases avoid it. The stale result of
+  the core reset case needs the reset inside the 30 us between the last word of a record and its
+  decoded result, so a change of the decoder's loader or cycle count can move it out. The Ethernet
+  and register-bus resets are forced in the testbench, because the design has no request for
+  either. Register steps are 10 core clocks apart, so the first access after a release is placed
+  to within one step.
+- The malformed-record case forces res_last on a net that the release unit also reads, so the
+  release unit drops the record's last word, which it would send in hardware.
 - Frames for another MAC address are counted in no statistic, and frames accepted by the MAC but
-  dropped by the IPv4 or UDP rules count in ETH_RX_GOOD. A 64-operation batch holds the register
-  port for about 19 us, so batches sent 16 us apart start to start are dropped without a reply.
-  The interface document does not state these rules yet.
+  dropped by the IPv4, UDP or ICMP rules count in ETH_RX_GOOD. A 64-operation batch holds the
+  register port for 19.0 us, so a host must keep at most three batches unanswered (batches sent
+  16 us apart overflow the receive buffer after 18). The interface document states these rules.
 
 Host, trace and SDRAM
-- UDP checksums are neither computed nor checked, ICMP is not answered, and IP options and
-  fragments are dropped. MAC and IP addresses are fixed at build time. An Ethernet reset discards
+- UDP checksums are neither computed nor checked. ICMP echo requests are answered up to 64 data
+  bytes, longer ones are dropped and counted in ETH_RX_DROPPED, and every other ICMP message is
+  discarded. IP options and fragments are dropped. MAC and IP addresses are fixed at build time. An Ethernet reset discards
   queued reports without counting them. The batch history is shared by all sources, so eight
   batches from other hosts can push out a resend.
-- RGMII, SDRAM and link pin timing are unchecked, and the SDRAM timing figures are assumed. The
-  SDRAM clock phase stated in the trace section (-0.2 ns) and the PLL's 180-degree output do not
-  agree without an inverted output register, which no section states.
-- The SDRAM model of the top-level testbench prints refresh and initialization errors in every
-  run. They are not checked, so the controller's start-up sequence and refresh rate are unverified
-  at the top level.
+- RGMII, SDRAM and link pin timing are unchecked against routed delays or a board, and the SDRAM
+  timing figures are assumed. The SDRAM clock phase (180 degrees, -0.2 ns at the SDRAM) rests on
+  an assumed 4.0 ns clock output path, and the SDRAM model checks the pin window in simulation with
+  the same assumed figures only (runs/trace-top.md).
+- The reset and error cases run at nominal board and receive clocks. Only the case runs and the
+  trace case drift, by 100 ppm either way.
 - Trace does not store smp_link_ok, a core reset leaves one page of stale words, an SDRAM reset
   loses the whole buffer, and a trigger sample dropped at a full FIFO moves the trigger address to
   the next stored sample.
