@@ -10,7 +10,8 @@
 # while the array still carries the source line it was declared on. Every
 # block RAM and distributed RAM cell of the final netlist is traced back to
 # one of those memories by name, and that memory must be declared inside the
-# FPGA wrappers.
+# FPGA wrappers. A block RAM that a wrapper instantiates by name has no array
+# behind it and is judged by its own source line instead.
 #
 # A waiver file lists cell-name prefixes of memories that are known to be
 # inferred above the wrappers, each with its reason. Waived cells are printed
@@ -104,6 +105,10 @@ def main():
             continue
         memory = origin(cell_name, memories)
         files = memories.get(memory, [])
+        if memory is None:
+            # A primitive instantiated by name in RTL keeps its own source line
+            files = SOURCE_FILE.findall(cell.get("attributes", {}).get("src", ""))
+            memory = cell_name if files else None
         if memory is None:
             failures.append(f"{module_name}.{cell_name} ({cell['type']}) matches no memory of the listing")
         elif not files:

@@ -87,3 +87,17 @@ def test_waived_inferred_rom_passes_and_stale_waiver_fails(tmp_path):
     result = subprocess.run([sys.executable, str(SCRIPT), str(json), str(listing), "--waivers", str(waivers)],
                             cwd=ROOT, capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
+
+
+def test_instantiated_block_judged_by_its_source(tmp_path):
+    json = tmp_path / "one.json"
+    listing = tmp_path / "memories.txt"
+    listing.write_text("")
+    json.write_text('{"modules": {"top": {"cells": {"u_ram.g_tile[0].block": {"type": "DP16KD", '
+                    '"attributes": {"src": "rtl/wrappers/fpga/sram_sdp.sv:102.15"}}}}}}')
+    assert check(json, listing).returncode == 0
+    json.write_text('{"modules": {"top": {"cells": {"u_ram.block": {"type": "DP16KD", '
+                    '"attributes": {"src": "rtl/subsystem/grid/grid_unit.sv:12.3"}}}}}}')
+    result = check(json, listing)
+    assert result.returncode == 1
+    assert "grid_unit.sv" in result.stdout
