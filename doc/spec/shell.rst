@@ -446,3 +446,23 @@ constraints ``constraints/pins.lpf`` and ``constraints/timing.lpf``, and ecppack
 bitstream. The make targets are ``shell-synth``, ``shell-pnr``, ``shell-seeds`` and
 ``shell-pack``. ``shell-lint`` runs the primitive check and Verilator on the shell, and
 ``shell-lint-all`` runs them on the whole RTL with the waivers of ``flow/lint_waivers.vlt``.
+
+The whole device is packed, placed and routed in one nextpnr run per seed (``top-pnr-seed-N``),
+so that the router times every clock at its target. The run checks that each constrained clock
+was read before routing and met (``scripts/check_clock_constraints.py``), that every buffered
+clock and the core reset are on primary networks, and that no hold violation was printed.
+
+Floorplan
+---------
+
+The pre-place script ``flow/floorplan.py`` gives each link group one region beside its pins,
+listed below. Only the receiver and the flip-flops clocked by the group's link_clk are placed in
+it. The bridge FIFO's read side and its block RAMs stay free, because the FIFO's core_clk pop loop
+with the bridge must stay next to the core. Every other cell is placed freely.
+
+========  =================  ==============  ===============================================
+Region    Columns (x)        Rows (y)        Cells
+========  =================  ==============  ===============================================
+link_l    1 to 22            38 to 86        link group L receiver and link_clk flip-flops
+link_r    104 to 125         38 to 86        link group R receiver and link_clk flip-flops
+========  =================  ==============  ===============================================

@@ -66,32 +66,34 @@ that holds it and the commit that added that record.
 | Item | Figure | Run record, commit |
 |---|---|---|
 | Bit-exact model from pins to results, table file shared with the host | 3GPP parts checked against py3gpp and typed known answers (209 tests) | tests/nr, 8321a4f |
-| Estimator inside its LUT line | 5,774 LUT4 against 6,000 out of context, 76.8 MHz against 61 MHz (17 MULT18 against 16) | runs/estimator-ooc.md, cb2e868 |
-| Whole design placed and routed | 65,356 LUT cells (78%), 112 EBRs, 100 MULT18; static placer and router1; every clock but dec_clk meets its target (core_clk 49.30 MHz, link_clk 134.4 and 146.6 MHz, eth_clk 130.6 MHz, RGMII 130.1 MHz, sdram_clk 120.4 MHz); bitstream made by ecppack; the route was untimed, and the cb2e868 netlist routed the same way misses core_clk | runs/top-pnr.md, netlist of 74d91ef |
-| Every clock and the core reset on a primary network | plan checked on the netlist in CI, assignment read back from the routed log | runs/top-pnr.md, 74d91ef |
-| Every unit's RTL matches the model bit for bit | FFT and grid, estimator, combiner, decoder, scheduler, release, link bridge | tests/<unit>, commits of each unit |
-| Top-level cases at the pins against the model | 18 of 19 case files pass, every soft bit and payload, with outages and link drops at the pins; the 24,000-slot outage is not run at the pins | runs/top-cases.md (run of 22:30) |
-| Top-level reset and error cases | each domain reset alone in mid-traffic (core, decoder, link and trace by request, Ethernet and register bus forced), reset pin, trace readout after a trace reset, a stale result after a core reset, every register error reply, ERROR[2] and ERROR[3], Ethernet frame errors and link frame word errors, statuses against the model's domain resets; 20 tests pass and 1 is a listed miss | runs/top-cases.md (run of 19:50) |
-| Trace at the top level | a probe-point and a slot-event capture, and a 31,285-sample capture across about 132 refresh intervals, read back over RGMII equal the link pins with the trigger positions; no sample dropped, capture FIFO high-water mark 258 of 512; SDRAM model errors fail every top-level run | runs/trace-top.md |
-| Latency bound at full load (simulation, RTL at nominal clocks, dec_clk 61.44 MHz) | worst user 382.4 us for 16 x 1 PRB and 410.8 us for 8 x 2 PRB against 500 us, with the node decoder in the tree at 22:30; the decoder of run 24 gave 597.2 us and 660.4 us | runs/top-cases.md (run of 22:30) |
-| Decoder cycle budget | 32,874 and 35,508 dec_clk cycles against 36,000 | runs/decoder-ooc.md, cda9c88; tests/decoder_accept, 800d9e7 |
-| Acceptance testbenches written from the specification | decoder 98.5% and estimator 97.1% line coverage | tests/decoder_accept 800d9e7, tests/estimator_accept ed47e4a |
-| No FPGA primitive above the wrappers | primitive lint, seen to fail on a planted primitive | tests/shell, 2b7c37b |
+| Every unit's RTL matches the model bit for bit | FFT and grid, first estimator, combiner (host shift and receiver scale), node decoder and Reed-Muller transform, scheduler, release, link bridge; the second estimator at unit level | tests/<unit>; decoder ee6600c, estimator and combiner cb02dd1, scheduler 669f0fc |
+| Decoder cycle budget at 61.44 MHz | 18,928 and 20,143 dec_clk cycles for 16 x 1 PRB and 8 x 2 PRB against 23,000, measured in the decoder testbench | runs/decoder-ooc.md, tests/decoder_accept, ee6600c |
+| Decoder alone at a third above dec_clk | 83.66 MHz (seed 1), 84.25 and 83.52 MHz (seeds 2, 3) against 82 MHz; registered sort 144.91 MHz and one processing element 136.44 MHz alone | runs/decoder-ooc.md runs 25 to 35, ee6600c |
+| Latency bound at full load (top-level simulation, dec_clk 61.44 MHz) | worst user 382.4 us for 16 x 1 PRB, 410.8 us for 8 x 2 PRB and 358.9 us for the short user among full-slot users, against 500 us (margins 117.6, 89.2 and 141.1 us) | runs/top-cases.md, 90b12ad |
+| Top-level cases at the pins against the model | 18 of 19 case files pass on every soft bit and payload, outages of up to 64 slots and link drops at the pins, board and receive clocks 100 ppm off nominal; the 24,000-slot outage is a listed miss | runs/top-cases.md, 90b12ad |
+| Top-level reset and error cases | each domain reset alone in mid-traffic with an access in the first cycle after it, statuses against the model's domain resets, trace readout after a trace reset, a stale result after a core reset, ERROR[2] and ERROR[3], every register error reply; 20 pass, 1 listed miss | tests/top, 90b12ad |
+| Trace and SDRAM at the top level | probe-point and slot-event captures read back over RGMII equal the link pins with trigger positions; 31,285 samples over about 132 refresh intervals with no drop, capture FIFO high-water mark 258 of 512; SDRAM model errors fail a run, seen with refresh disabled | runs/trace-top.md, 90b12ad |
+| Back-end load rule (R11) | admission caps a slot at 18 PRB-users; the 27-PRB-user mixed slot is served up to the cap, in the model and the RTL | runs/scheduler-ooc.md, tests/scheduler, 669f0fc |
+| Acceptance testbenches written from the specification | decoder 99.2 percent, first estimator 96.8 percent, second estimator 96.4 percent line coverage | tests/decoder_accept ee6600c, tests/estimator_accept cb02dd1 |
+| Out-of-context timing with a third of margin | slot scheduler 79.19 MHz and release 92.20 MHz against 61.4 MHz; combiner 68.72 and 129.67 MHz against 61 and 82 MHz; first estimator 81.7 MHz against 61 MHz; FFT 71.7 MHz and grid 73.0 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/scheduler-ooc.md 669f0fc, runs/combiner-ooc.md and runs/estimator-ooc.md cb02dd1, runs/frontend-ooc.md (run on 313a03e), runs/trace-ooc.md a0bac01 |
+| Error-rate targets of joint estimation (second algorithm, model) | joint never worse than per-slot beyond the 95 percent intervals; the 1 percent point moves by 0.08 dB (R = 2) and 0.30 dB (R = 8) over -60 to -10 dBFS | runs/ber-estimator.md and runs/ber-level.md, cb02dd1 |
+| Decoder error rates | node decoder against plain list 4 and 8 on the same codewords, CRC6 wrong-payload share 6.1 percent for the node decoder | runs/ber-list-size.md and runs/ber-crc6.md, ee6600c |
+| No FPGA primitive or inferred memory above the wrappers | source lint seen to fail on a planted primitive; netlist check of every memory cell's origin, seen to fail on an inferred table, with 75 combiner and Ethernet cells waived and listed | tests/shell 2b7c37b, scripts/check_memories.py 47df106 |
+| Every clock and the core reset on a primary network | plan checked on the netlist in CI, 10 buffered nets read back on primary networks from the routed log of run C, seed 1 | runs/top-pnr.md, e3e22c4 |
+| Clock constraints seen by the router, hold check shown to work | every constrained clock appears in the log before routing; nextpnr prints its hold violations on a probe with a fabric-routed clock | scripts/check_clock_constraints.py and tests/tools/test_hold_probe.py, 01948a0 |
 | Pin and bank plan from the Trellis database, every port with pin and I/O standard | constraints/pins.lpf | doc/spec/shell.rst, 2b7c37b |
-| Out-of-context timing inside the clock with margin | FFT 71.7 MHz and grid 73.0 MHz (with the per-antenna controls of 237e32a), combiner 68.7 MHz, estimator 76.8 MHz against 61 MHz; slot scheduler 79.19 MHz and release 92.20 MHz against 61.4 MHz; trace sdram_clk 141.7 MHz against 133 MHz | runs/frontend-ooc.md (run on 313a03e), runs/combiner-ooc.md gain run 5, runs/estimator-ooc.md cb2e868, runs/scheduler-ooc.md run 10, runs/trace-ooc.md a0bac01 |
-| Error rates against SNR from the model | runs 1 to 5 of the BLER plan | runs/ber-*.md, 95478c2 (linking rerun at R = 8 after the half step in the estimator commit that follows it) |
-| Planted-fault check | 4 of 4 drawn faults caught, one in the pin constraints | tests/cases/mutations.tsv, 585552c |
+| Planted-fault check | 5 of 5 drawn faults caught, one in the pin constraints; M005 listed as equivalent | tests/cases/mutations.tsv, ee6600c |
 
 ### Open
 
 | Item | Best figure and cause | Run record |
 |---|---|---|
-| dec_clk closure | Decoder out of context 64.27 MHz against 92.16 MHz (123 MHz target), run 24; worst path in the loader's soft-bit stream step, 70 percent routing | runs/decoder-ooc.md, 167c7c9 |
-| dec_clk and core_clk margin at the top level | routed dec_clk 50.34 MHz against 92.16 MHz (decoder loader into the handoff read enable); core_clk 49.30 MHz on 74d91ef and 43.00 MHz on cb2e868 against 46.08 MHz, limited by the slot scheduler in both; both routes ran without timing constraints, seed 1 only | runs/top-pnr.md, 74d91ef and cb2e868 |
-| Resource lines | decoder 15,076 LUTs against 9,500 (run 24, 167c7c9); combiner 8,356 LUTs against 8,000 with the soft-bit gain stage (gain run 5, runs/combiner-ooc.md); scheduler and release 8,259 (runs/scheduler-ooc.md) plus Ethernet and registers 5,194 (run 32, runs/host-ooc.md) against 4,500 shared | runs/*-ooc.md |
-| eth_clk margin | 150.3 MHz on seed 1 against 166.25 MHz out of context, 154.6 to 163.0 MHz on seeds 2 to 7, mean 156.2 MHz with the ICMP echo responder (run 32); 125 MHz closes on every seed | runs/host-ooc.md, run 32 |
-| Back-end slot budget | combiner 13,663 core clocks for a full slot against 4,608; latency is still met because the decoder sets the pace | runs/combiner-ooc.md |
-| Joint estimation gain | joint phase-linked estimation loses to per-slot estimation at 4 and 8 repetitions (R = 8, -5 dB: BLER 0.042 against 0.007) | runs/ber-linking.md |
+| Timing-driven route of the whole device | no route meets every clock: run C, seed 1 (netlist of 8b36556, list decoder of run 24) routed with core_clk 41.90 MHz against 46.08 MHz and dec_clk 58.45 MHz against 61.44 MHz, every other clock met and no hold violation; run D (node decoder, without the Ethernet changes of 37be216) estimated core_clk at 39.72 and 41.63 MHz and dec_clk at 72.66 and 70.08 MHz after placement and was stopped while routing; no second seed routed in full | runs/top-pnr.md, e3e22c4 |
+| Error-rate target against the genie (R10) | the second estimator is 2.75, 3.10, 4.35 and 5.48 dB behind the genie at 1 percent BLER for 1, 2, 4 and 8 repetitions against 2 dB, after three attempts; the offset and slot-phase estimate at very low SNR is the cause | runs/ber-estimator.md, cb02dd1 |
+| No host setting of the soft-bit scale | the combiner RTL takes the receiver's own scale and the second estimator RTL makes it, but the subsystem keeps the first estimator and its host llr_shift, because with the second one the 16-PRB hopping cases take 502.1 and 562.3 us and it uses 12,586 LUTs against 6,000 | runs/combiner-ooc.md and runs/estimator-ooc.md, cb02dd1 |
+| Resource lines | decoder 17,184 LUTs against 9,500; combiner 8,356 against 8,000; scheduler and release 8,259 plus Ethernet and registers 5,194 against 4,500 shared; the whole design packs to 64,538 LUT cells against the plan's 52,400 | runs/decoder-ooc.md ee6600c, runs/combiner-ooc.md cb02dd1, runs/scheduler-ooc.md 669f0fc, runs/host-ooc.md 37be216, runs/top-pnr.md |
+| eth_clk margin | 150.3 MHz on seed 1 against 166.25 MHz out of context, 154.6 to 163.0 MHz on seeds 2 to 7, with the ICMP echo responder; 168.2 MHz before it (run 29); 125 MHz closes on every seed | runs/host-ooc.md run 32, 37be216 |
+| Back-end slot budget | combiner 13,663 core clocks for a full slot against 4,608; latency is met because the decoder sets the pace | runs/combiner-ooc.md, cb02dd1 |
 | Release items not yet run | coverage of the whole RTL (units only so far), smoke test on the synthesized netlist, four-state Icarus run of the top level, full-length Verilator rate runs, format 1 extension | |
 
 ### Known issues
@@ -100,20 +102,23 @@ Each item below is a measured miss, a departure or a weakness found by a test, a
 of the design, with its reason.
 
 Signal processing and model
-- Joint phase-linked estimation is still worse than per-slot estimation at 8 repetitions above
+- With the first estimator, which the subsystem uses, joint phase-linked estimation is still
+  worse than per-slot estimation at 8 repetitions above
   about -10 dB (R = 8, -5 dB: BLER 0.028 joint against 0.006 per slot, runs/ber-linking.md). The
   slope loop cannot see an error of exactly one alias (1,000 Hz), so a start more than 500 Hz off
   locks. A half step at the second repetition halves the locked codewords, and a per-slot alias
   choice tried in the model alone still left joint estimation behind, so the loss is not only the
   lock.
-- The estimator averages each subcarrier over DMRS symbols and slots only, with no smoothing across
-  subcarriers, so 2 to 8 repetitions gain at most 2.6 dB instead of 6 dB (runs/ber-linking.md).
-- Format 4 cyclic shifts are separated by summing blocks of N_SF subcarriers of the least-squares
+- The first estimator averages each subcarrier over DMRS symbols and slots only, with no smoothing
+  across subcarriers, so 2 to 8 repetitions gain at most 2.6 dB instead of 6 dB
+  (runs/ber-linking.md). The second algorithm smooths across subcarriers and gains 3.7 dB
+  (runs/ber-estimator.md), but is not in the subsystem.
+- The first estimator separates format 4 cyclic shifts by summing blocks of N_SF subcarriers of the least-squares
   estimate, not by the 12-point transform that the design review's fix for R4 names. It is exact
   for flat channels and leaves an error at block edges with delay (about 0.05 turn for a path 36
   samples late at N_SF = 4). The BLER run shows no measurable cost at 300 ns RMS delay spread
   (runs/ber-f4-shared.md).
-- llr_shift is set by the host per user and depends on the received level. Saturation before the
+- With the first algorithm, llr_shift is set by the host per user and depends on the received level. Saturation before the
   inverse DFT is silent, and even the largest shift (15) cannot bring a 1-PRB user above about
   29,600 grid units per antenna into range. Every case file runs at -24 dBFS for that reason, and
   the full-load cases use one shift for all users, which leaves several users outside the target
@@ -123,10 +128,18 @@ Signal processing and model
   subsystem and the model's default stay on the first algorithm.
 - Combining is maximum-ratio without per-subcarrier equalization, which leaves a 2 to 6 percent
   soft-value error at 100 ns delay spread and more with larger spread.
-- The decoder uses list size 4, because list 8 does not fit its line at the required throughput.
-  The model shows about 0.15 dB on the long codes and up to 0.5 dB on the CRC6 code
-  (runs/ber-list-size.md). With CRC6 about one block error in ten passes the CRC with a wrong
-  payload (runs/ber-f4-shared.md).
+- The decoder uses list size 4 with node decoding. On the same codewords the node decoder loses
+  about 0.1 dB against plain list-4 decoding at A = 40 and 0.1 to 0.3 dB on CRC6 codes, and list 8
+  would gain 0.13 to 0.24 dB over plain list 4 (runs/ber-list-size.md, runs/ber-crc6.md). With CRC6
+  6.1 percent of the block errors of the node decoder pass the CRC with a wrong payload. The
+  receiver error-rate runs of runs/ber-estimator.md and the other estimation records decode with
+  plain list 4, not with the node decoder.
+- The decoder returns a CRC-passing all-zero payload for an all-zero block of soft bits. The
+  second algorithm's relative slot weights avoid such blocks, but the decoder is unchanged.
+- With the second algorithm a format 4 user on a shared PRB counts the other users' DMRS as noise,
+  so its soft bits are smaller (14.9 against 20.9 alone, no error-rate cost seen); a deeply faded
+  first slot can make a user's soft bits up to about 12 times larger; the pre-transform shift fixed
+  from the first slot covers the other hop group only up to about 10 dB stronger.
 - The Reed-Muller decoder relies on the structure of the standard's basis (column 0 all ones,
   columns 1 to 5 giving every 5-bit value once). The model refuses another table, but the RTL
   does not check it. Its 32-to-1 bin selection takes about 540 of its 1,344 LUTs
@@ -142,31 +155,28 @@ Signal processing and model
   parity-check placement are checked against the project's own reading of TS 38.212 only.
 
 RTL and timing
-- The whole design was routed once (runs/top-pnr.md), from the netlist of 74d91ef with seed 1,
-  and only by router1: router2 did not converge on any placement tried. The routing step ran
-  without the frequency constraints, which the packer derives and a routing run of a placed
-  netlist skips, so the route was not timing driven; the timing was taken afterwards with explicit
-  net constraints. The netlist of cb2e868 (per-antenna FFT controls, estimator cut) was also
-  routed the same way and misses core_clk (43.00 MHz, scheduler free-unit list), link_clk of group
-  L (97.87 MHz) and the RGMII receive clock (109.31 MHz), so the clocks that met on 74d91ef meet only
-  by the chance of an untimed route. The slot scheduler is the core_clk limiter in both routes. No hold check exists, and the routed netlist and bitstream
-  were neither simulated nor loaded on a board.
+- No timing-driven route of the whole device meets every clock (runs/top-pnr.md). In run C,
+  seed 1, core_clk reached 41.90 MHz against 46.08 MHz and dec_clk 58.45 MHz against 61.44 MHz with
+  the list decoder of run 24; every other clock met and no hold violation was printed. core_clk's
+  worst path runs from the other group's FIFO level through the link bridge's deskew compare to the
+  group L FIFO's block RAM read enable (23.87 ns, 17.15 ns of it routing). Registering the bridge's
+  pop decision behind a two-entry FIFO head would cut it, and was not done. The link regions of
+  flow/floorplan.py bring link group L to 148.19 MHz routed, but cost core_clk about 7 MHz in the
+  placement estimate. Run D, the nearest to the final netlist, and seed 2 of run C were stopped
+  while routing, so only one seed was routed in full. The routed netlist and a bitstream were
+  neither simulated nor loaded on a board.
 - router2's congestion sits in the datapath cluster around the grid (FFT, grid, estimator,
   combiner: 81 percent of the overuse), not in the decoder or scheduler that are over their lines.
-- dec_clk is not closed: the decoder alone reaches 64.27 MHz out of context against 92.16 MHz
-  required and 123 MHz targeted (runs/decoder-ooc.md, run 24), 30 percent short, with about 70
-  percent of each worst path in routing. The changes left that cost no cycle are worth about one
-  LUT level each, and only 492 cycles of the 36,000-cycle budget are spare. Collapsing all-frozen
-  stage-2 nodes from 5 to 2 cycles would free about 3,000 cycles, enough for a register stage in the
-  register steps but not also for a two-cycle path selection (8 x 2 PRB would need 38,140 cycles).
-  A region constraint for the core and seeds other than 1 were not tried. Runs 15 to 19 of the
-  record were stopped in synthesis and have no figure. The whole-device route of 74d91ef (older
-  decoder) reached 50.34 MHz on dec_clk.
+- The decoder's table 0 is stored two entries a word, so it must be written in address order,
+  which the register bus does.
 - The decoder's result cycle field includes the wait in its queue under load, so it matches the
   cycle model only for a decoder that was idle.
-- The decoder (15,076 LUTs against 9,500, run 24) is over its line; the timing work of 167c7c9 added
-  about 880 LUTs and removed about 1,600 flip-flops. The estimator (5,774 LUT4 against
-  6,000, runs/estimator-ooc.md) uses 17 multipliers against its line of 16, because the slope and
+- The node decoder (17,184 LUTs against 9,500, runs/decoder-ooc.md run 35) is over its line. With
+  half its processing elements the two full-load cases would take about 28,700 and 30,900 cycles,
+  so the line cannot be met with this parallelism inside the 23,000-cycle budget. It closes 82 MHz
+  out of context with only 1.5 to 2.3 MHz to spare, about three quarters of each worst path being
+  routing. The first estimator (5,840 LUT4 against 6,000, runs/estimator-ooc.md run 16) uses 17
+  multipliers against its line of 16, because the slope and
   phase products moved to a multiplier of their own. The scheduler and release (7,048 and 1,211 LUTs,
   runs/scheduler-ooc.md run 10) and the Ethernet and register blocks (5,194, run 32 of runs/host-ooc.md) together exceed their
   shared 4,500-LUT line by 8,076 LUTs. Out of context the scheduler reaches 79.19 MHz and the
@@ -209,11 +219,22 @@ RTL and timing
 - The combiner's 136-bit store-word FIFO, its block lists and its twiddle, input-order and sine
   tables are still inferred above the wrappers and waived one by one in
   constraints/memory_waivers.tsv. The lists are read in the clock of their address, which the SRAM
-  wrappers do not give, the FIFO's SRAM version would cost about 140 LUTs, and rom_sp.sv takes its
-  contents as an unpacked array parameter, which Icarus Verilog 13 rejects, so no unit behind it
-  can run the four-state test.
-- nextpnr reports no hold analysis and ignores set_false_path. The crossing bounds recorded so far
-  are the worst path per pair of clock domains, not a report of every crossing path.
+  wrappers do not give, and the FIFO's SRAM version would cost about 140 LUTs. The constant tables
+  were left as arrays while rom_sp.sv took its contents as an unpacked array parameter, which Icarus
+  Verilog 13 rejects; rom_sp.sv now takes one flat vector (a28ea4c), and the tables have not yet
+  been moved behind it.
+- nextpnr checks hold and prints its violations, shown on a probe with a fabric-routed clock
+  (tests/tools/test_hold_probe.py), but it reads the insertion delay of a primary clock network as
+  zero, so skew on the primary networks is not analysed. It ignores set_false_path. The crossing
+  bounds recorded so far are the worst path per pair of clock domains, not a report of every
+  crossing path.
+- The scheduler's new entry-state and free-list RAMs are not reset; they are written before they
+  are read, which no four-state run has checked. The release unit's crossing paths had no
+  constraint in its out-of-context run.
+- The FPGA version of the SRAM wrappers' output register instantiates DP16KD, whose declaration
+  the synthesis script copies from yosys's own cell library into the build folder at run time; it
+  was compared pin for pin with inferred blocks but never simulated, and nextpnr's timing of both
+  halves of a 36-bit block on the read clock is not checked on hardware.
 
 Scheduler, link and loss
 - Work items and loss cuts follow the order in which their events reach the scheduler. The model
@@ -245,7 +266,9 @@ Scheduler, link and loss
 - A register-bus reset alone answers RESET to every operation of a batch that the packet parser
   reaches while the register bridge is down, where the interface specification has one operation
   end with RESET and the later ones run once the bridge is up. It is a listed miss in
-  tests/top/test_top_resets.py.
+  tests/top/test_top_resets.py. The parser's operation state should wait for the bridge at the
+  operation's last header byte instead of answering RESET, leaving RESET to an operation already in
+  flight.
 - The model decodes a record as soon as its final item is combined, so a decoder reset that meets
   a record still being decoded is not modelled, and the reset cases avoid it. The stale result of
   the core reset case needs the reset inside the 30 us between the last word of a record and its
@@ -270,6 +293,7 @@ Host, trace and SDRAM
   timing figures are assumed. The SDRAM clock phase (180 degrees, -0.2 ns at the SDRAM) rests on
   an assumed 4.0 ns clock output path, and the SDRAM model checks the pin window in simulation with
   the same assumed figures only (runs/trace-top.md).
+- The host unit testbench (tests/host) still runs the receive clock at 8.004 ns (500 ppm slow).
 - The reset and error cases run at nominal board and receive clocks. Only the case runs and the
   trace case drift, by 100 ppm either way.
 - Trace does not store smp_link_ok, a core reset leaves one page of stale words, an SDRAM reset

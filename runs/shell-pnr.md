@@ -65,7 +65,8 @@ Synthesis takes 14 s and one place and route about 70 s, 85 s for `make shell-pa
 
 ## Not checked
 
-nextpnr-ecp5 reports no hold analysis, so hold is unchecked. The input timing of the IDDRX2F
+These runs predate the hold probe of the whole-device record, which shows that nextpnr-ecp5 prints
+its hold violations when they exist; their logs were not searched for them. The input timing of the IDDRX2F
 capture at 491.52 Mb/s is not analysed either, because the receive window is found by delay
 training. Training and trim have only been run against the behavioural I/O model, whose eye is a
 range of taps outside which every bit is inverted. The eth_clk and sdram_clk domains

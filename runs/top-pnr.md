@@ -1,17 +1,169 @@
-# Top-level synthesis, place and route
+# Whole-device place and route
+
+The whole design is packed, placed with the static placer and routed by router1 in one nextpnr
+run per seed (`make top-pnr-seed-N`, yosys 0.69, nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, speed
+7, `constraints/pins.lpf` and `constraints/timing.lpf`, no allow-fail or allow-unconstrained
+option). Every run below was timing driven at each clock's own target. No run met every clock.
+core_clk misses in every run, at best 41.90 MHz routed against 46.08 MHz, on the path from the
+link bridge's deskew compare into the bridge FIFO's read enable. dec_clk missed with the list
+decoder of run 24 (58.45 MHz routed) and reaches 70.08 to 72.66 MHz after placement with the node
+decoder. Every other clock met its target, and no run reported a hold violation.
+
+## 1. Flow and constraints
+
+Each seed runs the command below. The pre-place script `flow/floorplan.py` keeps each link
+group's receive logic beside its pins (Section 5).
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/pins.lpf \
+        --lpf constraints/timing.lpf --placer static --router router1 --seed N \
+        --pre-place flow/floorplan.py --json pucch_top.json --write routed.json \
+        --textcfg pucch_top.config --report pnr_report.json --log pnr.log
+
+Every clock target is read before packing and placement, so the router times it. The log of run
+C, seed 1, holds these lines ahead of its routing section, and `scripts/check_clock_constraints.py`
+fails a log in which a constrained clock has no such line or is timed at another target:
+
+    Info: constraining clock net 'core_clk' to 46.08 MHz
+    Info: constraining clock net 'dec_clk' to 61.44 MHz
+    Info: constraining clock net 'u_link.g_group[0].link_clk' to 122.88 MHz
+    Info: constraining clock net 'rgmii_rx_clk' to 125.00 MHz
+
+    clock                                target     seen  timed at  achieved
+    core_clk                              46.08    46.08     46.08      41.9
+    dec_clk                               61.44    61.44     61.44     58.45
+
+The earlier flow placed and routed in two runs, and the routing run, which skips the packer,
+timed every clock at the tool's 12 MHz default (Section 9).
+
+## 2. Hold
+
+nextpnr 0.11.1 checks hold on every timed path and prints "Hold/min time violations" with a path
+report for each failing end point. The probe `tests/tools/test_hold_probe.py` shows that the
+message appears when a violation exists. A 4,096-flop shift register whose clock is left to
+general routing (`--no-promote-globals`) gives 24 violations, the worst at -0.47 ns with -0.94 ns
+of clock skew, and the run fails. The same design on a primary clock network gives none. The
+absence of the message in a routed log therefore counts, and no run below printed it. It covers
+the fabric delays of data paths and of clocks in general routing. It does not cover skew on the
+primary networks, because nextpnr reads their insertion delay as zero, and it reports nothing on
+the asynchronous crossings, which are timed in neither direction.
+
+## 3. Runs
+
+The runs are listed below. Runs were stopped where a later netlist or floorplan made them
+obsolete, to free the machine. Wall times include placement and were taken with up to ten other
+jobs on the machine.
+
+| Run | Netlist | Region | Seeds | Outcome |
+|-----|---------|--------|-------|---------|
+| A | aa3fe2c (first scheduler, list decoder of run 24) | none | 1, 2 | stopped in routing: seed 1 after 4,655 s with 74,155 arcs left, seed 2 after 7,632 s with 20,910 left |
+| B | 8b36556 (scheduler of 669f0fc) | whole link group | 1, 3 | stopped after placement, core_clk estimated at 30.27 and 33.00 MHz |
+| C | 8b36556, synthesis inputs equal to e3e22c4 | link-side cells | 1, 2, 3 | seed 1 routed in 73.7 minutes (router1 3,377 s); seed 2 stopped while routing, with 30,675 arcs left after 5,352 s of routing at the last reading; seed 3 stopped |
+| D | working tree of 22:00, RTL of ee6600c and cb02dd1 with the Ethernet block and SRAM wrappers of 8b36556 | link-side cells | 1, 2 | stopped while routing, with 147,646 (seed 1) and 91,553 (seed 2) arcs left after 3,779 and 3,649 s of routing at the last reading |
+| E | 8b36556 | none | 1 | placement only, for comparison with C |
+
+Run D is the nearest to the final netlist. Its subsystem is the one of the final commit (node
+decoder, first estimator with the reset and link rules, combiner with the scale inputs, scheduler
+with the PRB-user cap), and it lacks the Ethernet output registers and ICMP responder of 37be216.
+
+## 4. Utilization
+
+The packed designs of runs C and D are listed against the device and the resource plan.
+
+| Resource     | Run C  | Run D  | Device | Share (D) | Plan   |
+|--------------|--------|--------|--------|-----------|--------|
+| TRELLIS_COMB | 61,878 | 64,538 | 83,640 | 77.2%     | 52,400 |
+| TRELLIS_FF   | 40,229 | 42,188 | 83,640 | 50.4%     |        |
+| DP16KD       | 112    | 112    | 208    | 53.8%     | 146    |
+| MULT18X18D   | 101    | 99     | 156    | 63.5%     | 100    |
+| TRELLIS_IO   | 91     | 91     | 365    | 24.9%     |        |
+| DCCA         | 10     | 10     | 56     | 17.9%     |        |
+
+## 5. Clocks
+
+The achieved frequency of every clock is listed for each routed seed, with the estimates after
+placement of the runs that did not route. The estimates come from the placer's delay model.
+
+| Clock (target, MHz)       | A1 est. | A2 est. | B1 est. | B3 est. | C1 est. | C1 routed | C2 est. | D1 est. | D2 est. | E1 est. |
+|---------------------------|---------|---------|---------|---------|---------|-----------|---------|---------|---------|---------|
+| core_clk (46.08)          | 43.69   | 43.33   | 33.00   | 30.27   | 35.92   | 41.90     | 37.73   | 39.72   | 41.63   | 42.69   |
+| dec_clk (61.44)           | 51.88   | 56.02   | 58.32   | 57.36   | 56.87   | 58.45     | 53.43   | 72.66   | 70.08   | 58.53   |
+| link_clk L (122.88)       | 106.36  | 86.87   | 161.66  | 142.19  | 146.52  | 148.19    | 158.15  | 147.60  | 154.44  | 91.98   |
+| link_clk R (122.88)       | 135.35  | 104.23  | 169.58  | 163.80  | 192.60  | 164.85    | 175.90  | 143.53  | 156.40  | 106.60  |
+| eth_clk (125)             | 134.05  | 120.18  | 133.98  | 126.74  | 118.23  | 136.67    | 93.20   | 101.28  | 124.50  | 122.40  |
+| rgmii_rx_clk (125)        | 157.90  | 141.88  | 178.95  | 148.72  | 166.28  | 141.22    | 178.95  | 106.36  | 174.52  | 167.00  |
+| sdram_clk (100)           | 146.11  | 132.87  | 104.29  | 85.74   | 117.05  | 130.70    | 113.53  | 105.74  | 89.68   | 133.65  |
+
+The estimates move by up to 30 MHz between seeds on the Ethernet, RGMII and SDRAM clocks. In the
+one routed seed the router gained on most clocks against the estimate (eth_clk from 118.23 to
+136.67 MHz, core_clk from 35.92 to 41.90 MHz), so the estimates are a pessimistic guide only.
+
+The link-side region took group L from 86.87 to 106.36 MHz (run A, after placement) to 146.52 to
+158.15 MHz, and 148.19 MHz routed. In the first unconstrained route the group's write-side reset
+synchronizer was placed near the core, and its fanout crossed the die to the receive logic at the
+pins. Putting the whole group in the region (run B) also moved the FIFO's core_clk read side to
+the die edge, and core_clk fell to 30 to 33 MHz after placement, so the region now holds only the
+receiver and the flip-flops on the group's link_clk. Run E places the same netlist as run C
+without any region and estimates core_clk at 42.69 MHz against 35.92 MHz for run C, so the region
+still costs core_clk about 7 MHz in the estimate.
+
+## 6. Worst paths
+
+The worst routed path of each missed clock in run C, seed 1, is shown below.
+
+    core_clk: 23.87 ns (6.72 logic, 17.15 routing)
+      from u_link.g_group[1].u_fifo.wr_gray_sync to u_link.g_group[0].u_fifo.stage (CE)
+      through the bridge's deskew cause compare (carry chains at x 76 to 90),
+      the group L FIFO read enable at x 24 and back to x 70
+    dec_clk: 17.11 ns (4.09 logic, 13.02 routing)
+      from u_subsystem.u_decoder.u_loader.cand_reg to the handoff record RAM's read enable
+
+The core_clk path is one core_clk cycle from the other group's synchronized FIFO level, through
+the deskew and loss checks of the bridge, to the pop and the block RAM read enable of the group L
+FIFO, whose read side the placer put next to the link region. The fix is to register the bridge's
+pop decision and give the FIFO head a two-entry queue, so that no path crosses between the bridge
+and a FIFO's block RAM twice in one cycle. The dec_clk path belongs to the list decoder of run 24,
+which the node decoder replaces.
+
+## 7. Placement
+
+`runs/top-placement.png` shows run C, seed 1, drawn by `tests/top/placement_picture.py`. The FFTs
+(red) fill the left third of the die, the decoder (purple) the top, the grid (yellow) the centre
+with the combiner (blue) and the estimator (green) below it, and the scheduler and other subsystem
+logic (grey) the right. The link receivers (cyan) sit in their regions at the left and right edges
+beside their pins, and the Ethernet block (pink) and trace (brown) are at the top right.
+
+## 8. Not run or not checked
+
+- No route of the final netlist completed. Run D lacks the Ethernet changes of 37be216, and both
+  of its seeds were stopped while routing. The final commit packs to 65,492 LUT cells, 954 more
+  than run D, most of them in the Ethernet block.
+- Run C routed seed 1 only in full, and its seed 2 was stopped while routing, so no clock has a
+  routed figure on a second seed.
+- router2, seeds beyond 3, the fix of Section 6 and any region for the datapath cluster were not
+  run. The congestion map of the earlier routes still places most of the overuse in the FFT, grid,
+  estimator and combiner.
+- The routed netlists were not simulated, and no bitstream was packed from these runs.
+- Skew on the primary networks and the asynchronous crossings are outside the hold check (Section
+  2).
+
+## 9. Superseded untimed routes
+
+The two routes below ran before the one-run flow. Their routing step timed every clock at the
+12 MHz default, so their figures depend on an untimed route. They are kept as history.
 
 The whole design (`pucch_top` with the receiver subsystem, link receive, Ethernet port, trace and
 SDRAM controller) was synthesized with `flow/synth.tcl`, placed with the static placer and routed
 with router1 (yosys 0.69, nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, speed 7, `constraints/pins.lpf`
 and `constraints/timing.lpf`, no allow-fail or allow-unconstrained option). Routing completed.
-Every clock meets its target except dec_clk, which the decoder limits to 50.3 MHz. `ecppack`
+Every clock met its target (then 92.16 MHz for dec_clk) except dec_clk, which the decoder limited to
+50.3 MHz. `ecppack`
 turned the routed configuration into a bitstream, which is not kept.
 
-## Netlist and commands
+### Netlist and commands
 
 The routed netlist is the synthesis of commit 74d91ef. A second synthesis from a clean export of
 that commit gave a byte-identical JSON netlist (SHA-256 `d91673e3...2ffeb`). Placement and routing
-ran as two steps, the same two steps that `make top-place` and `make top-pnr` now run:
+ran as two steps, as `make top-place` and `make top-pnr` then did:
 
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf pins.lpf --lpf timing.lpf \
         --json pucch_top.json --placer static --seed 1 --no-route --write placed.json
@@ -34,7 +186,7 @@ The placement took 982 s of annealing (about 25 minutes in all) and router1 took
     Info:     630593 |   198421     422693 |  283   303 |         0|      16.42    5848.84|
     Info: Routing complete.
 
-## Utilization
+### Utilization
 
 The table lists the packed design against the device and the resource plan.
 
@@ -47,7 +199,7 @@ The table lists the packed design against the device and the resource plan.
 | TRELLIS_IO   | 91     | 365    | 24.9% |        |
 | DCCA         | 10     | 56     | 17.9% |        |
 
-## Clocks
+### Clocks
 
 The achieved frequencies of the routed design are listed against their targets.
 
@@ -68,9 +220,9 @@ its worst path runs from the loader into the dec_clk read enable of the handoff 
 two thirds of it routing. The largest delays between clock domains were 12.90 ns from eth_clk to
 core_clk (register bridge address into the table address register) and 7.42 ns from core_clk to
 sdram_clk (trace capture count). Both are asynchronous crossings, whose delay nextpnr reports but
-does not check, and nextpnr does not check hold.
+does not check. The timing run printed no hold violation (Section 2 shows what that check covers).
 
-## Why the earlier run did not route
+### Why the earlier run did not route
 
 The run of the previous netlist gave the two clocks that drive only I/O registers (the SDRAM pin
 clock and eth_clk_90) primary networks 0 and 1. Only networks 0 to 7 reach block RAM clocks and
@@ -146,18 +298,18 @@ A routing run with the net constraints in place (timing driven) of the same netl
 routing when this record was written. The pack of commit 16112d8, which also carries the decoder timing changes of 167c7c9, gives 63,256
 TRELLIS_COMB (75.6 percent), 40,036 flip-flops, 112 block RAMs and 101 multipliers.
 
-## ABC9
+### ABC9
 
 A synthesis with the default abc9 LUT mapping (`synth_ecp5 -nowidelut` without the classic ABC
 step) was still in its ABC9 step after 100 minutes and was stopped. A synthesis with wide LUTs
 (`abc -lut 4:7`, PFU multiplexers allowed) gave 44,876 LUT4 and 6,918 PFUMX against 43,791 LUT4
 for the committed flow, so it was not used.
 
-## Not checked
+### Not checked
 
 Only seed 1 was routed, and both routing runs ran without timing constraints, so they say nothing
 of what a timing-driven route reaches or whether it converges. The two routes differ by up to 25
-MHz on the small clocks, which shows how much a route without timing pressure leaves to chance. nextpnr has no hold analysis and
+MHz on the small clocks, which shows how much a route without timing pressure leaves to chance. Neither log printed a hold violation, and nextpnr
 ignores `set_false_path`. The crossing delays above are the worst path per pair of domains, not a
 check of each crossing. The routed netlist was not simulated, the bitstream was not loaded on a
 board, and I/O timing of the link, RGMII and SDRAM pins is unchecked.

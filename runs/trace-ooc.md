@@ -74,7 +74,8 @@ to core_clk, inside the two-period bound of 15 ns for the held buses.
 
 ## Not checked
 
-nextpnr-ecp5 reports no hold analysis, so hold is unchecked here. The SDRAM pin cells, the pin
+These runs predate the hold probe of the whole-device record, which shows that nextpnr-ecp5 prints
+its hold violations when they exist; their logs were not searched for them. The SDRAM pin cells, the pin
 timing budget and the phase of the SDRAM clock pin are outside this run and are left to the
 in-context run of the whole design. The run check (`tests/trace/ooc_check.py`) was seen to fail on
 a copy of the report with sdram_clk set to 120 MHz and one MULT18X18D, and on one with the core_clk
