@@ -212,8 +212,8 @@ Ethernet reset (forced)        730 us with two frame word errors inside it: a fr
                                later users as the model
 register-bus reset (forced)    1 us in the middle of a batch: registers at their reset values,
                                the first access after the release taken, users and the report
-                               destination untouched. One operation ends with RESET (listed miss,
-                               every operation met during the reset ends with RESET).
+                               destination untouched. Exactly one operation ends with RESET, and
+                               the later ones of the batch run once the bridge is up.
 reset pin                      registers at their reset values, relock of both link groups,
                                statuses against the model
 register errors                every error reply of the host and register interface, replayed

@@ -549,9 +549,6 @@ def bus_reset():
 
 
 @pytest.mark.slow
-@pytest.mark.xfail(strict=True, reason="the packet parser answers RESET to every operation that it reaches "
-                                       "while the register bridge is down, instead of holding the later "
-                                       "operations of the batch until the bridge is up")
 def test_register_bus_reset_operations(bus_reset):
     run, sent, release_ns = bus_reset
     problems = only_one_reset(run, sent["batch"])

@@ -73,7 +73,7 @@ module eth_rx_parser #(
 
   typedef enum logic [3:0] {
     WAIT_FRAME, HEADER, CHECK, MATCH, DECIDE, OPERATION, EXECUTE, WRITE_HIGH, WRITE_LOW, DRAIN,
-    TRACE_ARGUMENTS, TRACE_CHECK, TRACE_WAIT, ECHO_DATA, ECHO_CHECK
+    TRACE_ARGUMENTS, TRACE_CHECK, TRACE_WAIT, ECHO_DATA, ECHO_CHECK, BRIDGE_WAIT
   } state_t;
 
   localparam int HISTORY = 8;
@@ -777,8 +777,7 @@ module eth_rx_parser #(
                 op_status <= OP_BAD_OP;
                 next_state = WRITE_HIGH;
               end else if (!bridge_up) begin
-                op_status <= OP_RESET;
-                next_state = WRITE_HIGH;
+                next_state = BRIDGE_WAIT;
               end else begin
                 op_start <= 1'b1;
                 next_state = EXECUTE;
@@ -789,6 +788,14 @@ module eth_rx_parser #(
               reply_count   <= 16'(op_count);
               next_state     = WAIT_FRAME;
             end
+          end
+
+        // Only the operation in flight when the bus reset hits ends with
+        // RESET, so a later one waits here until the bridge is back up
+        BRIDGE_WAIT:
+          if (bridge_up) begin
+            op_start <= 1'b1;
+            next_state = EXECUTE;
           end
 
         EXECUTE:

@@ -71,7 +71,7 @@ that holds it and the commit that added that record.
 | Decoder alone at a third above dec_clk | 83.66 MHz (seed 1), 84.25 and 83.52 MHz (seeds 2, 3) against 82 MHz; registered sort 144.91 MHz and one processing element 136.44 MHz alone | runs/decoder-ooc.md runs 25 to 35, ee6600c |
 | Latency bound at full load (top-level simulation, dec_clk 61.44 MHz) | worst user 382.4 us for 16 x 1 PRB, 410.8 us for 8 x 2 PRB and 358.9 us for the short user among full-slot users, against 500 us (margins 117.6, 89.2 and 141.1 us) | runs/top-cases.md, 90b12ad |
 | Top-level cases at the pins against the model | 18 of 19 case files pass on every soft bit and payload, outages of up to 64 slots and link drops at the pins, board and receive clocks 100 ppm off nominal; the 24,000-slot outage is a listed miss | runs/top-cases.md, 90b12ad |
-| Top-level reset and error cases | each domain reset alone in mid-traffic with an access in the first cycle after it, statuses against the model's domain resets, trace readout after a trace reset, a stale result after a core reset, ERROR[2] and ERROR[3], every register error reply; 20 pass, 1 listed miss | tests/top, 90b12ad |
+| Top-level reset and error cases | each domain reset alone in mid-traffic with an access in the first cycle after it, statuses against the model's domain resets, trace readout after a trace reset, a stale result after a core reset, ERROR[2] and ERROR[3], every register error reply; all 21 pass, the register-bus reset case since the parser holds later operations until the bridge is up | tests/top, 90b12ad and the commit carrying this README |
 | Trace and SDRAM at the top level | probe-point and slot-event captures read back over RGMII equal the link pins with trigger positions; 31,285 samples over about 132 refresh intervals with no drop, capture FIFO high-water mark 258 of 512; SDRAM model errors fail a run, seen with refresh disabled | runs/trace-top.md, 90b12ad |
 | Back-end load rule (R11) | admission caps a slot at 18 PRB-users; the 27-PRB-user mixed slot is served up to the cap, in the model and the RTL | runs/scheduler-ooc.md, tests/scheduler, 669f0fc |
 | Acceptance testbenches written from the specification | decoder 99.2 percent, first estimator 96.8 percent, second estimator 96.4 percent line coverage | tests/decoder_accept ee6600c, tests/estimator_accept cb02dd1 |
@@ -263,12 +263,6 @@ Scheduler, link and loss
   within 16 samples. A core reset retrains both links (137.5 us).
 - A table write in the first core clock after a core reset is ignored by the estimator, while the
   register file, which is not reset by the core reset, still counts it.
-- A register-bus reset alone answers RESET to every operation of a batch that the packet parser
-  reaches while the register bridge is down, where the interface specification has one operation
-  end with RESET and the later ones run once the bridge is up. It is a listed miss in
-  tests/top/test_top_resets.py. The parser's operation state should wait for the bridge at the
-  operation's last header byte instead of answering RESET, leaving RESET to an operation already in
-  flight.
 - The model decodes a record as soon as its final item is combined, so a decoder reset that meets
   a record still being decoded is not modelled, and the reset cases avoid it. The stale result of
   the core reset case needs the reset inside the 30 us between the last word of a record and its

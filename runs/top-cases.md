@@ -93,7 +93,7 @@ of 19:50 and in 4.8 minutes in the run of 22:30.
 | test_reset_pin_in_mid_traffic             | pass    |                                                   |
 | test_ethernet_reset_alone                 | pass    | forced, ERROR[2] from the second loss event       |
 | test_register_bus_reset_alone             | pass    | forced                                            |
-| test_register_bus_reset_operations        | xfail   | 12 operations end with RESET, one expected        |
+| test_register_bus_reset_operations        | xfail   | 12 operations end with RESET, one expected; passes since the parser fix |
 | test_malformed_result_record              | pass    | forced, ERROR[3]                                  |
 | other tests of test_top_errors.py         | pass    | 11 tests, link frame word errors of L and R       |
 
@@ -108,7 +108,9 @@ ends.
 
 The register-bus reset answered the operation in flight and all 11 after it with RESET, 12 of the
 22 operations of the batch, where the interface specification has the later ones wait for the
-bridge.
+bridge. The packet parser now waits for the bridge at an operation's last byte instead of answering
+RESET, and test_register_bus_reset_operations and test_register_bus_reset_alone passed on that RTL
+in a later run (tests/top/test_top_resets.py, 131.7 s).
 
 ## Latency
 
