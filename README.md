@@ -91,7 +91,7 @@ that holds it and the commit that added that record.
 | Timing-driven route of the whole device | no route meets every clock: run C, seed 1 (netlist of 8b36556, list decoder of run 24) routed with core_clk 41.90 MHz against 46.08 MHz and dec_clk 58.45 MHz against 61.44 MHz, every other clock met and no hold violation; run D (node decoder, without the Ethernet changes of 37be216) estimated core_clk at 39.72 and 41.63 MHz and dec_clk at 72.66 and 70.08 MHz after placement and was stopped while routing; no second seed routed in full | runs/top-pnr.md, e3e22c4 |
 | Error-rate target against the genie (R10) | the second estimator is 2.75, 3.10, 4.35 and 5.48 dB behind the genie at 1 percent BLER for 1, 2, 4 and 8 repetitions against 2 dB, after three attempts; the offset and slot-phase estimate at very low SNR is the cause | runs/ber-estimator.md, cb02dd1 |
 | No host setting of the soft-bit scale | the combiner RTL takes the receiver's own scale and the second estimator RTL makes it, but the subsystem keeps the first estimator and its host llr_shift, because with the second one the 16-PRB hopping cases take 502.1 and 562.3 us and it uses 12,586 LUTs against 6,000 | runs/combiner-ooc.md and runs/estimator-ooc.md, cb02dd1 |
-| Resource lines | decoder 17,184 LUTs against 9,500; combiner 8,356 against 8,000; scheduler and release 8,259 plus Ethernet and registers 5,194 against 4,500 shared; the whole design packs to 64,538 LUT cells against the plan's 52,400 | runs/decoder-ooc.md ee6600c, runs/combiner-ooc.md cb02dd1, runs/scheduler-ooc.md 669f0fc, runs/host-ooc.md 37be216, runs/top-pnr.md |
+| Resource lines | decoder 17,184 LUTs against 9,500; combiner 8,356 against 8,000; scheduler and release 8,259 plus Ethernet and registers 5,194 against 4,500 shared; the whole design packs to 65,424 LUT cells at the final commit against the plan's 52,400 | runs/decoder-ooc.md ee6600c, runs/combiner-ooc.md cb02dd1, runs/scheduler-ooc.md 669f0fc, runs/host-ooc.md 37be216, runs/top-pnr.md |
 | eth_clk margin | 150.3 MHz on seed 1 against 166.25 MHz out of context, 154.6 to 163.0 MHz on seeds 2 to 7, with the ICMP echo responder; 168.2 MHz before it (run 29); 125 MHz closes on every seed | runs/host-ooc.md run 32, 37be216 |
 | Back-end slot budget | combiner 13,663 core clocks for a full slot against 4,608; latency is met because the decoder sets the pace | runs/combiner-ooc.md, cb02dd1 |
 | Release items not yet run | coverage of the whole RTL (units only so far), smoke test on the synthesized netlist, four-state Icarus run of the top level, full-length Verilator rate runs, format 1 extension | |

@@ -135,7 +135,7 @@ beside their pins, and the Ethernet block (pink) and trace (brown) are at the to
 ## 8. Not run or not checked
 
 - No route of the final netlist completed. Run D lacks the Ethernet changes of 37be216, and both
-  of its seeds were stopped while routing. The final commit packs to 65,492 LUT cells, 954 more
+  of its seeds were stopped while routing. The final commit packs to 65,424 LUT cells, 886 more
   than run D, most of them in the Ethernet block.
 - Run C routed seed 1 only in full, and its seed 2 was stopped while routing, so no clock has a
   routed figure on a second seed.
