@@ -198,10 +198,12 @@ class Estimator:
         self.store = np.zeros((formats.STORE_UNITS, 2, formats.ANTENNAS, 12, 2), dtype=np.int64)
         self.slope = np.zeros(formats.USER_ENTRIES, dtype=np.int64)
         self.centre = np.zeros((formats.USER_ENTRIES, 2), dtype=np.int64)
+        self.received = np.zeros((formats.USER_ENTRIES, 2), dtype=np.int64)
 
     def release(self, context):
         self.slope[context] = 0
         self.centre[context] = 0
+        self.received[context] = 0
 
     # ------------------------------------------------------------------------
     # DMRS least squares
@@ -258,10 +260,22 @@ class Estimator:
 
     def process(self, item, grid):
         cfg = item.cfg
-        layout = Layout(cfg, item.slot, self.tables)
         context = item.context
         hop = item.hop
-        first_of_group = item.repetition < 2
+
+        # A lost slot leaves the store alone, and a lost first slot of a hop
+        # group clears that group's state so that the user starts it afresh
+        if not item.link_ok:
+            if item.repetition == 0:
+                self.slope[context] = 0
+            if item.repetition < 2:
+                self.centre[context, hop] = 0
+                self.received[context, hop] = 0
+            return EstimateOut(theta0=0, dtheta=0)
+
+        layout = Layout(cfg, item.slot, self.tables)
+        group_slot = 0 if item.repetition < 2 else int(self.received[context, hop])
+        first_of_group = group_slot == 0
         previous = 0 if item.repetition == 0 else int(self.slope[context])
         advance = layout.advance()
         zero_advance = np.zeros_like(advance)
@@ -272,12 +286,12 @@ class Estimator:
         if first_of_group:
             slope = previous
 
-            # Repetition 1 moves a measured slope only half way to its own measurement,
-            # so the slope is the mean of two in-slot measurements. A single noisy one
-            # would otherwise lock the linking loop, which cannot see an error of one
-            # alias. A slope of exactly zero counts as not measured (one DMRS symbol,
-            # or a released entry) and takes the full step.
-            halve = item.repetition == 1 and previous != 0
+            # A measured slope moves only half way to the new measurement, so the
+            # slope of repetition 1 is the mean of two in-slot measurements. A single
+            # noisy one would otherwise lock the linking loop, which cannot see an
+            # error of one alias. A slope of exactly zero counts as not measured (one
+            # DMRS symbol, or a released entry) and takes the full step.
+            halve = previous != 0
             if layout.count >= 2:
                 spread = layout.spread
                 terms = self._least_squares(item, grid, layout, align,
@@ -317,14 +331,15 @@ class Estimator:
             update = rotate(update, ((-advance) & (TURN - 1))[:, None])
 
         # Running mean of the hop group's slots, S + w (R - S) with w = 1 / n
-        weight = BLEND_WEIGHT[item.repetition >> 1]
-        old = self._stored(item, layout) if item.repetition >= 2 else np.zeros_like(update)
+        weight = BLEND_WEIGHT[group_slot]
+        old = self._stored(item, layout) if group_slot else np.zeros_like(update)
         new = saturate_word(old + round_shift(saturate_word(update - old) * weight, 15))
         for p, unit in enumerate(self._units(item, layout)):
             self.store[unit, hop] = new[12 * p:12 * (p + 1)].transpose(1, 0, 2)
 
         self.slope[context] = slope
         self.centre[context, hop] = centre
+        self.received[context, hop] = min(group_slot + 1, 3)
         return EstimateOut(theta0=theta0, dtheta=slope)
 
 
@@ -467,6 +482,7 @@ class UserState:
         self.fine = (0, 0)
         self.ramp = (0, 0)
         self.centroid = [0, 0]
+        self.received = [0, 0]
         self.scale = None
 
 
@@ -561,12 +577,19 @@ class EstimatorV2:
             warnings.warn("llr_shift is ignored by the v2 estimator, which scales the soft bits "
                           "itself; the field is kept only for the v1 RTL", DeprecationWarning,
                           stacklevel=2)
-        layout = Layout(cfg, item.slot, self.tables)
         if item.repetition == 0 or item.context not in self.users:
             self.users[item.context] = UserState()
         user = self.users[item.context]
         hop = item.hop
-        group_slot = item.repetition >> 1 if self.joint else 0
+
+        # A lost slot leaves the store and the user state alone. A lost
+        # repetition 0 has just cleared the state, so the next slot finds the
+        # user's scale and each hop group starts at its first received slot.
+        if not item.link_ok:
+            return EstimateOut(theta0=0, dtheta=0, scale_shift=0, llr_gain=0, gain_shift=0)
+
+        layout = Layout(cfg, item.slot, self.tables)
+        group_slot = user.received[hop] if self.joint else 0
         width = len(self.window(layout))
 
         terms = self.terms(item, grid, layout)
@@ -630,6 +653,8 @@ class EstimatorV2:
         new = saturate_word(old + round_shift(saturate_word(update - old) * weight, 15))
         for p, unit in enumerate(self._units(item, layout)):
             self.store[unit, hop] = new[12 * p:12 * (p + 1)].transpose(1, 0, 2)
+
+        user.received[hop] = min(group_slot + 1, 3)
 
         # Soft-bit gain of this slot
         scale = user.scale

@@ -105,10 +105,17 @@ at zero. It reads no grid word and writes no store word, so the lost slot never
 enters the user's estimate. A lost item of repetition 2 or later leaves the
 state of its entry unchanged. A lost repetition 0 writes a zero state instead,
 so the user's next item never goes on from an earlier user of the entry. The
-first algorithm writes a zero slope and a zero centroid phase for hop group A,
-and a lost repetition 1 writes a zero centroid phase for hop group B and keeps
-the slope. The second algorithm writes zero to all seven state rows (Work
-memory), which takes seven clocks.
+first algorithm writes a zero slope and a zero centroid phase and slot count
+for hop group A, and a lost repetition 1 writes a zero centroid phase and slot
+count for hop group B and keeps the slope. The second algorithm writes zero to
+all seven state rows (Work memory), which takes seven clocks.
+
+Both algorithms count the slots of each hop group that the user has received
+(group slot n). The first slot of a hop group that the user receives is
+therefore its first group slot, whatever its repetition, and it overwrites the
+user's store units of that group as the first slot of a hop group does. A user
+whose repetition 0 is lost starts hop group A afresh at repetition 2, and one
+whose repetition 1 is lost starts hop group B afresh at repetition 3.
 
 DMRS reference
 --------------
@@ -147,14 +154,15 @@ round_shift(slope x (D x l_d - L), log2 D), where D is the number of DMRS
 symbols and L the sum of their slot symbol indices. What it then measures
 depends on the slot.
 
-In the first slot of a hop group (repetitions 0 and 1) nothing is stored yet,
-so only the slope within the slot is measured. The rotated values are summed
+In the first slot of a hop group (group slot 0, Link loss) nothing is stored
+yet, so only the slope within the slot is measured. The rotated values are summed
 over blocks of N_SF subcarriers for format 4 (one subcarrier for format 3), and
 the sum Z over blocks and antennas of B_(d+1) x conj(B_d) is formed for the DMRS
 pairs (0, 1) and, with four DMRS symbols, (2, 3). The slope is then
 slope = previous + round_shift(angle(Z) x R, s), where R = round(32,768 x pairs / P)
-and P is the sum of the pair spacings in symbols. The shift s is 16 in
-repetition 1 when the previous slope is not zero, and 15 otherwise. The phase
+and P is the sum of the pair spacings in symbols. The shift s is 16 when the
+previous slope is not zero, which can happen from repetition 1 on, and 15
+otherwise. The phase
 reference of the hop group is symbol 0 of this slot, so ``theta0`` = 0, and the
 centroid phase round_shift(slope x L, log2 D) is kept for the next slot of the
 group.
@@ -172,13 +180,16 @@ The update pass rotates the DMRS by the reference and by theta0 + slope x l_d,
 sums over DMRS symbols and over each block of N_SF subcarriers, and for format 4
 puts back the window advance on each subcarrier of the block. The result R is
 blended into the store as S = sat(S + round_shift(sat(R - S) x w, 15)), where
-w = 32,768, 16,384, 10,923 and 8,192 in the first to fourth slot of the hop
-group. The first slot overwrites whatever the unit held, which clears the units
-of a new user in hop group A at repetition 0 and in hop group B at
-repetition 1.
+w = 32,768, 16,384, 10,923 and 8,192 in group slots 0 to 3. The first group
+slot overwrites whatever the unit held, which clears the units of a new user in
+hop group A at repetition 0 and in hop group B at repetition 1 when every slot
+is received.
 
-The state kept per entry is the slope and the centroid phase of each hop group
-(48 bits, 32 entries). An item with repetition 0 starts from a slope of zero.
+The state kept per entry is the slope, and the centroid phase and the count of
+received slots (2 bits, at most 3) of each hop group, 52 bits for each of 32
+entries. An item with repetition 0 starts from a slope of zero and takes group
+slot 0, and so does an item with repetition 1, so that neither reads the count
+of an earlier user of the entry.
 
 Fixed-point rules
 -----------------
@@ -202,8 +213,8 @@ Angle                                zero for a zero sum; both parts shifted rig
                                      until they fit 20 bits; half-plane fold; 16 CORDIC
                                      steps with round(atan(2^-i) x 65,536 / 2 pi)
 Slope, first slot of a hop group     previous + round_shift(angle x R, 15), or
-                                     round_shift(angle x R, 16) in repetition 1
-                                     when previous is not zero
+                                     round_shift(angle x R, 16) when previous is
+                                     not zero
 Slope, later slot                    previous + round_shift(e x 2,341, 16)
 Centroid and theta0 offsets          round_shift(slope x L, log2 D)
 Store blend                          sat(S + round_shift(sat(R - S) x w, 15))
@@ -299,10 +310,11 @@ and channel measurements, so ``llr_shift`` is not used.
 
 The sums of one item are formed in the order of the steps below. Each item is
 one slot r of a user, counted from the user's first slot, with hop group
-h = r mod 2 and group slot n = floor(r / 2), which is 0 to 3. Steps 1 to 5 need
-each DMRS resource element once, so one grid pass is enough. Steps 6 to 10 work
-on the D x M x w x 4 scaled bins and one read of the user's store words, and
-step 11 writes the store words back.
+h = r mod 2 and group slot n, the count of earlier slots of hop group h that
+the user has received (Link loss). n is 0 to 3, and floor(r / 2) when every
+slot is received. Steps 1 to 5 need each DMRS resource element once, so one
+grid pass is enough. Steps 6 to 10 work on the D x M x w x 4 scaled bins and
+one read of the user's store words, and step 11 writes the store words back.
 
 Notation
 ~~~~~~~~
@@ -669,7 +681,8 @@ Row   Content
 2     [35:22] real and [21:8] imaginary part of C, bits 49 to 36
 3     [34:16] F, real part, [15:0] c_A
 4     [34:16] F, imaginary part, [15:0] c_B
-5     [27:23] t, [22:7] K, [6:0] q
+5     [31:30] n of hop group B, [29:28] n of hop group A, [27:23] t,
+      [22:7] K, [6:0] q
 6     [32:16] f_L, [15:0] rho
 ===== ========================================================================
 

@@ -46,6 +46,7 @@ module est_core
   output logic              context_wr_hop,
   output logic [15:0]       context_wr_slope,
   output logic [15:0]       context_wr_centre,
+  output logic [1:0]        context_wr_count,
 
   // Output to the combiner
   output logic              est_valid,
@@ -117,12 +118,12 @@ module est_core
   assign multiplier   = first_group ? current.slope_factor : 16'(LINK_RECIPROCAL);
   assign multiplicand = first_group ? measured : residual;
 
-  // Shift 16 serves the link residual and also repetition 1, which takes half its
-  // measured step when repetition 0 left a nonzero slope. One noisy in-slot
-  // measurement would otherwise start the linking loop on a slope alias.
+  // Shift 16 serves the link residual and also a first group slot that takes
+  // half its measured step because an earlier slot left a nonzero slope. One
+  // noisy in-slot measurement would otherwise start the linking loop on a
+  // slope alias.
   logic half_step;
-  assign half_step = !first_group
-                   || (current.item.repetition == 3'd1 && current.previous != 16'sd0);
+  assign half_step = !first_group || (current.previous != 16'sd0);
 
   logic mode_z, mode_y;
   assign mode_z = !pass2 && first_group;
@@ -138,7 +139,7 @@ module est_core
                     : mode_z ? 3'(current.spread_log2) : 3'(current.count_log2);
 
   logic [1:0] blend_index;
-  assign blend_index = 2'(current.item.repetition >> 1);
+  assign blend_index = current.group_slot;
 
   // ==========================================================================
   // Sequencer
@@ -206,7 +207,7 @@ module est_core
     op_deferred = 1'b0;
     if (tail_try) begin
       op_kind     = mode_y ? OP_MACY : OP_BLEND;
-      op_store    = mode_y || (current.item.repetition >= 3'd2);
+      op_store    = mode_y || !first_group;
       op_acc      = {deferred_parity, 1'b1};
       op_deferred = 1'b1;
     end else begin
@@ -228,7 +229,7 @@ module est_core
             op_k     = k_base + 8'(tail_member);
             op_sc    = sc_base + 4'(tail_member);
             op_kind  = (tail_phase == 3'd0) ? OP_ROT : (tail_phase == 3'd4) ? OP_BLEND : OP_NOP;
-            op_store = (tail_phase == 3'd4) && (current.item.repetition >= 3'd2);
+            op_store = (tail_phase == 3'd4) && !first_group;
             op_last  = (tail_phase == 3'd4) && (3'(tail_member) + 3'd1 == spread);
           end
         end
@@ -869,6 +870,7 @@ module est_core
       context_wr_hop    <= 1'b0;
       context_wr_slope  <= '0;
       context_wr_centre <= '0;
+      context_wr_count  <= '0;
       out_pending   <= 1'b0;
       out_hold      <= '0;
       est_item      <= '0;
@@ -885,15 +887,16 @@ module est_core
         K_IDLE: if (layout_valid) begin
           current         <= layout;
           pass2       <= 1'b0;
-          first_group <= (layout.item.repetition < 3'd2);
+          first_group <= (layout.group_slot == 2'd0);
           slope       <= layout.previous;
           counter     <= '0;
-          state       <= (layout.item.repetition < 3'd2 && layout.count == 3'd1) ? K_CENTRE : K_PASS;
+          state       <= (layout.group_slot == 2'd0 && layout.count == 3'd1) ? K_CENTRE : K_PASS;
 
           // An item from a slot with lost samples goes out with zero phases and
           // leaves the store alone. A lost repetition 0 or 1 still writes a
-          // zero centre for its hop group, and repetition 0 a zero slope, so
-          // the user's later items never read an earlier user's state.
+          // zero centre and slot count for its hop group, and repetition 0 a
+          // zero slope, so the user's later items never read an earlier
+          // user's state and each hop group starts at its first received slot.
           if (!layout.item.link_ok) begin
             slope  <= (layout.item.repetition == 3'd0) ? 16'sd0 : layout.previous;
             centre <= '0;
@@ -969,6 +972,8 @@ module est_core
           context_wr_hop    <= current.item.hop;
           context_wr_slope  <= slope;
           context_wr_centre <= centre;
+          context_wr_count  <= !current.item.link_ok ? 2'd0
+                             : (current.group_slot == 2'd3) ? 2'd3 : current.group_slot + 2'd1;
           state             <= K_OUTPUT;
         end
 

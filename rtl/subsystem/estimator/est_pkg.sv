@@ -66,6 +66,7 @@ package est_pkg;
     logic [31:0]            zc_step;
     logic signed [15:0]     previous;
     logic [15:0]            centre;
+    logic [1:0]             group_slot;
     logic [3:0][15:0]       align;
   } layout_t;
 

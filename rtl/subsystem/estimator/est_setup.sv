@@ -25,7 +25,7 @@ module est_setup
   // Context state read
   output logic        context_rd_en,
   output logic [4:0]  context_rd_addr,
-  input  logic [47:0] context_rd_data,
+  input  logic [51:0] context_rd_data,
 
   // Layout to the pass sequencer
   output logic        layout_valid,
@@ -222,6 +222,10 @@ module est_setup
             layout.prbs     <= prbs;
             layout.previous <= (layout.item.repetition == 3'd0) ? 16'sd0 : $signed(context_rd_data[15:0]);
             layout.centre   <= layout.item.hop ? context_rd_data[47:32] : context_rd_data[31:16];
+
+            // Repetitions 0 and 1 never read the slot count of an earlier user
+            layout.group_slot <= (layout.item.repetition < 3'd2) ? 2'd0
+                               : layout.item.hop ? context_rd_data[51:50] : context_rd_data[49:48];
             mask            <= mask_rd_data;
             prime           <= prime_rd_data;
             m0              <= !cfg.format4 ? 4'd0
