@@ -714,13 +714,40 @@ Throughput, gives the figures below. They come from the case of
 at 2 and the grid grant always given. Withholding the grant on 20 % of clocks,
 as the test does, adds less than 2 %.
 
-The figures depend on the hop ids, the group hopping and the slot numbers, and
-they are not a bound for other users of this size. In that case every user is
-format 3 with 14 symbols from symbol 0, additional DMRS, QPSK, eight
-repetitions and a 20-bit payload. User n (0 to 15) takes map column n and
-store unit n, and has hop_id 40 + n, group_hopping 1 and a frequency offset of
-50n - 400 Hz. Repetitions 0 to 3 fall in slots 300 to 303, and the grid holds
-a flat channel for each hop group and antenna at 30 dB SNR (seed 5).
+The figures depend on the hop ids, the group hopping, the slot numbers and the
+received level, and they are not a bound for other users of this size. In that
+case every user is format 3 with 14 symbols from symbol 0, additional DMRS,
+QPSK, eight repetitions and a 20-bit payload. User n (0 to 15) takes map column
+n and store unit n, and has hop_id 40 + n, group_hopping 1 and a frequency
+offset of 50n - 400 Hz. Repetitions 0 to 3 fall in slots 300 to 303.
+
+The channel of each user is flat on each hop group and antenna, with a phase of
+its own drawn at random and the amplitude in grid units given below for hop
+group A (repetitions 0 and 2) and hop group B (repetitions 1 and 3) on antennas
+0 to 3. Noise of sigma 67.08 on each of I and Q is added to every grid word.
+
+==== ===== ===== ===== ===== ===== ===== ===== =====
+User A 0   A 1   A 2   A 3   B 0   B 1   B 2   B 3
+==== ===== ===== ===== ===== ===== ===== ===== =====
+0    2,327 4,463 783   2,764 3,153 3,402 1,249 4,034
+1    887   3,031 3,732 1,170 2,573 1,230 2,739 1,251
+2    2,484 1,652 4,786 1,020 3,290 2,876 486   4,830
+3    3,113 1,322 5,547 2,852 2,380 2,935 1,466 1,789
+4    2,873 2,019 1,942 2,755 2,857 2,829 2,077 922
+5    2,060 2,588 901   3,616 2,913 2,972 4,650 810
+6    777   4,072 1,415 3,494 3,983 1,327 2,026 2,086
+7    3,979 2,888 1,451 2,205 2,249 3,143 690   1,282
+8    1,738 298   2,148 2,049 1,977 1,947 1,692 5,080
+9    892   3,285 5,334 2,863 2,309 2,977 807   4,309
+10   3,593 4,726 2,352 2,853 3,108 2,859 5,286 1,773
+11   2,130 5,875 2,094 1,311 146   4,063 5,075 1,388
+12   2,177 4,592 1,341 3,982 2,522 3,560 2,630 3,508
+13   1,497 1,868 3,754 3,654 6,157 814   3,619 2,817
+14   674   3,403 4,685 1,168 2,381 5,177 2,530 2,648
+15   247   3,403 3,511 1,376 788   2,839 1,662 1,507
+==== ===== ===== ===== ===== ===== ===== ===== =====
+
+The case takes the clocks listed below.
 
 ========================================= ================ ==================
 Case                                      Clocks an item   Full slot
