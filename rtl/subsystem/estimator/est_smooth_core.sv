@@ -575,6 +575,7 @@ module est_smooth_core
   // Item constants
   logic [1:0]  bin_count;
   logic [1:0]  group_slot;
+  logic [1:0][1:0] received;
   logic        format4;
   logic        first_item;
   logic        hop;
@@ -582,7 +583,7 @@ module est_smooth_core
 
   assign format4    = cfg.format4;
   assign bin_count       = format4 ? 2'd3 : 2'd1;
-  assign group_slot = current.item.repetition[2:1];
+  assign group_slot = received[hop];
   assign first_item = current.item.repetition == 3'd0;
 
   assign hop        = current.item.hop;
@@ -884,6 +885,13 @@ module est_smooth_core
     end
   end
 
+  // Slots received of each hop group, this item's own counted
+  logic [1:0][1:0] received_next;
+  always_comb begin
+    received_next      = received;
+    received_next[hop] = (group_slot == 2'd3) ? 2'd3 : group_slot + 2'd1;
+  end
+
   logic [35:0] state_row;
   always_comb begin
     logic signed [WIDE-1:0] total_re, total_im;
@@ -895,7 +903,7 @@ module est_smooth_core
       3'd2:    state_row = {total_re[WIDE-1:36], total_im[WIDE-1:36], 8'd0};
       3'd3:    state_row = {1'b0, fine_re, centre[0]};
       3'd4:    state_row = {1'b0, fine_im, centre[1]};
-      3'd5:    state_row = {8'd0, scale_shift, scale_gain, scale_gain_shift};
+      3'd5:    state_row = {4'd0, received_next, scale_shift, scale_gain, scale_gain_shift};
       default: state_row = {3'd0, scale_last_weight, scale_rho};
     endcase
   end
@@ -1170,6 +1178,7 @@ module est_smooth_core
           kept_fine_im   <= '0;
           centre[0]      <= '0;
           centre[1]      <= '0;
+          received       <= '0;
           slope          <= '0;
           theta0         <= '0;
           update_pass    <= 1'b0;
@@ -1209,6 +1218,7 @@ module est_smooth_core
               centre[1]    <= work_rd_data[15:0];
             end
             3'd6: begin
+              received        <= work_rd_data[31:28];
               user_shift      <= work_rd_data[27:23];
               user_gain       <= work_rd_data[22:7];
               user_gain_shift <= work_rd_data[6:0];
