@@ -2,6 +2,7 @@
 # estimator_bench.py : stimulus, model run and RTL bench for the estimator
 # ============================================================================
 
+import dataclasses
 import fcntl
 import hashlib
 import os
@@ -116,12 +117,11 @@ def build_scenario(specs, slot_count, first_slot, seed, snr_db=30.0, tables=None
 def run_model(scenario, tables, start=0, smooth=False):
     """Model outputs of the items from index start on, with a fresh estimator.
 
-    An item with link_ok low is not given to the model. The RTL hands it on
-    with zero phases and leaves the store and the entry's state alone. The
-    second algorithm adds the shift, gain and gain shift of the soft-bit scale.
+    Every item goes to the model, lost ones too, because a lost first slot of a
+    hop group clears part of the entry's state. The second algorithm adds the
+    shift, gain and gain shift of the soft-bit scale.
     """
     estimator = EstimatorV2(tables) if smooth else Estimator(tables)
-    zero = (0, 0, 0) if smooth else ()
     outputs = []
     index = 0
     for grid, items in zip(scenario.grids, scenario.items):
@@ -129,13 +129,140 @@ def run_model(scenario, tables, start=0, smooth=False):
             index += 1
             if index <= start:
                 continue
-            if not item.link_ok:
-                outputs.append((item.context, 0, 0, item.slot, *zero))
-                continue
             out = estimator.process(item, grid)
             scale = (out.scale_shift, out.llr_gain, out.gain_shift) if smooth else ()
             outputs.append((item.context, out.theta0, out.dtheta, item.slot, *scale))
     return estimator, outputs
+
+
+# ============================================================================
+# Entry reused after a lost repetition
+# ============================================================================
+
+REUSED_ENTRY = 13
+EARLIER_UNIT = 20
+
+
+def reused_entry_case(tables, lost=0, later_unit=21, noise_sigma=200.0, later_amplitude=900.0,
+                      later_phases=(0.0, 0.0, 0.0, 0.0), later_hop_id=0, first_slot=360,
+                      seed=29):
+    """User X, 2 repetitions, then user Y on the same entry with repetition lost not received.
+
+    Each slot holds the grid of one user: a flat channel of one amplitude with
+    a phase per antenna (in turns, Y only), a frequency offset and noise of
+    noise_sigma on each of I and Q. users holds the user of each slot.
+    """
+    def config(reps_log2, first, hop_id):
+        return formats.UserConfig(n_symb=14, add_dmrs=1, n_prb=1, start_prb=5,
+                                  second_hop_prb=9, reps_log2=reps_log2, first_slot=first,
+                                  payload_bits=20, hop_id=hop_id)
+
+    earlier = config(1, first_slot, 0)
+    later = config(2, first_slot + 4, later_hop_id)
+    rng = np.random.default_rng(seed)
+    snr_db = 20 * np.log10(GRID_SCALE / (np.sqrt(2) * noise_sigma))
+    flat = np.ones(4)
+    turned = np.exp(2j * np.pi * np.asarray(later_phases))
+    phases = [(earlier, EARLIER_UNIT, 6000.0 * flat, 300.0, repetition) for repetition in range(2)]
+    phases += [(later, later_unit, later_amplitude * turned, -250.0, repetition)
+               for repetition in range(4)]
+
+    users, slots, grids, items = [], [], [], []
+    for cfg, unit, antennas, frequency, repetition in phases:
+        slot = cfg.first_slot + repetition
+        user = User(cfg=cfg, context=REUSED_ENTRY, column=cfg.hop_prb(repetition), units=[unit],
+                    frequency=frequency, channel=np.tile(antennas / GRID_SCALE, (2, 1)))
+        users.append(user)
+        slots.append(slot)
+        grids.append(slot_grid([user], tables, slot, repetition, rng, snr_db))
+        item = work_item(user, slot, repetition)
+        lost_here = cfg is later and repetition == lost
+        items.append([dataclasses.replace(item, link_ok=not lost_here)])
+    return Scenario(users, slots, grids, items)
+
+
+def true_channel(user, repetition, symbols):
+    """Channel of a one-PRB user (antenna, symbol, subcarrier) as slot_grid places it."""
+    k = np.arange(12)
+    window = np.exp(-2j * np.pi * 36 * k / 1024)
+    drift = np.exp(2j * np.pi * user.frequency * (repetition * 14 + np.asarray(symbols))
+                   / SYMBOL_RATE)
+    antennas = GRID_SCALE * user.channel[repetition & 1]
+    return antennas[:, None, None] * drift[None, :, None] * window[None, None, :]
+
+
+def estimated_channel(row, store, unit, hop, symbols):
+    """store x exp(j 2 pi (theta0 + dtheta l) / 65,536) of a one-PRB user from a log row."""
+    theta0, dtheta = row[2], row[3]
+    words = np.array([[complex(*store[(unit, hop, antenna, carrier)]) for carrier in range(12)]
+                      for antenna in range(4)])
+    turn = np.exp(2j * np.pi * (theta0 + dtheta * np.asarray(symbols)) / 65536)
+    return words[:, None, :] * turn[None, :, None]
+
+
+def prefix_logs(case, tables, name, binary):
+    """RTL log of the first n slots of the case for every n, so that the store
+    dump of log n - 1 holds the words right after item n - 1."""
+    logs = []
+    for count in range(1, len(case.items) + 1):
+        prefix = Scenario(case.users[:count], case.slots[:count], case.grids[:count],
+                          case.items[:count])
+        case_dir = BUILD / "cases" / f"{name}_{count}"
+        width = write_case(case_dir, prefix, tables)
+        log = run_bench(binary, case_dir)
+        if log["bits"] != width or log["errors"]:
+            raise RuntimeError(f"{name}_{count}: item width {log['bits']} against {width}, "
+                               f"errors {log['errors']}")
+        logs.append(log)
+    return logs
+
+
+def reused_entry_problems(case, tables, logs, noise_sigma, smooth=False):
+    """Mismatches against the model, and estimates off their own user's channel, as two lists.
+
+    Log n - 1 is checked against the model given the first n items, lost ones
+    included, on every estimate and every word of the units in use. Each item
+    with link_ok high is then checked against the channel of its own user,
+    independently of the model.
+    """
+    units = sorted({user.units[0] for user in case.users})
+    model_problems, channel_problems = [], []
+
+    # Bit for bit
+    for count, log in enumerate(logs, start=1):
+        prefix = Scenario(case.users[:count], case.slots[:count], case.grids[:count],
+                          case.items[:count])
+        estimator, outputs = run_model(prefix, tables, smooth=smooth)
+        model_problems += [f"model, after item {count - 1}: {text}"
+                           for text in compare(log, outputs, estimator, units)]
+
+    # Own channel at every PUCCH symbol, subcarrier and antenna. A store word
+    # averages at least four DMRS elements, so 6 sigma / 2 bounds its noise at
+    # every point; 1 % of the amplitude covers the 1/2,048 turn steps of the
+    # cosine table and the rounding of dtheta over 13 symbols.
+    for index, (items, user, log) in enumerate(zip(case.items, case.users, logs)):
+        item = items[0]
+        if not item.link_ok:
+            continue
+        amplitude = GRID_SCALE * np.max(np.abs(user.channel))
+        tolerance = 6 * noise_sigma / 2 + 0.01 * amplitude
+        if len(log["outputs"]) != index + 1:
+            channel_problems.append(f"channel, item {index}: {len(log['outputs'])} estimates")
+            continue
+        row = log["outputs"][-1]
+        symbols = np.arange(user.cfg.start_symbol, user.cfg.start_symbol + user.cfg.n_symb)
+        estimate = estimated_channel(row, log["store"], user.units[0], item.hop, symbols)
+        truth = true_channel(user, item.repetition, symbols)
+        errors = np.abs(estimate - truth)
+        if errors.max() > tolerance:
+            point = np.unravel_index(np.argmax(errors), errors.shape)
+            antenna, symbol, carrier = point
+            channel_problems.append(
+                f"channel, item {index} (repetition {item.repetition}, hop {item.hop}): "
+                f"{estimate[point]:.0f} against {truth[point]:.0f}, error {errors.max():.0f} "
+                f"over {tolerance:.0f} at symbol {symbols[symbol]}, subcarrier {carrier}, "
+                f"antenna {antenna}; theta0 {row[2]}, dtheta {row[3]}")
+    return model_problems, channel_problems
 
 
 # ============================================================================

@@ -420,3 +420,31 @@ def test_link_lost_items(tables):
     assert log["errors"] == []
     assert log["done"] == len(outputs)
     assert bench.compare(log, outputs, estimator, range(48)) == []
+
+
+# ============================================================================
+# Entry reused after a lost first slot of a hop group
+# ============================================================================
+
+LOST_SLOT_NOISE = 10.0
+LATER_PHASES    = (0.1, 0.35, 0.6, 0.85)
+
+
+@pytest.mark.parametrize("later_unit", [bench.EARLIER_UNIT, 21], ids=["shared_unit", "fresh_unit"])
+@pytest.mark.parametrize("lost", [0, 1])
+def test_lost_first_slot_of_hop_group(lost, later_unit, tables):
+    """Y's first received slot of the hop group of the lost repetition starts it afresh.
+
+    With repetition 0 lost, repetition 2 must overwrite hop group A, and with
+    repetition 1 lost, repetition 3 hop group B, whatever X left in the unit.
+    Every item, X's too, is checked after its own store update.
+    """
+    case = bench.reused_entry_case(tables, lost=lost, later_unit=later_unit,
+                                   noise_sigma=LOST_SLOT_NOISE, later_amplitude=3000.0,
+                                   later_phases=LATER_PHASES, later_hop_id=77)
+    binary = bench.build_bench(require_tool("verilator"))
+    logs = bench.prefix_logs(case, tables, f"lost{lost}_unit{later_unit}", binary)
+    model_problems, channel_problems = bench.reused_entry_problems(case, tables, logs,
+                                                                   LOST_SLOT_NOISE)
+    assert not model_problems and not channel_problems, \
+        "\n".join(channel_problems + model_problems[:20])

@@ -8,11 +8,11 @@ import numpy as np
 import pytest
 
 from conftest import require_tool
-from model import formats
 
 import estimator_bench as bench
 from test_estimator import (ALIAS_USER, FORMAT3_USERS, FORMAT4_USERS, FULL_LOAD_USERS,
-                            MIXED_USERS, SLOPE_ERROR_HZ, WIDE_USERS, slot_spans)
+                            LATER_PHASES, LOST_SLOT_NOISE, MIXED_USERS, SLOPE_ERROR_HZ,
+                            WIDE_USERS, slot_spans)
 
 SLOT_CLOCKS     = 23040
 BACK_END_CLOCKS = 4608
@@ -146,52 +146,16 @@ def test_smooth_full_slot_clocks(limit, tables):
 
 
 # ============================================================================
-# Entry reused after a lost repetition 0
+# Entry reused after a lost first slot of a hop group
 # ============================================================================
-
-REUSED_ENTRY = 13
-NOISE_SIGMA  = 200.0
-
-
-def reused_entry_case(tables, first_slot=360, seed=29):
-    """User X, 2 repetitions, then user Y on the same entry with repetition 0 lost.
-
-    Each phase is one slot with the grid of one user: amplitude on every
-    antenna, frequency offset and noise of sigma 200 on each of I and Q.
-    """
-    def config(reps_log2, first):
-        return formats.UserConfig(n_symb=14, add_dmrs=1, n_prb=1, start_prb=5,
-                                  second_hop_prb=9, reps_log2=reps_log2, first_slot=first,
-                                  payload_bits=20)
-
-    earlier = config(1, first_slot)
-    later = config(2, first_slot + 4)
-    rng = np.random.default_rng(seed)
-    snr_db = 20 * np.log10(bench.GRID_SCALE / (np.sqrt(2) * NOISE_SIGMA))
-    phases = [(earlier, 20, 6000.0, 300.0, repetition) for repetition in range(2)]
-    phases += [(later, 21, 900.0, -250.0, repetition) for repetition in range(4)]
-
-    slots, grids, items = [], [], []
-    for cfg, unit, amplitude, frequency, repetition in phases:
-        slot = cfg.first_slot + repetition
-        column = cfg.hop_prb(repetition)
-        user = bench.User(cfg=cfg, context=REUSED_ENTRY, column=column, units=[unit],
-                          frequency=frequency,
-                          channel=np.full((2, 4), amplitude / bench.GRID_SCALE))
-        slots.append(slot)
-        grids.append(bench.slot_grid([user], tables, slot, repetition, rng, snr_db))
-        item = bench.work_item(user, slot, repetition)
-        items.append([dataclasses.replace(item, link_ok=not (cfg is later and repetition == 0))])
-    return bench.Scenario([], slots, grids, items)
-
 
 def test_smooth_lost_first_repetition_on_reused_entry(tables):
     """Y's repetition 1 starts from a zero state and finds its scale from its own sums."""
-    case = reused_entry_case(tables)
+    case = bench.reused_entry_case(tables)
 
     # Expected values from the model run on X alone and on Y alone
-    earlier = bench.Scenario([], case.slots[:2], case.grids[:2], case.items[:2])
-    later = bench.Scenario([], case.slots[2:], case.grids[2:], case.items[2:])
+    earlier = bench.Scenario(case.users[:2], case.slots[:2], case.grids[:2], case.items[:2])
+    later = bench.Scenario(case.users[2:], case.slots[2:], case.grids[2:], case.items[2:])
     earlier_model, earlier_outputs = bench.run_model(earlier, tables, smooth=True)
     later_model, later_outputs = bench.run_model(later, tables, smooth=True)
     assert [row[4::2] for row in earlier_outputs] == [(14, 10)] * 2
@@ -219,3 +183,23 @@ def test_smooth_lost_first_repetition_on_reused_entry(tables):
     problems += bench.compare({"outputs": log["outputs"][2:], "store": log["store"]},
                               later_outputs, later_model, [21])
     assert problems == [], "\n".join(problems[:20])
+
+
+@pytest.mark.parametrize("later_unit", [bench.EARLIER_UNIT, 21], ids=["shared_unit", "fresh_unit"])
+@pytest.mark.parametrize("lost", [0, 1])
+def test_smooth_lost_first_slot_of_hop_group(lost, later_unit, tables):
+    """Y's first received slot of the hop group of the lost repetition starts it afresh.
+
+    With repetition 0 lost, repetition 2 must overwrite hop group A, and with
+    repetition 1 lost, repetition 3 hop group B, whatever X left in the unit.
+    Every item, X's too, is checked after its own store update.
+    """
+    case = bench.reused_entry_case(tables, lost=lost, later_unit=later_unit,
+                                   noise_sigma=LOST_SLOT_NOISE, later_amplitude=3000.0,
+                                   later_phases=LATER_PHASES, later_hop_id=77)
+    binary = bench.build_bench(require_tool("verilator"), 2, smooth=True)
+    logs = bench.prefix_logs(case, tables, f"smooth_lost{lost}_unit{later_unit}", binary)
+    model_problems, channel_problems = bench.reused_entry_problems(case, tables, logs,
+                                                                   LOST_SLOT_NOISE, smooth=True)
+    assert not model_problems and not channel_problems, \
+        "\n".join(channel_problems + model_problems[:20])

@@ -15,7 +15,6 @@ import numpy as np
 
 from model import channel as channel_model
 from model import fft, formats, tx
-from model.formats import EstimateOut
 from model.estimator import Estimator, EstimatorV2
 from model.nr import sequences
 
@@ -200,10 +199,9 @@ def run_model(case, tables, group_tables=None, algorithm="v1", release=False):
 
     A reset starts group 1 with a new model, because the reset clears the store
     and every entry's state. group_tables gives the tables in force in a group
-    where they differ. An item with link_ok at 0 is not given to the model: it
-    leaves with zero phases and scale, and the store and its entry's state stay
-    as they were. release frees the entry after a user's final item, as the
-    model's receiver does.
+    where they differ. Every item goes to the model, lost ones too, because a
+    lost first slot of a hop group clears part of the entry's state. release
+    frees the entry after a user's final item, as the model's receiver does.
     """
     model = ALGORITHMS[algorithm]["model"]
     group_tables = group_tables or {}
@@ -215,10 +213,7 @@ def run_model(case, tables, group_tables=None, algorithm="v1", release=False):
             estimator = model(group_tables.get(phase.group, tables))
             group = phase.group
         for item in phase.items:
-            if item.link_ok:
-                out = estimator.process(item, phase.grid)
-            else:
-                out = EstimateOut(theta0=0, dtheta=0, scale_shift=0, llr_gain=0, gain_shift=0)
+            out = estimator.process(item, phase.grid)
             if release and item.final:
                 estimator.release(item.context)
             case.expected.append(out)

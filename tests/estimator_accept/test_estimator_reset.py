@@ -231,8 +231,8 @@ def test_link_loss(losses, algorithm, tables, binaries):
     """A lost item leaves with zero phases and scale, reads no grid word and keeps the store.
 
     Its store words are read back after its estimate and must equal the words
-    before it, and every later item of its user must match a model that never
-    saw the lost item, so the entry's state is unchanged as well.
+    before it, and every later item of its user must match the model, which
+    keeps the entry's state or clears it by the rules of a lost item.
     """
     case = loss_case(f"loss_{losses}_{algorithm}", tables, LOSSES[losses])
     bench.run_model(case, tables, algorithm=algorithm)
