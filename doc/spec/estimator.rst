@@ -606,17 +606,17 @@ finish its last item within 1,700 clocks of the last estimate.
 Resources and timing
 --------------------
 
-The out-of-context figures of ``make estimator-ooc`` at 61 MHz (run 16 of the
-run record "Out-of-context runs of the estimator") are given below, against the
-unit's line.
+The out-of-context figures of ``make estimator-ooc`` at 61 MHz (run 17 of the
+run record "Out-of-context runs of the estimator", seed 1) are given below,
+against the unit's line.
 
 ============ ============ ========
 Resource     Used         Line
 ============ ============ ========
-LUT4         5,840        6,000
+LUT4         5,901        6,000
 EBR          11           12
 MULT18       17           16
-Fmax         81.7 MHz     61 MHz
+Fmax         76.2 MHz     61 MHz
 ============ ============ ========
 
 The multiplier line is exceeded by one. The multipliers are the 16 of the
@@ -766,17 +766,17 @@ at 4, as in the subsystem (the wide case of ``tests/estimator``).
 Resources and timing of the second algorithm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The out-of-context figures of ``make estimator-smooth-ooc`` at 61 MHz (run S9
-of the run record "Out-of-context runs of the estimator") are given below,
-against the unit's line.
+The out-of-context figures of ``make estimator-smooth-ooc`` at 61 MHz (run S11
+of the run record "Out-of-context runs of the estimator", seed 1) are given
+below, against the unit's line.
 
 ============ ============ ========
 Resource     Used         Line
 ============ ============ ========
-LUT4         12,586       6,000
+LUT4         12,596       6,000
 EBR          12           12
 MULT18       10           16
-Fmax         67.3 MHz     61 MHz
+Fmax         69.4 MHz     61 MHz
 ============ ============ ========
 
 The LUT line is exceeded about twice, by about 2,800 LUTs in ``est_scale`` and

@@ -313,3 +313,30 @@ pass the changed logic. Seed 3 of the netlist before missed 61 MHz, and every se
 so the spread is taken as placement noise. The resource line of 6,000 LUTs is still missed. The
 first estimator's change (zero slope and centroid phase on a lost repetition 0 or 1) was not run
 out of context; the whole-device route of de20ca1 holds it.
+
+## Lost first slot of a hop group (runs 17 and S11)
+
+Both estimators now count the received slots of each hop group, so that the first slot of a
+group that a user receives overwrites the store even when an earlier repetition was lost. The
+first estimator keeps the 2-bit count beside each hop group's centroid phase (two 32 x 18 RAMs
+instead of 32 x 16), and the second in bits 31 to 28 of work memory row 5. `make estimator-ooc`
+and `make estimator-smooth-ooc` were run with the build folder and `ESTIMATOR_OOC_SEED` set on the
+command line, on seeds 1 to 3. For the first estimator the netlist before the change (15dcaa7)
+was run as well, because run 16 predates the link-loss writes of the previous change. The
+figures are given below.
+
+| Run | Netlist | LUT4   | DFF   | EBR | MULT18X18D | Fmax seed 1 / 2 / 3 (MHz) |
+|-----|---------|--------|-------|-----|------------|---------------------------|
+| 16  | run 16  | 5,840  | 5,921 | 11  | 17         | 81.7 / - / -              |
+| -   | 15dcaa7 | 5,861  | 5,921 | 11  | 17         | 77.3 / 77.8 / 80.8        |
+| 17  | 56862d7 | 5,901  | 5,931 | 11  | 17         | 76.2 / 76.1 / 74.2        |
+| S10 | 3c9f368 | 12,569 | -     | 12  | 10         | 64.9 / 66.5 / 64.9        |
+| S11 | ab2772e | 12,596 | 8,074 | 12  | 10         | 69.4 / 69.6 / 71.5        |
+
+The first estimator's worst paths on run 17 run from the store arbitration to a store bank's read
+address (seeds 2 and 3) and from the octant table into the cosine rounding (seed 1), and none
+passes the changed logic. Both estimators meet 61 MHz on every seed. The first no longer has a
+third of margin (81.3 MHz), which run 16 had. The netlist before the change already reached only
+77.3 to 80.8 MHz, and run 17 reaches 74.2 to 76.2 MHz. The second estimator's worst path on
+S11 runs inside `est_scale`, from the held group slot through the weight product. Hold timing was
+not checked, and `make estimator-hier` and `make estimator-smooth-hier` were not run.
