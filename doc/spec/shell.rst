@@ -306,54 +306,54 @@ different clocks must belong to a row. A row without a path, an unlisted pair an
 unreadable input also fail the check.
 
 The crossings, their bounds and the worst routed figure of each are listed below for seed 1 of
-run F of the place-and-route record (netlist of de20ca1), with the largest figure of its seeds 2
+run G of the place-and-route record (netlist of 56862d7), with the largest figure of its seeds 2
 to 4. The check passed on all four seeds.
 
 ============================================================  =============  ==========  ===========  =============
 Crossing                                                      Kind           Bound (ns)  Seed 1 (ns)  Seeds 2 to 4
 ============================================================  =============  ==========  ===========  =============
-link_clk L to core_clk, FIFO write pointer                    Gray pointer         8.13         1.60           1.81
-core_clk to link_clk L, FIFO read pointer                     Gray pointer         8.13         2.45           1.85
-link_clk L to core_clk, clock monitor and link reset          toggle, reset       21.70         1.72           2.72
-core_clk to link_clk L, crossing and link resets              reset                8.13         7.13           6.34
-link_clk R to core_clk, FIFO write pointer                    Gray pointer         8.13         1.12           1.50
-core_clk to link_clk R, FIFO read pointer                     Gray pointer         8.13         1.81           1.88
-link_clk R to core_clk, clock monitor and link reset          toggle, reset       21.70         1.91           2.38
-core_clk to link_clk R, crossing and link resets              reset                8.13         4.26           4.75
-core_clk to dec_clk, handoff commit pointer                   held bus            16.27         1.36           1.78
-dec_clk to core_clk, handoff read pointer                     held bus            16.27         1.29           1.80
-core_clk to dec_clk, handoff toggles                          toggle              16.27         1.30           1.81
-dec_clk to core_clk, handoff toggles                          toggle              21.70         1.13           1.54
-dec_clk to core_clk, result FIFO write pointer                Gray pointer        16.27         1.29           1.85
-core_clk to dec_clk, result FIFO read pointer                 Gray pointer        16.27         1.36           1.83
-core_clk to dec_clk, crossing and decoder resets              reset, level        16.27         3.40           4.11
-dec_clk to core_clk, crossing resets and decoder reset level  reset, level        21.70         2.17           2.63
-eth_clk to core_clk, register request                         held bus            21.70        14.75          14.62
-core_clk to eth_clk, register response                        held bus             8.00         1.57           1.94
-eth_clk to core_clk, trace request                            held bus            21.70         7.37           7.96
-core_clk to eth_clk, trace answer                             held bus             8.00         1.36           1.61
-eth_clk to core_clk, request toggles                          toggle              21.70         1.30           1.77
-core_clk to eth_clk, answer toggles                           toggle               8.00         1.30           1.55
-rgmii_rx_clk to eth_clk, receive buffer write pointer         Gray pointer         8.00         1.53           1.59
-eth_clk to rgmii_rx_clk, receive buffer read pointer          Gray pointer         8.00         1.37           1.85
-core_clk to eth_clk, report buffer write pointer              Gray pointer         8.00         1.36           1.53
-eth_clk to core_clk, report buffer read pointer               Gray pointer         8.00         1.52           1.57
-rgmii_rx_clk to core_clk, receive counters                    Gray counter         8.00         1.17           1.41
-eth_clk to core_clk, echo drop counter                        Gray counter         8.00         1.54           2.83
-eth_clk to rgmii_rx_clk, receive reset                        reset                8.00         3.39           5.04
-rgmii_rx_clk to eth_clk, receive buffer reset                 reset                8.00         2.65           2.18
-core_clk to eth_clk, crossing resets                          reset                8.00         1.97           3.08
-eth_clk to core_clk, crossing resets                          reset               21.70         2.49           3.73
-core_clk to sdram_clk, capture FIFO write pointer             Gray pointer        10.00         1.57           1.85
-sdram_clk to core_clk, capture FIFO read pointer              Gray pointer        10.00         1.11           1.55
-sdram_clk to core_clk, readout FIFO write pointer             Gray pointer        10.00         1.13           1.30
-core_clk to sdram_clk, readout FIFO read pointer              Gray pointer        10.00         1.40           1.41
-core_clk to sdram_clk, stop count                             held bus            15.00         6.41           8.54
-core_clk to sdram_clk, readout request                        held bus            15.00         1.86           2.35
-core_clk to sdram_clk, stop and readout toggles               toggle              10.00         1.06           1.99
-sdram_clk to core_clk, done toggles and ready level           toggle, level       21.70         1.38           1.62
-core_clk to sdram_clk, crossing and SDRAM resets              reset, level        10.00         2.85           4.37
-sdram_clk to core_clk, crossing reset                         reset, level        21.70         1.97           3.03
+link_clk L to core_clk, FIFO write pointer                    Gray pointer         8.13         1.43           1.66
+core_clk to link_clk L, FIFO read pointer                     Gray pointer         8.13         2.72           2.14
+link_clk L to core_clk, clock monitor and link reset          toggle, reset       21.70         2.00           2.45
+core_clk to link_clk L, crossing and link resets              reset                8.13         6.80           7.85
+link_clk R to core_clk, FIFO write pointer                    Gray pointer         8.13         1.17           1.57
+core_clk to link_clk R, FIFO read pointer                     Gray pointer         8.13         1.80           2.00
+link_clk R to core_clk, clock monitor and link reset          toggle, reset       21.70         1.96           2.59
+core_clk to link_clk R, crossing and link resets              reset                8.13         3.79           4.12
+core_clk to dec_clk, handoff commit pointer                   held bus            16.27         1.62           1.94
+dec_clk to core_clk, handoff read pointer                     held bus            16.27         1.36           1.62
+core_clk to dec_clk, handoff toggles                          toggle              16.27         1.35           1.79
+dec_clk to core_clk, handoff toggles                          toggle              21.70         1.29           1.32
+dec_clk to core_clk, result FIFO write pointer                Gray pointer        16.27         1.33           1.54
+core_clk to dec_clk, result FIFO read pointer                 Gray pointer        16.27         1.31           1.59
+core_clk to dec_clk, crossing and decoder resets              reset, level        16.27         4.07           4.02
+dec_clk to core_clk, crossing resets and decoder reset level  reset, level        21.70         2.65           2.72
+eth_clk to core_clk, register request                         held bus            21.70        13.04          14.40
+core_clk to eth_clk, register response                        held bus             8.00         1.62           1.77
+eth_clk to core_clk, trace request                            held bus            21.70         6.80           7.76
+core_clk to eth_clk, trace answer                             held bus             8.00         1.45           1.58
+eth_clk to core_clk, request toggles                          toggle              21.70         1.71           1.36
+core_clk to eth_clk, answer toggles                           toggle               8.00         1.55           1.63
+rgmii_rx_clk to eth_clk, receive buffer write pointer         Gray pointer         8.00         1.40           1.56
+eth_clk to rgmii_rx_clk, receive buffer read pointer          Gray pointer         8.00         1.54           1.60
+core_clk to eth_clk, report buffer write pointer              Gray pointer         8.00         1.52           1.39
+eth_clk to core_clk, report buffer read pointer               Gray pointer         8.00         1.30           1.41
+rgmii_rx_clk to core_clk, receive counters                    Gray counter         8.00         1.39           1.57
+eth_clk to core_clk, echo drop counter                        Gray counter         8.00         1.38           1.81
+eth_clk to rgmii_rx_clk, receive reset                        reset                8.00         4.30           4.05
+rgmii_rx_clk to eth_clk, receive buffer reset                 reset                8.00         2.73           3.14
+core_clk to eth_clk, crossing resets                          reset                8.00         2.11           2.27
+eth_clk to core_clk, crossing resets                          reset               21.70         2.89           3.84
+core_clk to sdram_clk, capture FIFO write pointer             Gray pointer        10.00         1.58           2.43
+sdram_clk to core_clk, capture FIFO read pointer              Gray pointer        10.00         1.30           1.67
+sdram_clk to core_clk, readout FIFO write pointer             Gray pointer        10.00         1.36           1.50
+core_clk to sdram_clk, readout FIFO read pointer              Gray pointer        10.00         1.35           1.41
+core_clk to sdram_clk, stop count                             held bus            15.00         6.97           7.75
+core_clk to sdram_clk, readout request                        held bus            15.00         1.85           2.04
+core_clk to sdram_clk, stop and readout toggles               toggle              10.00         1.12           1.91
+sdram_clk to core_clk, done toggles and ready level           toggle, level       21.70         1.48           1.40
+core_clk to sdram_clk, crossing and SDRAM resets              reset, level        10.00         3.38           4.47
+sdram_clk to core_clk, crossing reset                         reset, level        21.70         1.97           1.92
 ============================================================  =============  ==========  ===========  =============
 
 Wrappers

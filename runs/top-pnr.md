@@ -4,11 +4,11 @@ The whole design is packed, placed with the static placer and routed by router1 
 run per seed (`make top-pnr-seed-N`, yosys 0.69, nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, speed
 7, `constraints/pins.lpf` and `constraints/timing.lpf`, no allow-fail or allow-unconstrained
 option). Every run below was timing driven at each clock's own target. No run met every clock.
-Run F routed the netlist of de20ca1 on seeds 1 to 4: core_clk reached 40.03, 41.64, 39.92 and
-35.97 MHz against 46.08 MHz, on the path from the link bridge's deskew compare into a bridge
-FIFO's read enable, and every other clock met its target on every seed, dec_clk at 78.58 to
-83.90 MHz. No run reported a hold violation, and every clock crossing met its bound on every seed
-of run F (Section 6).
+Run G routed the netlist of 56862d7 on seeds 1 to 4: core_clk reached 40.70, 42.40, 42.90 and
+40.27 MHz against 46.08 MHz, on the path from the link bridge's deskew compare into a bridge
+FIFO's read enable, and every other clock met its target on every seed, dec_clk at 79.26 to
+87.60 MHz and eth_clk at 128.45 to 135.57 MHz. No run reported a hold violation, and every clock
+crossing met its bound on every seed of runs F and G (Section 8).
 
 ## 1. Flow and constraints
 
@@ -62,25 +62,29 @@ jobs on the machine.
 | D | working tree of 22:00, RTL of ee6600c and cb02dd1 with the Ethernet block and SRAM wrappers of 8b36556 | link-side cells | 1, 2 | stopped while routing, with 147,646 (seed 1) and 91,553 (seed 2) arcs left after 3,779 and 3,649 s of routing at the last reading |
 | E | 8b36556 | none | 1 | placement only, for comparison with C |
 | F | de20ca1 (streamed handoff records, RGMII receive delays, Ethernet and estimator fixes) | link-side cells | 1, 2, 3, 4 | all four routed, router1 6,926, 2,616, 5,145 and 7,601 s, with four runs and two other nextpnr runs side by side |
+| G | 56862d7 (first estimator counts the received slots of each hop group) | link-side cells | 1, 2, 3, 4 | all four routed, router1 1,623, 4,113, 6,448 and 8,572 s, four runs side by side |
 
-Run F is the netlist of the commit that carries this record's latest section, apart from
-documents and tests. Its nextpnr command also wrote `--detailed-timing-report` and an SDF file
-for the crossing check. Run D was the nearest to the final netlist before it. Its subsystem is the one of the final commit (node
+Run G is the netlist of the commit that carries this record's latest section, apart from
+documents, tests and the second estimator, which the device does not contain. Its only RTL change
+against run F is in the first estimator, whose hop groups now start at the first slot that a user
+receives (two 32 x 18 state RAMs for 32 x 16, a 2-bit group slot in setup and the core). The
+nextpnr commands of runs F and G also wrote `--detailed-timing-report` and an SDF file for the
+crossing check. Run D was the nearest to the final netlist before it. Its subsystem is the one of the final commit (node
 decoder, first estimator with the reset and link rules, combiner with the scale inputs, scheduler
 with the PRB-user cap), and it lacks the Ethernet output registers and ICMP responder of 37be216.
 
 ## 4. Utilization
 
-The packed designs of runs C and D are listed against the device and the resource plan.
+The packed designs of runs C, D, F and G are listed against the device and the resource plan.
 
-| Resource     | Run C  | Run D  | Run F  | Device | Share (F) | Plan   |
-|--------------|--------|--------|--------|--------|-----------|--------|
-| TRELLIS_COMB | 61,878 | 64,538 | 65,456 | 83,640 | 78.3%     | 52,400 |
-| TRELLIS_FF   | 40,229 | 42,188 | 42,800 | 83,640 | 51.2%     |        |
-| DP16KD       | 112    | 112    | 112    | 208    | 53.8%     | 146    |
-| MULT18X18D   | 101    | 99     | 99     | 156    | 63.5%     | 100    |
-| TRELLIS_IO   | 91     | 91     | 91     | 365    | 24.9%     |        |
-| DCCA         | 10     | 10     | 10     | 56     | 17.9%     |        |
+| Resource     | Run C  | Run D  | Run F  | Run G  | Device | Share (G) | Plan   |
+|--------------|--------|--------|--------|--------|--------|-----------|--------|
+| TRELLIS_COMB | 61,878 | 64,538 | 65,456 | 65,469 | 83,640 | 78.3%     | 52,400 |
+| TRELLIS_FF   | 40,229 | 42,188 | 42,800 | 42,808 | 83,640 | 51.2%     |        |
+| DP16KD       | 112    | 112    | 112    | 112    | 208    | 53.8%     | 146    |
+| MULT18X18D   | 101    | 99     | 99     | 99     | 156    | 63.5%     | 100    |
+| TRELLIS_IO   | 91     | 91     | 91     | 91     | 365    | 24.9%     |        |
+| DCCA         | 10     | 10     | 10     | 10     | 56     | 17.9%     |        |
 
 ## 5. Clocks
 
@@ -133,6 +137,30 @@ constraint lines before placement, and `scripts/check_clock_constraints.py` and
 dec_clk now meets with 17.1 to 22.5 MHz to spare. eth_clk meets by 0.3 to 1.3 MHz only, on the
 receive buffer head into the parser as out of context.
 
+The routed figures of run G are given below in the same form. The four logs passed
+`scripts/check_clock_constraints.py` and `scripts/check_globals.py` apart from the core_clk
+target.
+
+| Clock (target, MHz)       | G1 est. | G1 routed | G2 routed | G3 routed | G4 routed |
+|---------------------------|---------|-----------|-----------|-----------|-----------|
+| core_clk (46.08)          | 35.46   | 40.70     | 42.40     | 42.90     | 40.27     |
+| dec_clk (61.44)           | 74.98   | 81.54     | 79.26     | 81.10     | 87.60     |
+| link_clk L (122.88)       | 138.01  | 144.97    | 152.44    | 147.91    | 141.42    |
+| link_clk R (122.88)       | 145.12  | 145.43    | 146.67    | 149.77    | 160.44    |
+| eth_clk (125)             | 122.19  | 129.52    | 135.57    | 131.70    | 128.45    |
+| rgmii_rx_clk (125)        | 167.14  | 145.14    | 143.62    | 134.97    | 143.06    |
+| sdram_clk (100)           | 120.32  | 126.10    | 124.21    | 121.85    | 118.30    |
+
+    ERROR: Max frequency for clock                   'core_clk': 40.70 MHz (FAIL at 46.08 MHz)
+    Info: Max frequency for clock                    'dec_clk': 81.54 MHz (PASS at 61.44 MHz)
+    Info: Max frequency for clock                    'eth_clk': 129.52 MHz (PASS at 125.00 MHz)
+    check_clock_constraints: FAIL: core_clk: 40.7 MHz against 46.08 MHz
+    check_globals: 10 nets on primary networks, all promoted nets routed
+
+eth_clk meets by 3.5 to 10.6 MHz on run G, against 0.3 to 1.3 MHz on run F, although no eth_clk
+logic changed, so the margin of both runs is placement spread. Its worst paths still run through
+the receive buffer and the parser.
+
 ## 6. Worst paths
 
 The worst routed path of each missed clock in run C, seed 1, is shown below.
@@ -146,7 +174,9 @@ The worst routed path of each missed clock in run C, seed 1, is shown below.
 
 Run F has the same core_clk path on every seed, 24.98 ns on seed 1 (6.54 ns logic, 18.44 ns
 routing) from a group's synchronized write pointer through the deskew compare to the CE of the
-group L FIFO's head or stage register, and 27.80 ns on seed 4.
+group L FIFO's head or stage register, and 27.80 ns on seed 4. Run G has it too, 24.57 ns on
+seed 1 (6.54 ns logic, 18.03 ns routing), 23.59, 23.31 and 24.83 ns on seeds 2 to 4, and no
+estimator path is the worst of any clock.
 
 The core_clk path is one core_clk cycle from the other group's synchronized FIFO level, through
 the deskew and loss checks of the bridge, to the pop and the block RAM read enable of the group L
@@ -157,20 +187,21 @@ which the node decoder replaces.
 
 ## 7. Placement
 
-`runs/top-placement.png` shows run F, seed 1, drawn by `tests/top/placement_picture.py`. The FFTs
-(red) fill the left third of the die, the combiner (blue) and the estimator (green) the top, the
-grid (yellow) a column between the FFTs and the rest, the decoder (purple) the centre and the
-bottom, and the scheduler and other subsystem logic (grey) the lower right. The link receivers
-(cyan) sit in their regions at the left and right edges beside their pins, and the Ethernet block
-(pink) and trace (brown) are at the top right. Runs C and F place the blocks differently, although
-both start from the same floorplan script.
+`runs/top-placement.png` shows run G, seed 1, drawn by `tests/top/placement_picture.py`. The FFTs
+(red) fill the left third of the die, the combiner (blue) the top centre with a second patch at
+the bottom, the grid (yellow) a band below it, the estimator (green) the lower left, the decoder
+(purple) the centre and the bottom, and the scheduler and other subsystem logic (grey) the right.
+The link receivers (cyan) sit in their regions at the left and right edges beside their pins, and
+the Ethernet block (pink) and trace (brown) are at the top right. Runs C, F and G place the blocks
+differently, although all start from the same floorplan script.
 
 ## 8. Clock crossings
 
 `scripts/check_crossings.py` reads the SDF and the report of a routed seed and checks the worst
 path of every crossing listed in `constraints/crossings.tsv` against its bound. On run F it was
 run by hand after the routes, because the per-seed recipe that ran them called it before the
-script was committed. It reported on each of the four seeds
+script was committed. On run G the per-seed recipe ran it. It reported on each of the four seeds
+of both runs
 
     check_crossings: 42 crossings, 0 unlisted register pairs, 0 failure(s)
 
@@ -180,13 +211,21 @@ core_clk (14.75 ns against 21.70 ns), the stop count from core_clk to sdram_clk 
 Gray pointer reaches its synchronizer within 2.45 ns. The specification's Clock Crossings table
 lists every crossing with its bound and figure.
 
+On run G the largest figures against their bounds are the crossing resets from core_clk to
+link_clk L (6.80 ns on seed 1 and 7.85 ns on seed 3 against 8.13 ns), the register request from
+eth_clk to core_clk (13.04 ns on seed 1 against 21.70 ns) and the stop count from core_clk to
+sdram_clk (6.97 ns against 15.00 ns). Every Gray pointer reaches its synchronizer within 2.72 ns.
+The reset crossing into link_clk L keeps only 0.28 ns on seed 3. Its routing (5.77 ns on seed 1)
+runs from the subsystem to the link region at the die edge.
+
 ## 9. Not run or not checked
 
 - No route meets core_clk. The fix of Section 6 was not made.
 - router2 and any region for the datapath cluster were not
   run. The congestion map of the earlier routes still places most of the overuse in the FFT, grid,
   estimator and combiner.
-- The routed netlists were not simulated, and no bitstream was packed from these runs.
+- The routed netlists were not simulated, and no bitstream was packed from these runs. The whole
+  top-level test set ran on the RTL of run G (54 passed, 1 expected failure), not on a netlist.
 - Skew on the primary networks and the asynchronous crossings are outside the hold check (Section
   2).
 
