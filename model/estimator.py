@@ -30,6 +30,9 @@ QUARTER          = 1 << (PHASE_TABLE_BITS - 2)
 ADVANCE_STEP     = formats.FFT_WINDOW_ADVANCE * TURN // formats.FFT_SIZE
 LINK_SYMBOLS     = 2 * formats.SYMBOLS_PER_SLOT
 LINK_RECIPROCAL  = 2341
+# round(65,536 / (28 k)) for a later slot k group slots after the group's last
+# received slot; k = 1 unless a slot of the group was lost
+GAP_RECIPROCAL   = {1: 2341, 2: 1170, 3: 780}
 CORDIC_LIMIT     = 1 << 19
 CORDIC_STEPS     = 16
 BLEND_WEIGHT     = (32768, 16384, 10923, 8192)
@@ -199,11 +202,13 @@ class Estimator:
         self.slope = np.zeros(formats.USER_ENTRIES, dtype=np.int64)
         self.centre = np.zeros((formats.USER_ENTRIES, 2), dtype=np.int64)
         self.received = np.zeros((formats.USER_ENTRIES, 2), dtype=np.int64)
+        self.last = np.zeros((formats.USER_ENTRIES, 2), dtype=np.int64)
 
     def release(self, context):
         self.slope[context] = 0
         self.centre[context] = 0
         self.received[context] = 0
+        self.last[context] = 0
 
     # ------------------------------------------------------------------------
     # DMRS least squares
@@ -271,6 +276,7 @@ class Estimator:
             if item.repetition < 2:
                 self.centre[context, hop] = 0
                 self.received[context, hop] = 0
+                self.last[context, hop] = 0
             return EstimateOut(theta0=0, dtheta=0)
 
         layout = Layout(cfg, item.slot, self.tables)
@@ -313,9 +319,14 @@ class Estimator:
             combined = self._blocks(terms, 1, per_symbol=False)
             y = correlate(combined, self._stored(item, layout))
             measured = angle(*y)
-            predicted = wrap_phase(int(self.centre[context, hop]) + scale_small(previous, LINK_SYMBOLS))
+
+            # The group's last received slot is gap group slots (28 x gap
+            # symbols) back, more than one when a slot of the group was lost
+            gap = item.repetition // 2 - int(self.last[context, hop])
+            predicted = wrap_phase(int(self.centre[context, hop])
+                                   + scale_small(previous, LINK_SYMBOLS * gap))
             residual = wrap_signed(measured - predicted)
-            slope = wrap_signed(previous + round_shift(residual * LINK_RECIPROCAL, 16))
+            slope = wrap_signed(previous + round_shift(residual * GAP_RECIPROCAL[gap], 16))
             centre = wrap_phase(measured)
             theta0 = wrap_phase(measured - round_shift(scale_small(slope, layout.symbol_sum),
                                                        layout.count_log2))
@@ -340,6 +351,7 @@ class Estimator:
         self.slope[context] = slope
         self.centre[context, hop] = centre
         self.received[context, hop] = min(group_slot + 1, 3)
+        self.last[context, hop] = item.repetition // 2
         return EstimateOut(theta0=theta0, dtheta=slope)
 
 
@@ -349,6 +361,8 @@ class Estimator:
 
 TWELFTH        = 2731
 FINE_SYMBOLS   = 28
+# round(65,536 / k) for a fine step over k group slots, k = 2 and 3
+STEP_RECIPROCAL = {2: 32768, 3: 21845}
 SYMBOL_RATE_HZ = 28000.0
 FINE_RANGE_HZ  = SYMBOL_RATE_HZ / FINE_SYMBOLS / 2
 ROUND_TURN     = TURN // 2
@@ -483,6 +497,7 @@ class UserState:
         self.ramp = (0, 0)
         self.centroid = [0, 0]
         self.received = [0, 0]
+        self.last = [0, 0]
         self.scale = None
 
 
@@ -638,6 +653,15 @@ class EstimatorV2:
             current = self.expand(slot_bins, layout, ramp)
             measured = angle(*correlate(current, self._stored(item, layout)))
             step = wrap_phase(measured - user.centroid[hop])
+
+            # After a lost slot of the group the step spans 28 x gap symbols. It
+            # is taken back to one 28-symbol step about the current slope.
+            gap = item.repetition // 2 - user.last[hop]
+            if gap > 1:
+                predicted = FINE_SYMBOLS * gap * slope
+                residual = wrap_signed(step - predicted)
+                step = wrap_phase(FINE_SYMBOLS * slope
+                                  + round_shift(residual * STEP_RECIPROCAL[gap], 16))
             cos, sin = phasor(step)
             user.fine = (user.fine[0] + int(cos), user.fine[1] + int(sin))
             slope = resolve_slope(coarse, user.fine)
@@ -655,6 +679,7 @@ class EstimatorV2:
             self.store[unit, hop] = new[12 * p:12 * (p + 1)].transpose(1, 0, 2)
 
         user.received[hop] = min(group_slot + 1, 3)
+        user.last[hop] = item.repetition // 2
 
         # Soft-bit gain of this slot
         scale = user.scale

@@ -105,9 +105,9 @@ at zero. It reads no grid word and writes no store word, so the lost slot never
 enters the user's estimate. A lost item of repetition 2 or later leaves the
 state of its entry unchanged. A lost repetition 0 writes a zero state instead,
 so the user's next item never goes on from an earlier user of the entry. The
-first algorithm writes a zero slope and a zero centroid phase and slot count
-for hop group A, and a lost repetition 1 writes a zero centroid phase and slot
-count for hop group B and keeps the slope. The second algorithm writes zero to
+first algorithm writes a zero slope and a zero centroid phase, slot count and
+last group slot for hop group A, and a lost repetition 1 writes the same zeros
+for hop group B and keeps the slope. The second algorithm writes zero to
 all seven state rows (Work memory), which takes seven clocks.
 
 Both algorithms count the slots of each hop group that the user has received
@@ -116,6 +116,13 @@ therefore its first group slot, whatever its repetition, and it overwrites the
 user's store units of that group as the first slot of a hop group does. A user
 whose repetition 0 is lost starts hop group A afresh at repetition 2, and one
 whose repetition 1 is lost starts hop group B afresh at repetition 3.
+
+Both algorithms also keep, for each hop group, floor(r' / 2) of the group's last
+received slot r'. A later slot r of the group is k = floor(r / 2) - floor(r' / 2)
+group slots, or 28 k symbols, after that slot. k is 1 when every slot is
+received and at most 3 with eight repetitions. The phase step from the group's
+last received slot is taken over these 28 k symbols (Estimation passes, step 10
+of the second algorithm).
 
 DMRS reference
 --------------
@@ -170,10 +177,11 @@ group.
 In a later slot of the hop group the rotated values are summed over the DMRS
 symbols, and the sum Y over subcarriers and antennas of U x conj(S) with the
 stored estimate S gives the measured centroid phase a = angle(Y). The phase of
-this slot is predicted from the group's previous slot, two slots or 28 symbols
-earlier, as c + 28 x previous, where c is the stored centroid phase. The
-residual e = a - prediction corrects the slope as
-slope = previous + round_shift(e x 2,341, 16), so ``dtheta`` = slope and
+this slot is predicted from the group's last received slot, k group slots or
+28 k symbols earlier (Link loss), as c + 28 k x previous, where c is the stored
+centroid phase. The residual e = a - prediction corrects the slope as
+slope = previous + round_shift(e x G_k, 16) with G_k = round(65,536 / (28 k)),
+that is 2,341, 1,170 and 780 for k = 1, 2 and 3, so ``dtheta`` = slope and
 ``theta0`` = a - round_shift(slope x L, log2 D). The centroid phase c becomes a.
 
 The update pass rotates the DMRS by the reference and by theta0 + slope x l_d,
@@ -185,9 +193,9 @@ slot overwrites whatever the unit held, which clears the units of a new user in
 hop group A at repetition 0 and in hop group B at repetition 1 when every slot
 is received.
 
-The state kept per entry is the slope, and the centroid phase and the count of
-received slots (2 bits, at most 3) of each hop group, 52 bits for each of 32
-entries. An item with repetition 0 starts from a slope of zero and takes group
+The state kept per entry is the slope, and the centroid phase, the count of
+received slots (2 bits, at most 3) and floor(r' / 2) of the last received slot
+(2 bits) of each hop group, 56 bits for each of 32 entries. An item with repetition 0 starts from a slope of zero and takes group
 slot 0, and so does an item with repetition 1, so that neither reads the count
 of an earlier user of the entry.
 
@@ -215,7 +223,7 @@ Angle                                zero for a zero sum; both parts shifted rig
 Slope, first slot of a hop group     previous + round_shift(angle x R, 15), or
                                      round_shift(angle x R, 16) when previous is
                                      not zero
-Slope, later slot                    previous + round_shift(e x 2,341, 16)
+Slope, later slot                    previous + round_shift(e x G_k, 16)
 Centroid and theta0 offsets          round_shift(slope x L, log2 D)
 Store blend                          sat(S + round_shift(sat(R - S) x w, 15))
 ==================================== =====================================================
@@ -260,6 +268,11 @@ later slots then follow the residual over 28 symbols, which is itself taken in
 two or four DMRS symbols an aliased slope also leaves the symbols of a slot
 misaligned, and the later slots can settle on another alias. Such an estimate
 is not usable, and the range table is the supported range.
+
+A slot k group slots after its group's last received slot (Link loss) takes
+its residual over 28 k symbols, so it corrects a slope error below 500 / k Hz
+only. With one DMRS symbol, a user whose first linked slot is such a slot is
+limited to 500 / k Hz.
 
 Slope start
 -----------
@@ -312,7 +325,8 @@ The sums of one item are formed in the order of the steps below. Each item is
 one slot r of a user, counted from the user's first slot, with hop group
 h = r mod 2 and group slot n, the count of earlier slots of hop group h that
 the user has received (Link loss). n is 0 to 3, and floor(r / 2) when every
-slot is received. Steps 1 to 5 need each DMRS resource element once, so one
+slot is received. A slot with n > 0 is k group slots after the last received
+slot of its group (Link loss), and k is 1 when every slot is received. Steps 1 to 5 need each DMRS resource element once, so one
 grid pass is enough. Steps 6 to 10 work on the D x M x w x 4 scaled bins and
 one read of the user's store words, and step 11 writes the store words back.
 
@@ -368,9 +382,13 @@ Step Quantity                 Definition
 9    slot phase, n = 0        theta0 = 0 and centroid phase c_h = round_shift(s x L, log2 D)
 10   slot phase, n > 0        U = sat(round_shift(sum over d of rotsat(H_d, -o_d), log2 D)),
                               V = spread(U), Y = sum over k and a of V x conj(S_h), 46 bits,
-                              m = angle(Y). The step e = m - c_h adds cos e and sin e of the
-                              octant table to F (19 bits each), step 7 is repeated with the new F,
-                              and then c_h = m and theta0 = m - round_shift(s x L, log2 D)
+                              m = angle(Y). The step is e = m - c_h for k = 1, and for k > 1
+                              e = 28 s + round_shift(wrap(m - c_h - 28 k s) x J_k, 16) with
+                              J_2 = 32,768 and J_3 = 21,845, the step over 28 k symbols taken
+                              back to 28 symbols about the slope s of step 7. e adds cos e and
+                              sin e of the octant table to F (19 bits each), step 7 is repeated
+                              with the new F, and then c_h = m and
+                              theta0 = m - round_shift(s x L, log2 D)
 11   update                   X = sat(round_shift(sum over d of rotsat(H_d, -(theta0 + s l_d)),
                               log2 D)), then S_h = sat(S_h + round_shift(sat(spread(X) - S_h) x
                               w_n, 15)) with w_n = 32,768, 16,384, 10,923 and 8,192 for n = 0 to 3
@@ -406,8 +424,9 @@ summed over every slot of both hop groups, so the coarse slope improves with
 every slot, and it is unambiguous over the range of Frequency offset range of
 the second algorithm.
 
-The fine measurement is the phase step e between consecutive slots of one hop
-group, 28 symbols apart. Each slot's centroid phase m is measured against the
+The fine measurement is the phase step e between consecutive received slots of
+one hop group, 28 symbols apart, or 28 k symbols after a lost slot, in which
+case the step is reduced to 28 symbols by step 10. Each slot's centroid phase m is measured against the
 store, which holds the group's earlier slots turned onto the phase of its first
 slot, so e is the true step plus noise whatever slope was used earlier. F holds
 the sum of the unit phasors of every step of both groups. Its angle is the mean
@@ -520,7 +539,8 @@ Frequency offset range of the second algorithm
 
 The coarse slope is unambiguous while the offset is below
 F_max = 14,000 x pairs / P Hz. With one DMRS symbol there is no coarse slope, and
-the fine step alone limits the offset to F_max = 500 Hz. The stated range keeps
+the fine step alone limits the offset to F_max = 500 Hz, or to 500 / k Hz for
+a user whose first fine step spans k group slots (step 10). The stated range keeps
 half of F_max as noise margin with two or four DMRS symbols and a quarter with
 one. At -12 dB and 8 repetitions, three quarters of F_max let noise carry the
 coarse sum of the first slots over the edge often enough to double the error
@@ -681,8 +701,9 @@ Row   Content
 2     [35:22] real and [21:8] imaginary part of C, bits 49 to 36
 3     [34:16] F, real part, [15:0] c_A
 4     [34:16] F, imaginary part, [15:0] c_B
-5     [31:30] n of hop group B, [29:28] n of hop group A, [27:23] t,
-      [22:7] K, [6:0] q
+5     [35:34] floor(r' / 2) of hop group B, [33:32] that of hop group A
+      (Link loss), [31:30] n of hop group B, [29:28] n of hop group A,
+      [27:23] t, [22:7] K, [6:0] q
 6     [32:16] f_L, [15:0] rho
 ===== ========================================================================
 

@@ -47,6 +47,7 @@ module est_core
   output logic [15:0]       context_wr_slope,
   output logic [15:0]       context_wr_centre,
   output logic [1:0]        context_wr_count,
+  output logic [1:0]        context_wr_last,
 
   // Output to the combiner
   output logic              est_valid,
@@ -109,13 +110,13 @@ module est_core
   assign cfg = current.item.cfg;
 
   // Slope update: the measured angle times the pair factor in the first slot
-  // of a hop group, else the residual over 28 symbols times 2341
+  // of a hop group, else the residual over 28 k symbols times round(65,536 / (28 k))
   logic signed [15:0] measured;
   logic signed [15:0] residual;
   logic signed [31:0] slope_product;
   logic [15:0]        multiplier;
   logic signed [15:0] multiplicand;
-  assign multiplier   = first_group ? current.slope_factor : 16'(LINK_RECIPROCAL);
+  assign multiplier   = first_group ? current.slope_factor : 16'(current.link_reciprocal);
   assign multiplicand = first_group ? measured : residual;
 
   // Shift 16 serves the link residual and also a first group slot that takes
@@ -794,7 +795,7 @@ module est_core
 
   // Phase products on a multiplier of their own, because the lanes may still
   // hold the previous item's last ops. It forms the slope update in K_SLOPE,
-  // the previous slope over 28 symbols for the prediction in K_ANGLE, and
+  // the previous slope over 28 k symbols for the prediction in K_ANGLE, and
   // otherwise the slope times a DMRS position or their sum.
   logic signed [15:0] phase_step;
   logic        [16:0] phase_factor;
@@ -806,7 +807,7 @@ module est_core
     if (state == K_CENTRE)
       phase_factor = 17'(current.symbol_sum);
     if (state == K_ANGLE)
-      phase_factor = 17'(LINK_SYMBOLS);
+      phase_factor = 17'(current.link_symbols);
     if (state == K_SLOPE) begin
       phase_step   = multiplicand;
       phase_factor = half_step ? 17'(multiplier) : {multiplier, 1'b0};
@@ -871,6 +872,7 @@ module est_core
       context_wr_slope  <= '0;
       context_wr_centre <= '0;
       context_wr_count  <= '0;
+      context_wr_last   <= '0;
       out_pending   <= 1'b0;
       out_hold      <= '0;
       est_item      <= '0;
@@ -974,6 +976,7 @@ module est_core
           context_wr_centre <= centre;
           context_wr_count  <= !current.item.link_ok ? 2'd0
                              : (current.group_slot == 2'd3) ? 2'd3 : current.group_slot + 2'd1;
+          context_wr_last   <= current.item.link_ok ? current.item.repetition[2:1] : 2'd0;
           state             <= K_OUTPUT;
         end
 

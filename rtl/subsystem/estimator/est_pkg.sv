@@ -21,8 +21,12 @@ package est_pkg;
   localparam int LANES    = 4;
   localparam int EXEC     = 4;
   localparam int STORE_LATENCY = 2;
-  localparam int LINK_RECIPROCAL = 2341;
-  localparam int LINK_SYMBOLS    = 28;
+  // Later slot of a hop group, k group slots after its last received slot:
+  // 28 k symbols and round(65,536 / (28 k)) for k = 1, 2 and 3
+  localparam int LINK_RECIPROCAL   = 2341;
+  localparam int LINK_RECIPROCAL_2 = 1170;
+  localparam int LINK_RECIPROCAL_3 = 780;
+  localparam int LINK_SYMBOLS      = 28;
 
   typedef logic signed [WORD_W-1:0] word_t;
 
@@ -67,6 +71,8 @@ package est_pkg;
     logic signed [15:0]     previous;
     logic [15:0]            centre;
     logic [1:0]             group_slot;
+    logic [6:0]             link_symbols;
+    logic [11:0]            link_reciprocal;
     logic [3:0][15:0]       align;
   } layout_t;
 

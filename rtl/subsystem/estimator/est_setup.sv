@@ -25,7 +25,7 @@ module est_setup
   // Context state read
   output logic        context_rd_en,
   output logic [4:0]  context_rd_addr,
-  input  logic [51:0] context_rd_data,
+  input  logic [55:0] context_rd_data,
 
   // Layout to the pass sequencer
   output logic        layout_valid,
@@ -164,6 +164,11 @@ module est_setup
     endcase
   end
 
+  // Group slots since the hop group's last received slot
+  logic [1:0] link_gap;
+  assign link_gap = layout.item.repetition[2:1]
+                  - (layout.item.hop ? context_rd_data[55:54] : context_rd_data[53:52]);
+
   // An item of the entry still in the passes would read its context before the write
   assign context_rd_en     = item_valid && item_ready;
   assign context_rd_addr   = item.entry;
@@ -226,6 +231,16 @@ module est_setup
             // Repetitions 0 and 1 never read the slot count of an earlier user
             layout.group_slot <= (layout.item.repetition < 3'd2) ? 2'd0
                                : layout.item.hop ? context_rd_data[51:50] : context_rd_data[49:48];
+
+            // Link span back to the group's last received slot
+            case (link_gap)
+              2'd2:    begin layout.link_symbols <= 7'(2 * LINK_SYMBOLS);
+                             layout.link_reciprocal <= 12'(LINK_RECIPROCAL_2); end
+              2'd3:    begin layout.link_symbols <= 7'(3 * LINK_SYMBOLS);
+                             layout.link_reciprocal <= 12'(LINK_RECIPROCAL_3); end
+              default: begin layout.link_symbols <= 7'(LINK_SYMBOLS);
+                             layout.link_reciprocal <= 12'(LINK_RECIPROCAL); end
+            endcase
             mask            <= mask_rd_data;
             prime           <= prime_rd_data;
             m0              <= !cfg.format4 ? 4'd0

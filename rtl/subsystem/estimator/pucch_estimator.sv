@@ -91,17 +91,18 @@ module pucch_estimator
   assign open_ports = alive && !clearing;
 
   // ==========================================================================
-  // Context state: slope, and centroid phase and slot count of each hop group
+  // Context state: slope, and centroid phase, slot count and last slot of
+  // each hop group
   // ==========================================================================
 
   // One RAM a field, so an item writes its slope and its own hop group's
-  // centroid and count and leaves the other group's alone
+  // fields and leaves the other group's alone
   logic              context_rd_en, context_wr_en, context_wr_hop;
   logic [4:0]        context_rd_addr, context_wr_addr;
   logic [15:0]       context_wr_slope, context_wr_centre;
-  logic [1:0]        context_wr_count;
+  logic [1:0]        context_wr_count, context_wr_last;
   logic [2:0][15:0]  context_rd_data;
-  logic [1:0][1:0]   context_rd_count;
+  logic [1:0][1:0]   context_rd_count, context_rd_last;
 
   logic       state_wr_en;
   logic [4:0] state_wr_addr;
@@ -119,14 +120,14 @@ module pucch_estimator
   );
 
   for (genvar h = 0; h < 2; h++) begin : g_context_centre
-    sram_sdp #(.DEPTH(32), .WIDTH(18)) context_centre (
+    sram_sdp #(.DEPTH(32), .WIDTH(20)) context_centre (
       .clk     (clk),
       .wr_en   (clearing || (context_wr_en && context_wr_hop == 1'(h))),
       .wr_addr (state_wr_addr),
-      .wr_data ({context_wr_count, context_wr_centre}),
+      .wr_data ({context_wr_last, context_wr_count, context_wr_centre}),
       .rd_en   (context_rd_en),
       .rd_addr (context_rd_addr),
-      .rd_data ({context_rd_count[h], context_rd_data[h + 1]})
+      .rd_data ({context_rd_last[h], context_rd_count[h], context_rd_data[h + 1]})
     );
   end
 
@@ -156,7 +157,7 @@ module pucch_estimator
     .item         (item),
     .context_rd_en    (context_rd_en),
     .context_rd_addr  (context_rd_addr),
-    .context_rd_data  ({context_rd_count, context_rd_data}),
+    .context_rd_data  ({context_rd_last, context_rd_count, context_rd_data}),
     .layout_valid (layout_valid),
     .layout_ready (layout_ready),
     .layout       (layout)
@@ -196,6 +197,7 @@ module pucch_estimator
     .context_wr_slope    (context_wr_slope),
     .context_wr_centre   (context_wr_centre),
     .context_wr_count    (context_wr_count),
+    .context_wr_last     (context_wr_last),
     .est_valid       (est_valid),
     .est_ready       (est_ready),
     .est_item        (est_item),
