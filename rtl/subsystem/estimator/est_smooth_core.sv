@@ -562,7 +562,8 @@ module est_smooth_core
     K_BINS_WRITTEN, K_COARSE_ISSUE, K_COARSE_DRAIN, K_COARSE_ANGLE, K_COARSE_SLOPE, K_RESOLVE,
     K_RESOLVE_ANGLE, K_RESOLVE_ALIAS, K_RESOLVE_SLOPE, K_CENTRE, K_CENTRE_SET, K_OFFSET,
     K_OFFSET_SET, K_ALIGN_ISSUE, K_ALIGN_DRAIN, K_FETCH, K_EXPAND_ISSUE,
-    K_NEXT_SUBCARRIER, K_MEASURED, K_MEASURED_ANGLE, K_FINE, K_FINE_DRAIN, K_THETA,
+    K_NEXT_SUBCARRIER, K_MEASURED, K_MEASURED_ANGLE, K_STEP, K_STEP_RESIDUAL, K_STEP_SET,
+    K_FINE, K_FINE_DRAIN, K_THETA,
     K_THETA_SET, K_PHASE, K_PHASE_SET, K_PRODUCT, K_PRODUCT_WAIT, K_SCALE_WAIT,
     K_STATE_WRITE, K_OUTPUT
   } state_e;
@@ -576,6 +577,9 @@ module est_smooth_core
   logic [1:0]  bin_count;
   logic [1:0]  group_slot;
   logic [1:0][1:0] received;
+  logic [1:0][1:0] last_group_slot;
+  logic [2:0]  gap;
+  logic        long_step;
   logic        format4;
   logic        first_item;
   logic        hop;
@@ -587,6 +591,10 @@ module est_smooth_core
   assign first_item = current.item.repetition == 3'd0;
 
   assign hop        = current.item.hop;
+
+  // Group slots since the group's last received slot, k = 2 or 3 after a loss
+  assign gap       = {1'b0, current.item.repetition[2:1]} - {1'b0, last_group_slot[hop]};
+  assign long_step = (gap == 3'd2 || gap == 3'd3);
   assign count_log2 = current.count_log2;
   assign block      = format4 ? 8'd12 : {1'b0, current.prbs, 2'd0};
 
@@ -620,6 +628,7 @@ module est_smooth_core
 
   // Phase terms
   logic signed [15:0] coarse_slope, slope, measured, fine_angle;
+  logic [15:0]        fine_step;
   logic [15:0]        theta0;
   logic [3:0][15:0]   align_phase;
   logic [15:0]        ls_phase;
@@ -885,11 +894,14 @@ module est_smooth_core
     end
   end
 
-  // Slots received of each hop group, this item's own counted
-  logic [1:0][1:0] received_next;
+  // Slots received and last received group slot of each hop group, this
+  // item's own counted
+  logic [1:0][1:0] received_next, last_group_slot_next;
   always_comb begin
-    received_next      = received;
-    received_next[hop] = (group_slot == 2'd3) ? 2'd3 : group_slot + 2'd1;
+    received_next             = received;
+    received_next[hop]        = (group_slot == 2'd3) ? 2'd3 : group_slot + 2'd1;
+    last_group_slot_next      = last_group_slot;
+    last_group_slot_next[hop] = current.item.repetition[2:1];
   end
 
   logic [35:0] state_row;
@@ -903,7 +915,8 @@ module est_smooth_core
       3'd2:    state_row = {total_re[WIDE-1:36], total_im[WIDE-1:36], 8'd0};
       3'd3:    state_row = {1'b0, fine_re, centre[0]};
       3'd4:    state_row = {1'b0, fine_im, centre[1]};
-      3'd5:    state_row = {4'd0, received_next, scale_shift, scale_gain, scale_gain_shift};
+      3'd5:    state_row = {last_group_slot_next, received_next, scale_shift, scale_gain,
+                            scale_gain_shift};
       default: state_row = {3'd0, scale_last_weight, scale_rho};
     endcase
   end
@@ -1061,7 +1074,7 @@ module est_smooth_core
 
       K_FINE: begin
         issue_op.kind  = DO_PHASOR;
-        issue_op.phase = 16'(measured) - centre[hop];
+        issue_op.phase = fine_step;
       end
 
       default: ;
@@ -1179,6 +1192,7 @@ module est_smooth_core
           centre[0]      <= '0;
           centre[1]      <= '0;
           received       <= '0;
+          last_group_slot <= '0;
           slope          <= '0;
           theta0         <= '0;
           update_pass    <= 1'b0;
@@ -1218,6 +1232,7 @@ module est_smooth_core
               centre[1]    <= work_rd_data[15:0];
             end
             3'd6: begin
+              last_group_slot <= work_rd_data[35:32];
               received        <= work_rd_data[31:28];
               user_shift      <= work_rd_data[27:23];
               user_gain       <= work_rd_data[22:7];
@@ -1449,8 +1464,34 @@ module est_smooth_core
         end
 
         K_MEASURED_ANGLE: if (cordic_done) begin
-          measured <= cordic_phase;
-          state    <= K_FINE;
+          measured  <= cordic_phase;
+          fine_step <= 16'(cordic_phase) - centre[hop];
+          state     <= long_step ? K_STEP : K_FINE;
+        end
+
+        // A step over 28 k symbols is taken back to 28 symbols about the slope,
+        // as 28 s + round_shift(wrap(step - 28 k s) x J_k, 16). J_2 = 32,768 does
+        // not fit the signed 16-bit factor of a product, so k = 2 doubles the
+        // residual and takes 16,384.
+        K_STEP: begin
+          scalar_x <= 24'(slope);
+          scalar_c <= gap[0] ? 18'sd84 : 18'sd56;
+          resume   <= K_STEP_RESIDUAL;
+          state    <= K_PRODUCT;
+        end
+
+        K_STEP_RESIDUAL: begin
+          logic signed [15:0] residual;
+          residual = $signed(fine_step - product[15:0]);
+          scalar_x <= gap[0] ? 24'(residual) : 24'(residual) <<< 1;
+          scalar_c <= gap[0] ? 18'sd21845 : 18'sd16384;
+          resume   <= K_STEP_SET;
+          state    <= K_PRODUCT;
+        end
+
+        K_STEP_SET: begin
+          fine_step <= 16'((slope <<< 5) - (slope <<< 2)) + round_phase(product, 5'd16);
+          state     <= K_FINE;
         end
 
         K_FINE: state <= K_FINE_DRAIN;
