@@ -266,6 +266,62 @@ def reused_entry_problems(case, tables, logs, noise_sigma, smooth=False):
 
 
 # ============================================================================
+# Later slots of a hop group lost
+# ============================================================================
+
+LOST_SLOTS_ENTRY = 3
+LOST_SLOTS_UNIT  = 4
+
+
+def lost_slots_case(tables, lost, frequency, noise_sigma=10.0, phases=(0.0, 0.0, 0.0, 0.0),
+                    first_slot=100, seed=31):
+    """One user of 8 repetitions with the repetitions in lost not received.
+
+    The channel is flat, 3,000 in amplitude with a phase per antenna (in turns)
+    in both hop groups, with a frequency offset and noise of noise_sigma on
+    each of I and Q. users holds the user once for each slot.
+    """
+    cfg = formats.UserConfig(n_symb=14, add_dmrs=1, n_prb=1, start_prb=5, second_hop_prb=9,
+                             reps_log2=3, first_slot=first_slot, payload_bits=20, hop_id=77)
+    rng = np.random.default_rng(seed)
+    snr_db = 20 * np.log10(GRID_SCALE / (np.sqrt(2) * noise_sigma))
+    antennas = np.exp(2j * np.pi * np.asarray(phases))
+
+    users, slots, grids, items = [], [], [], []
+    for repetition in range(cfg.repetitions):
+        slot = first_slot + repetition
+        user = User(cfg=cfg, context=LOST_SLOTS_ENTRY, column=cfg.hop_prb(repetition),
+                    units=[LOST_SLOTS_UNIT], frequency=frequency,
+                    channel=np.tile(antennas, (2, 1)))
+        users.append(user)
+        slots.append(slot)
+        grids.append(slot_grid([user], tables, slot, repetition, rng, snr_db))
+        item = work_item(user, slot, repetition)
+        items.append([dataclasses.replace(item, link_ok=repetition not in lost)])
+    return Scenario(users, slots, grids, items)
+
+
+def lost_item_problems(case, logs, smooth=False):
+    """Lost items whose estimate is not zero in theta0, dtheta and, second algorithm, scale."""
+    problems = []
+    for index, (items, log) in enumerate(zip(case.items, logs)):
+        if items[0].link_ok:
+            continue
+        if len(log["outputs"]) != index + 1:
+            problems.append(f"lost item {index}: {len(log['outputs'])} estimates")
+            continue
+        row = log["outputs"][-1]
+        if len(row) != (8 if smooth else 5):
+            problems.append(f"lost item {index}: estimate row {row}")
+            continue
+        fields = row[2:4] + (row[5:8] if smooth else ())
+        if any(fields):
+            problems.append(f"lost item {index} (repetition {items[0].repetition}): theta0, "
+                            f"dtheta{', scale' if smooth else ''} {fields}, all must be zero")
+    return problems
+
+
+# ============================================================================
 # Packing for the testbench
 # ============================================================================
 

@@ -448,3 +448,48 @@ def test_lost_first_slot_of_hop_group(lost, later_unit, tables):
                                                                    LOST_SLOT_NOISE)
     assert not model_problems and not channel_problems, \
         "\n".join(channel_problems + model_problems[:20])
+
+
+# ============================================================================
+# Later slot of a hop group lost
+# ============================================================================
+
+LOST_LATER         = [(2,), (3,), (4,), (5,), (2, 4), (3, 5)]
+LOST_LATER_OFFSETS = [438.0, -339.0]
+
+
+def lost_later_id(value):
+    if isinstance(value, tuple):
+        return "lost" + "_".join(map(str, value))
+    return ("minus" if value < 0 else "") + f"{abs(value):.0f}Hz"
+
+
+def test_lost_item_check_reports_nonzero(tables):
+    case = bench.lost_slots_case(tables, (2, 4), 438.0)
+    _, outputs = bench.run_model(case, tables)
+    logs = [{"outputs": [(0, *row) for row in outputs[:count]]} for count in range(1, 9)]
+    assert bench.lost_item_problems(case, logs) == []
+    logs[4]["outputs"][-1] = (0, 3, 0, 1, 104)
+    assert len(bench.lost_item_problems(case, logs)) == 1
+
+
+@pytest.mark.parametrize("frequency", LOST_LATER_OFFSETS, ids=lost_later_id)
+@pytest.mark.parametrize("lost", LOST_LATER, ids=lost_later_id)
+def test_lost_later_slot_of_hop_group(lost, frequency, tables):
+    """A received slot after a lost one of its hop group links over 28 k symbols.
+
+    Every item is checked bit for bit after its own store update, and every
+    received one against the user's channel within 2 % of its amplitude (60),
+    over three times the model's worst error of 18. Lost items must give zero
+    theta0 and dtheta.
+    """
+    case = bench.lost_slots_case(tables, lost, frequency, noise_sigma=LOST_SLOT_NOISE,
+                                 phases=LATER_PHASES)
+    binary = bench.build_bench(require_tool("verilator"))
+    name = f"{lost_later_id(lost)}_{lost_later_id(frequency)}"
+    logs = bench.prefix_logs(case, tables, name, binary)
+    model_problems, channel_problems = bench.reused_entry_problems(case, tables, logs,
+                                                                   LOST_SLOT_NOISE)
+    lost_problems = bench.lost_item_problems(case, logs)
+    assert not model_problems and not channel_problems and not lost_problems, \
+        "\n".join(lost_problems + channel_problems + model_problems[:20])

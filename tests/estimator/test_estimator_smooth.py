@@ -11,8 +11,8 @@ from conftest import require_tool
 
 import estimator_bench as bench
 from test_estimator import (ALIAS_USER, FORMAT3_USERS, FORMAT4_USERS, FULL_LOAD_USERS,
-                            LATER_PHASES, LOST_SLOT_NOISE, MIXED_USERS, SLOPE_ERROR_HZ,
-                            WIDE_USERS, slot_spans)
+                            LATER_PHASES, LOST_LATER, LOST_LATER_OFFSETS, LOST_SLOT_NOISE,
+                            MIXED_USERS, SLOPE_ERROR_HZ, WIDE_USERS, lost_later_id, slot_spans)
 
 SLOT_CLOCKS     = 23040
 BACK_END_CLOCKS = 4608
@@ -203,3 +203,36 @@ def test_smooth_lost_first_slot_of_hop_group(lost, later_unit, tables):
                                                                    LOST_SLOT_NOISE, smooth=True)
     assert not model_problems and not channel_problems, \
         "\n".join(channel_problems + model_problems[:20])
+
+
+# ============================================================================
+# Later slot of a hop group lost
+# ============================================================================
+
+def test_smooth_lost_item_check_reports_nonzero(tables):
+    case = bench.lost_slots_case(tables, (3, 5), -339.0)
+    _, outputs = bench.run_model(case, tables, smooth=True)
+    logs = [{"outputs": [(0, *row) for row in outputs[:count]]} for count in range(1, 9)]
+    assert bench.lost_item_problems(case, logs, smooth=True) == []
+    logs[5]["outputs"][-1] = (0, 3, 0, 0, 105, 0, 1, 0)
+    assert len(bench.lost_item_problems(case, logs, smooth=True)) == 1
+
+
+@pytest.mark.parametrize("frequency", LOST_LATER_OFFSETS, ids=lost_later_id)
+@pytest.mark.parametrize("lost", LOST_LATER, ids=lost_later_id)
+def test_smooth_lost_later_slot_of_hop_group(lost, frequency, tables):
+    """A received slot after a lost one of its hop group takes its step over 28 k symbols.
+
+    Checked as in the first algorithm's case, and lost items must also give a
+    zero scale.
+    """
+    case = bench.lost_slots_case(tables, lost, frequency, noise_sigma=LOST_SLOT_NOISE,
+                                 phases=LATER_PHASES)
+    binary = bench.build_bench(require_tool("verilator"), 2, smooth=True)
+    name = f"smooth_{lost_later_id(lost)}_{lost_later_id(frequency)}"
+    logs = bench.prefix_logs(case, tables, name, binary)
+    model_problems, channel_problems = bench.reused_entry_problems(case, tables, logs,
+                                                                   LOST_SLOT_NOISE, smooth=True)
+    lost_problems = bench.lost_item_problems(case, logs, smooth=True)
+    assert not model_problems and not channel_problems and not lost_problems, \
+        "\n".join(lost_problems + channel_problems + model_problems[:20])
