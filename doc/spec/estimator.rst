@@ -768,14 +768,18 @@ User A 0   A 1   A 2   A 3   B 0   B 1   B 2   B 3
 15   247   3,403 3,511 1,376 788   2,839 1,662 1,507
 ==== ===== ===== ===== ===== ===== ===== ===== =====
 
-The case takes the clocks listed below.
+The case takes the clocks listed below. Other draws of the phases and the noise
+move the full slot of repetition 0 by at most 10 clocks and every other full
+slot by at most 2 (32 draws of ``smooth_throughput_draws.py`` in
+``tests/estimator``).
 
 ========================================= ================ ==================
 Case                                      Clocks an item   Full slot
 ========================================= ================ ==================
 Repetition 0, scale found                 614 (mean)       9,824
 Repetition 1, first slot of hop group B   479 (mean)       7,664
-Later slot of a hop group                 694 to 724       11,098 to 11,584
+Repetition 2, later slot of hop group A   694 (mean)       11,098
+Repetition 3, later slot of hop group B   724 (mean)       11,584
 ========================================= ================ ==================
 
 The full slot is three times that of the first algorithm and does not fit the
