@@ -626,17 +626,17 @@ finish its last item within 1,700 clocks of the last estimate.
 Resources and timing
 --------------------
 
-The out-of-context figures of ``make estimator-ooc`` at 61 MHz (run 17 of the
+The out-of-context figures of ``make estimator-ooc`` at 61 MHz (run 18 of the
 run record "Out-of-context runs of the estimator", seed 1) are given below,
 against the unit's line.
 
 ============ ============ ========
 Resource     Used         Line
 ============ ============ ========
-LUT4         5,901        6,000
+LUT4         5,907        6,000
 EBR          11           12
 MULT18       17           16
-Fmax         76.2 MHz     61 MHz
+Fmax         77.2 MHz     61 MHz
 ============ ============ ========
 
 The multiplier line is exceeded by one. The multipliers are the 16 of the
@@ -782,6 +782,9 @@ Repetition 2, later slot of hop group A   694 (mean)       11,098
 Repetition 3, later slot of hop group B   724 (mean)       11,584
 ========================================= ================ ==================
 
+A later slot that follows a lost slot of its hop group (k of 2 or 3, Link loss)
+takes 21 clocks more than the same slot with k = 1.
+
 The full slot is three times that of the first algorithm and does not fit the
 4,608 clocks of the back end. It stays inside the 23,040 clocks of one slot. An
 item of a 16-PRB user with four DMRS symbols takes 6,795 clocks in repetition 0,
@@ -791,17 +794,17 @@ at 4, as in the subsystem (the wide case of ``tests/estimator``).
 Resources and timing of the second algorithm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The out-of-context figures of ``make estimator-smooth-ooc`` at 61 MHz (run S11
+The out-of-context figures of ``make estimator-smooth-ooc`` at 61 MHz (run S12
 of the run record "Out-of-context runs of the estimator", seed 1) are given
 below, against the unit's line.
 
 ============ ============ ========
 Resource     Used         Line
 ============ ============ ========
-LUT4         12,596       6,000
+LUT4         12,686       6,000
 EBR          12           12
 MULT18       10           16
-Fmax         69.4 MHz     61 MHz
+Fmax         66.5 MHz     61 MHz
 ============ ============ ========
 
 The LUT line is exceeded about twice, by about 2,800 LUTs in ``est_scale`` and

@@ -76,7 +76,7 @@ that holds it and the commit that added that record.
 | Trace and SDRAM at the top level | probe-point and slot-event captures read back over RGMII equal the link pins with trigger positions; 31,285 samples over about 132 refresh intervals with no drop, capture FIFO high-water mark 258 of 512; SDRAM model errors fail a run, seen with refresh disabled | runs/trace-top.md, 90b12ad |
 | Back-end load rule (R11) | admission caps a slot at 18 PRB-users; the 27-PRB-user mixed slot is served up to the cap, in the model and the RTL | runs/scheduler-ooc.md, tests/scheduler, 669f0fc |
 | Acceptance testbenches written from the specification | decoder 99.2 percent, first estimator 96.8 percent, second estimator 96.4 percent line coverage | tests/decoder_accept ee6600c, tests/estimator_accept cb02dd1 |
-| Out-of-context timing at each unit's clock | slot scheduler 79.19 MHz and release 92.20 MHz against 61.4 MHz; combiner 68.72 and 129.67 MHz against 61 and 82 MHz; first estimator 74.2 to 76.2 MHz on seeds 1 to 3 against 61 MHz (run 17); second estimator 69.4 to 71.5 MHz (run S11); FFT 71.7 MHz and grid 73.0 MHz; trace sdram_clk 141.7 MHz against 133 MHz. Only the release and the combiner's dec_clk side keep a third of margin | runs/scheduler-ooc.md 669f0fc, runs/combiner-ooc.md cb02dd1, runs/estimator-ooc.md runs 17 and S11 (56862d7, ab2772e), runs/frontend-ooc.md (run on 313a03e), runs/trace-ooc.md a0bac01 |
+| Out-of-context timing at each unit's clock | slot scheduler 79.19 MHz and release 92.20 MHz against 61.4 MHz; combiner 68.72 and 129.67 MHz against 61 and 82 MHz; first estimator 74.3 to 78.6 MHz on seeds 1 to 3 against 61 MHz (run 18); second estimator 66.5 to 69.8 MHz (run S12); FFT 71.7 MHz and grid 73.0 MHz; trace sdram_clk 141.7 MHz against 133 MHz. Only the release and the combiner's dec_clk side keep a third of margin | runs/scheduler-ooc.md 669f0fc, runs/combiner-ooc.md cb02dd1, runs/estimator-ooc.md runs 18 and S12 (f62ea87, 9dcb360), runs/frontend-ooc.md (run on 313a03e), runs/trace-ooc.md a0bac01 |
 | Error-rate targets of joint estimation (second algorithm, model) | joint never worse than per-slot beyond the 95 percent intervals; the 1 percent point moves by 0.08 dB (R = 2) and 0.30 dB (R = 8) over -60 to -10 dBFS | runs/ber-estimator.md and runs/ber-level.md, cb02dd1 |
 | Decoder error rates | node decoder against plain list 4 and 8 on the same codewords, CRC6 wrong-payload share 6.1 percent for the node decoder | runs/ber-list-size.md and runs/ber-crc6.md, ee6600c |
 | No FPGA primitive or inferred memory above the wrappers | source lint seen to fail on a planted primitive; netlist check of every memory cell's origin, seen to fail on an inferred table, with 75 combiner and Ethernet cells waived and listed | tests/shell 2b7c37b, scripts/check_memories.py 47df106 |
@@ -93,7 +93,7 @@ that holds it and the commit that added that record.
 |---|---|---|
 | Timing-driven route of the whole device | run G (netlist of 56862d7) routed seeds 1 to 4 with core_clk at 40.70, 42.40, 42.90 and 40.27 MHz against 46.08 MHz; every other clock met on every seed (dec_clk 79.26 to 87.60 MHz, eth_clk 128.45 to 135.57 MHz) and no hold violation was printed; the core_clk path runs from the link bridge's deskew compare into a bridge FIFO's read enable, as in run F (de20ca1) | runs/top-pnr.md run G |
 | Error-rate target against the genie (R10) | the second estimator is 2.75, 3.10, 4.35 and 5.48 dB behind the genie at 1 percent BLER for 1, 2, 4 and 8 repetitions against 2 dB, after three attempts; the offset and slot-phase estimate at very low SNR is the cause | runs/ber-estimator.md, cb02dd1 |
-| No host setting of the soft-bit scale | the combiner RTL takes the receiver's own scale and the second estimator RTL makes it, but the subsystem keeps the first estimator and its host llr_shift, because with the second one the 16-PRB hopping cases took 502.1 and 562.3 us (measured before the handoff records were streamed, not run since) and it uses 12,596 LUTs against 6,000 | runs/combiner-ooc.md cb02dd1, runs/estimator-ooc.md run S11 |
+| No host setting of the soft-bit scale | the combiner RTL takes the receiver's own scale and the second estimator RTL makes it, but the subsystem keeps the first estimator and its host llr_shift, because with the second one the 16-PRB hopping cases took 502.1 and 562.3 us (measured before the handoff records were streamed, not run since) and it uses 12,686 LUTs against 6,000 | runs/combiner-ooc.md cb02dd1, runs/estimator-ooc.md run S12 |
 | Resource lines | decoder 17,184 LUTs against 9,500; combiner 8,356 against 8,000; scheduler and release 8,259 plus Ethernet and registers 5,194 against 4,500 shared; the whole design packs to 65,469 LUT cells in run G against the plan's 52,400 | runs/decoder-ooc.md ee6600c, runs/combiner-ooc.md cb02dd1, runs/scheduler-ooc.md 669f0fc, runs/host-ooc.md 37be216, runs/top-pnr.md |
 | eth_clk margin | 153.1 MHz on seed 1 against 166.25 MHz out of context, 150.4 to 170.2 MHz on seeds 2 to 4 (run 33); routed in the whole device 128.45 to 135.57 MHz in run G and 125.30 to 126.26 MHz in run F with no eth_clk change between them, so 125 MHz closes with 0.2 to 8.5 percent to spare, depending on placement | runs/host-ooc.md run 33 67a940c, runs/top-pnr.md runs F and G |
 | Back-end slot budget | combiner 13,663 core clocks for a full slot against 4,608; latency is met because the handoff records are streamed to the decoder (worst admissible slot 459.0 us) | runs/combiner-ooc.md cb02dd1, runs/top-cases.md |
@@ -182,9 +182,9 @@ RTL and timing
   half its processing elements the two full-load cases would take about 28,700 and 30,900 cycles,
   so the line cannot be met with this parallelism inside the 23,000-cycle budget. It closes 82 MHz
   out of context with only 1.5 to 2.3 MHz to spare, about three quarters of each worst path being
-  routing. The first estimator (5,901 LUT4 against 6,000, runs/estimator-ooc.md run 17) uses 17
+  routing. The first estimator (5,907 LUT4 against 6,000, runs/estimator-ooc.md run 18) uses 17
   multipliers against its line of 16, because the slope and phase products moved to a multiplier
-  of their own. It meets 61 MHz out of context at 74.2 to 76.2 MHz, short of a third of margin. The scheduler and release (7,048 and 1,211 LUTs,
+  of their own. It meets 61 MHz out of context at 74.3 to 78.6 MHz, short of a third of margin. The scheduler and release (7,048 and 1,211 LUTs,
   runs/scheduler-ooc.md run 10) and the Ethernet and register blocks (5,194, run 32 of runs/host-ooc.md) together exceed their
   shared 4,500-LUT line by 8,076 LUTs. Out of context the scheduler reaches 79.19 MHz and the
   release 92.20 MHz against 61.4 MHz, seed 1 only; that netlist has not been routed in the whole
@@ -215,8 +215,8 @@ RTL and timing
   model still generates the 16-step Gold jump tables that the RTL no longer uses, which a lint
   waiver in est_pkg.sv covers.
 - The estimator RTL of the second algorithm (pucch_estimator_smooth) matches the model bit for
-  bit in tests/estimator but is not in the subsystem. It uses 12,596 LUT4s against the unit's
-  line of 6,000 (runs/estimator-ooc.md, run S11) and takes 7,664 to 11,584 core clocks for a
+  bit in tests/estimator but is not in the subsystem. It uses 12,686 LUT4s against the unit's
+  line of 6,000 (runs/estimator-ooc.md, run S12) and takes 7,664 to 11,584 core clocks for a
   full slot of 16 one-PRB users against the back end's 4,608.
 - A core reset clears the estimate store and the estimator's state over 1,152 clocks, which the
   estimator acceptance tests check for both estimators. The second estimator's full slot of
@@ -224,17 +224,12 @@ RTL and timing
   in tests/estimator_accept). The stated figures belong to the case of tests/estimator (hop ids
   40 + n, group hopping), while test_smooth_stated_figures checks them on its own case (hop ids
   37n, no group hopping), which is why its group B point misses.
-- Both estimators count the received slots of each hop group, so a hop group starts afresh at
-  the first slot of it that the user receives (tests/estimator, test_lost_first_slot_of_hop_group
-  and its second-algorithm twin). A lost slot later in a hop group is not handled: the next slot
-  of that group is still predicted from a slot 28 symbols back, while the stored phase is 56
-  symbols old, so the first estimator's slope takes a step of about the whole slope and the
-  second's fine sum a wrong step. In a model-only check of an 8-repetition user at -250 and
-  300 Hz (amplitude 3,000, noise sigma 10) with repetition 2, 3 or 4 lost, the next slot of the
-  group missed the user's channel by up to about 1,300 grid units in the first algorithm and
-  660 in the second, and a second loss in one group gave up to 3,800. No test covers this, and
-  the RTL was not run on it. The subsystem never issues a lost item (it cuts the user), so this
-  holds at unit level only.
+- Both estimators count the received slots of each hop group and keep the group slot of the
+  last one, so a hop group starts afresh at the first slot of it that the user receives and a
+  later slot is linked over the symbols since the group's last received slot (tests/estimator,
+  test_lost_first_slot_of_hop_group, test_lost_later_slot_of_hop_group and their
+  second-algorithm twins). These tests use format 3 users of 1 PRB with 14 symbols only. The
+  subsystem never issues a lost item (it cuts the user), so the loss rules hold at unit level only.
 - The second estimator takes the counts of repetition 1 from the state rows that repetition 0
   wrote. If a user's repetition 0 item never reached it, repetition 1 would go on from the counts
   of an earlier user of the entry; the first estimator forces group slot 0 in repetitions 0 and 1.

@@ -340,3 +340,31 @@ third of margin (81.3 MHz), which run 16 had. The netlist before the change alre
 77.3 to 80.8 MHz, and run 17 reaches 74.2 to 76.2 MHz. The second estimator's worst path on
 S11 runs inside `est_scale`, from the held group slot through the weight product. Hold timing was
 not checked, and `make estimator-hier` and `make estimator-smooth-hier` were not run.
+
+## Later slot after a lost slot of its hop group (runs 18 and S12)
+
+Each hop group now also keeps the group slot of its last received slot, so that a later slot is
+linked over the 28 k symbols since then. The first estimator keeps the 2 bits beside the count
+(two 32 x 20 state RAMs instead of 32 x 18), and setup hands the core 28 k and
+round(65,536 / (28 k)) for the prediction and the residual. The second estimator keeps them in
+bits 35 to 32 of work memory row 5 and takes a step over k group slots back to 28 symbols in
+three extra states that run only when k is 2 or 3, 21 clocks on such an item. `make
+estimator-ooc` and `make estimator-smooth-ooc` were run with the build folder and
+`ESTIMATOR_OOC_SEED` on the command line, on seeds 1 to 3. The second estimator before the change
+(f62ea87, whose setup stage it shares with the first) was synthesized and placed again with the
+same seeds for comparison. The figures are given below.
+
+| Run | Netlist              | LUT4   | DFF   | EBR | MULT18X18D | Fmax seed 1 / 2 / 3 (MHz) |
+|-----|----------------------|--------|-------|-----|------------|---------------------------|
+| 17  | 56862d7              | 5,901  | 5,931 | 11  | 17         | 76.2 / 76.1 / 74.2        |
+| 18  | f62ea87              | 5,907  | 5,949 | 11  | 17         | 77.2 / 74.3 / 78.6        |
+| -   | f62ea87, second      | 12,595 | 8,074 | 12  | 10         | 72.0 / 72.8 / 69.6        |
+| S12 | 9dcb360              | 12,686 | 8,096 | 12  | 10         | 66.5 / 69.8 / 67.1        |
+
+Run 18's worst paths run from the octant table into the cosine rounding (seed 1) and from the
+`est_ready` and `grid_gnt` ports to a store bank's read address (seeds 2 and 3). S12's run on
+every seed from the PRB counter through the store address adder to a store bank's read address,
+with 10.2 to 10.8 ns of 14.3 to 15.1 ns in routing. None passes the changed logic. The second
+estimator lost 2.7 to 5.5 MHz against the netlist before the change on the same seeds, which is
+taken as placement spread on a changed netlist and was not shown to be. Both meet 61 MHz on every
+seed without a third of margin. Hold timing was not checked.
