@@ -79,7 +79,7 @@ def test_corrupted_store_word_is_caught(tables, binary):
 
 # (estimator, file, text, replacement, case, message of the check expected to catch it)
 FAULTS = {
-    "link_reciprocal": ("v1", "est_pkg.sv", "LINK_RECIPROCAL = 2341", "LINK_RECIPROCAL = 2342",
+    "link_reciprocal": ("v1", "est_pkg.sv", "LINK_RECIPROCAL   = 2341", "LINK_RECIPROCAL   = 2342",
                         "traffic", "est_out"),
     "store_select": ("v1", "est_store.sv", "rd_word = cmb_gnt ? cmb_word : est_word",
                      "rd_word = est_req ? est_word : cmb_word", "traffic", "store read unit"),
