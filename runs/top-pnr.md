@@ -4,11 +4,13 @@ The whole design is packed, placed with the static placer and routed by router1 
 run per seed (`make top-pnr-seed-N`, yosys 0.69, nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, speed
 7, `constraints/pins.lpf` and `constraints/timing.lpf`, no allow-fail or allow-unconstrained
 option). Every run below was timing driven at each clock's own target. No run met every clock.
-Run G routed the netlist of 56862d7 on seeds 1 to 4: core_clk reached 40.70, 42.40, 42.90 and
-40.27 MHz against 46.08 MHz, on the path from the link bridge's deskew compare into a bridge
-FIFO's read enable, and every other clock met its target on every seed, dec_clk at 79.26 to
-87.60 MHz and eth_clk at 128.45 to 135.57 MHz. No run reported a hold violation, and every clock
-crossing met its bound on every seed of runs F and G (Section 8).
+Run H routed the netlist of f62ea87 on seeds 1 and 4, and seeds 2 and 3 were still routing at
+the last reading (Section 3). core_clk reached 42.67 and 39.67 MHz against 46.08 MHz, on the path
+from the link bridge's deskew compare into a bridge FIFO's read enable, as in runs F and G. On
+seed 1 eth_clk (119.29 MHz) and rgmii_rx_clk (122.41 MHz) also missed 125 MHz, on Ethernet
+receive paths that are three quarters routing, while seed 4 met both. dec_clk reached 79.37 and
+77.74 MHz. No run reported a hold violation, and every clock crossing met its bound on every
+routed seed of runs F, G and H (Section 8).
 
 ## 1. Flow and constraints
 
@@ -63,28 +65,31 @@ jobs on the machine.
 | E | 8b36556 | none | 1 | placement only, for comparison with C |
 | F | de20ca1 (streamed handoff records, RGMII receive delays, Ethernet and estimator fixes) | link-side cells | 1, 2, 3, 4 | all four routed, router1 6,926, 2,616, 5,145 and 7,601 s, with four runs and two other nextpnr runs side by side |
 | G | 56862d7 (first estimator counts the received slots of each hop group) | link-side cells | 1, 2, 3, 4 | all four routed, router1 1,623, 4,113, 6,448 and 8,572 s, four runs side by side |
+| H | f62ea87 (first estimator links a later slot over the symbols since its group's last received slot) | link-side cells | 1, 2, 3, 4 | seeds 1 and 4 routed, router1 12,693 and 2,741 s; seeds 2 and 3 cut off by a machine shutdown while routing, with 5,016 and 33,749 arcs left after 14,462 and 14,434 s of routing, four runs side by side; both started again from the same netlist, two runs side by side |
 
-Run G is the netlist of the commit that carries this record's latest section, apart from
+Run H is the netlist of the commit that carries this record's latest section, apart from
 documents, tests and the second estimator, which the device does not contain. Its only RTL change
-against run F is in the first estimator, whose hop groups now start at the first slot that a user
-receives (two 32 x 18 state RAMs for 32 x 16, a 2-bit group slot in setup and the core). The
-nextpnr commands of runs F and G also wrote `--detailed-timing-report` and an SDF file for the
-crossing check. Run D was the nearest to the final netlist before it. Its subsystem is the one of the final commit (node
+against run G is in the first estimator, which now keeps the group slot of each hop group's last
+received slot and links a later slot over the 28 k symbols since then (two 32 x 20 state RAMs for
+32 x 18, the link span and its reciprocal from setup to the core). Run G's only change against
+run F was also in the first estimator (hop groups start at the first slot that a user receives).
+The nextpnr commands of runs F, G and H also wrote `--detailed-timing-report` and an SDF file for
+the crossing check. Run D was the nearest to the final netlist before it. Its subsystem is the one of the final commit (node
 decoder, first estimator with the reset and link rules, combiner with the scale inputs, scheduler
 with the PRB-user cap), and it lacks the Ethernet output registers and ICMP responder of 37be216.
 
 ## 4. Utilization
 
-The packed designs of runs C, D, F and G are listed against the device and the resource plan.
+The packed designs of runs C, D, F, G and H are listed against the device and the resource plan.
 
-| Resource     | Run C  | Run D  | Run F  | Run G  | Device | Share (G) | Plan   |
-|--------------|--------|--------|--------|--------|--------|-----------|--------|
-| TRELLIS_COMB | 61,878 | 64,538 | 65,456 | 65,469 | 83,640 | 78.3%     | 52,400 |
-| TRELLIS_FF   | 40,229 | 42,188 | 42,800 | 42,808 | 83,640 | 51.2%     |        |
-| DP16KD       | 112    | 112    | 112    | 112    | 208    | 53.8%     | 146    |
-| MULT18X18D   | 101    | 99     | 99     | 99     | 156    | 63.5%     | 100    |
-| TRELLIS_IO   | 91     | 91     | 91     | 91     | 365    | 24.9%     |        |
-| DCCA         | 10     | 10     | 10     | 10     | 56     | 17.9%     |        |
+| Resource     | Run C  | Run D  | Run F  | Run G  | Run H  | Device | Share (H) | Plan   |
+|--------------|--------|--------|--------|--------|--------|--------|-----------|--------|
+| TRELLIS_COMB | 61,878 | 64,538 | 65,456 | 65,469 | 65,460 | 83,640 | 78.3%     | 52,400 |
+| TRELLIS_FF   | 40,229 | 42,188 | 42,800 | 42,808 | 42,828 | 83,640 | 51.2%     |        |
+| DP16KD       | 112    | 112    | 112    | 112    | 112    | 208    | 53.8%     | 146    |
+| MULT18X18D   | 101    | 99     | 99     | 99     | 99     | 156    | 63.5%     | 100    |
+| TRELLIS_IO   | 91     | 91     | 91     | 91     | 91     | 365    | 24.9%     |        |
+| DCCA         | 10     | 10     | 10     | 10     | 10     | 56     | 17.9%     |        |
 
 ## 5. Clocks
 
@@ -161,6 +166,35 @@ eth_clk meets by 3.5 to 10.6 MHz on run G, against 0.3 to 1.3 MHz on run F, alth
 logic changed, so the margin of both runs is placement spread. Its worst paths still run through
 the receive buffer and the parser.
 
+The routed figures of run H are given below in the same form, for the seeds that finished.
+`scripts/check_clock_constraints.py` and `scripts/check_globals.py` passed on both logs apart
+from the clock targets listed after the table.
+
+| Clock (target, MHz)       | H1 est. | H1 routed | H4 est. | H4 routed |
+|---------------------------|---------|-----------|---------|-----------|
+| core_clk (46.08)          | 39.42   | 42.67     | 37.64   | 39.67     |
+| dec_clk (61.44)           | 73.04   | 79.37     | 67.08   | 77.74     |
+| link_clk L (122.88)       | 153.00  | 160.10    | 139.37  | 140.88    |
+| link_clk R (122.88)       | 163.21  | 153.99    | 161.66  | 159.80    |
+| eth_clk (125)             | 104.78  | 119.29    | 120.11  | 127.34    |
+| rgmii_rx_clk (125)        | 114.78  | 122.41    | 177.62  | 146.78    |
+| sdram_clk (100)           | 95.78   | 110.90    | 117.94  | 123.18    |
+
+    ERROR: Max frequency for clock               'rgmii_rx_clk': 122.41 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock                    'eth_clk': 119.29 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock                   'core_clk': 42.67 MHz (FAIL at 46.08 MHz)
+    check_clock_constraints: FAIL: core_clk: 42.67 MHz against 46.08 MHz
+    check_clock_constraints: FAIL: eth_clk: 119.29 MHz against 125.0 MHz
+    check_clock_constraints: FAIL: rgmii_rx_clk: 122.41 MHz against 125.0 MHz
+    check_globals: 10 nets on primary networks, all promoted nets routed
+
+On seed 1 of run H eth_clk and rgmii_rx_clk miss 125 MHz, which runs F and G met on every seed
+with the same Ethernet logic. The eth_clk path is the receive buffer's head into the parser
+(8.38 ns, 1.92 ns logic and 6.47 ns routing), as before, and the rgmii_rx_clk path runs from the
+receive buffer's synchronized read pointer to its converted copy (8.17 ns, 2.75 ns logic and
+5.42 ns routing). Seed 4 meets both, so the miss is taken as placement spread on paths that are
+mostly routing. Neither was changed.
+
 ## 6. Worst paths
 
 The worst routed path of each missed clock in run C, seed 1, is shown below.
@@ -175,8 +209,9 @@ The worst routed path of each missed clock in run C, seed 1, is shown below.
 Run F has the same core_clk path on every seed, 24.98 ns on seed 1 (6.54 ns logic, 18.44 ns
 routing) from a group's synchronized write pointer through the deskew compare to the CE of the
 group L FIFO's head or stage register, and 27.80 ns on seed 4. Run G has it too, 24.57 ns on
-seed 1 (6.54 ns logic, 18.03 ns routing), 23.59, 23.31 and 24.83 ns on seeds 2 to 4, and no
-estimator path is the worst of any clock.
+seed 1 (6.54 ns logic, 18.03 ns routing), 23.59, 23.31 and 24.83 ns on seeds 2 to 4, and so
+does run H, 23.44 ns on seed 1 (6.34 ns logic, 17.10 ns routing) and 25.21 ns on seed 4. No
+estimator path is the worst of any clock in runs G and H.
 
 The core_clk path is one core_clk cycle from the other group's synchronized FIFO level, through
 the deskew and loss checks of the bridge, to the pop and the block RAM read enable of the group L
@@ -187,13 +222,14 @@ which the node decoder replaces.
 
 ## 7. Placement
 
-`runs/top-placement.png` shows run G, seed 1, drawn by `tests/top/placement_picture.py`. The FFTs
-(red) fill the left third of the die, the combiner (blue) the top centre with a second patch at
-the bottom, the grid (yellow) a band below it, the estimator (green) the lower left, the decoder
-(purple) the centre and the bottom, and the scheduler and other subsystem logic (grey) the right.
-The link receivers (cyan) sit in their regions at the left and right edges beside their pins, and
-the Ethernet block (pink) and trace (brown) are at the top right. Runs C, F and G place the blocks
-differently, although all start from the same floorplan script.
+`runs/top-placement.png` shows run H, seed 1, drawn by `tests/top/placement_picture.py`. The FFTs
+(red) fill the left third of the die, with the combiner (blue) in its top left corner and in
+patches below, the grid (yellow) a band in the centre left, the decoder (purple) the top and
+centre, the estimator (green) the right centre, and the scheduler and other subsystem logic
+(grey) the bottom right. The link receivers (cyan) sit in their regions at the left and right
+edges beside their pins, and the Ethernet block (pink) and trace (brown) are at the top right.
+Runs C, F, G and H place the blocks differently, although all start from the same floorplan
+script.
 
 ## 8. Clock crossings
 
@@ -218,14 +254,22 @@ sdram_clk (6.97 ns against 15.00 ns). Every Gray pointer reaches its synchronize
 The reset crossing into link_clk L keeps only 0.28 ns on seed 3. Its routing (5.77 ns on seed 1)
 runs from the subsystem to the link region at the die edge.
 
+On run H the per-seed recipe ran the check on seeds 1 and 4, and both passed with the line above.
+The largest figures against their bounds are the crossing resets from core_clk to link_clk L
+(6.99 ns on seed 1 and 6.43 ns on seed 4 against 8.13 ns), the receive reset from eth_clk to
+rgmii_rx_clk (5.96 ns on seed 1 against 8.00 ns) and the register request from eth_clk to
+core_clk (13.50 ns against 21.70 ns). Every Gray pointer reaches its synchronizer within 2.08 ns.
+
 ## 9. Not run or not checked
 
-- No route meets core_clk. The fix of Section 6 was not made.
+- No route meets core_clk. The fix of Section 6 was not made. Seed 1 of run H also misses
+  eth_clk and rgmii_rx_clk (Section 5). Seeds 2 and 3 of run H have not
+  finished routing (Section 3).
 - router2 and any region for the datapath cluster were not
   run. The congestion map of the earlier routes still places most of the overuse in the FFT, grid,
   estimator and combiner.
 - The routed netlists were not simulated, and no bitstream was packed from these runs. The whole
-  top-level test set ran on the RTL of run G (54 passed, 1 expected failure), not on a netlist.
+  top-level test set ran on the RTL of run H (54 passed, 1 expected failure), not on a netlist.
 - Skew on the primary networks and the asynchronous crossings are outside the hold check (Section
   2).
 
