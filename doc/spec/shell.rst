@@ -306,54 +306,54 @@ different clocks must belong to a row. A row without a path, an unlisted pair an
 unreadable input also fail the check.
 
 The crossings, their bounds and the worst routed figure of each are listed below for seed 1 of
-run H of the place-and-route record (netlist of f62ea87), with the figure of its seed 4. The
-check passed on both seeds.
+run H of the place-and-route record (netlist of f62ea87), with the larger figure of its seeds 2
+and 4. The check passed on all three seeds; seed 3 did not finish routing.
 
 ============================================================  =============  ==========  ===========  =============
-Crossing                                                      Kind           Bound (ns)  Seed 1 (ns)  Seed 4 (ns)
+Crossing                                                      Kind           Bound (ns)  Seed 1 (ns)  Seeds 2, 4
 ============================================================  =============  ==========  ===========  =============
-link_clk L to core_clk, FIFO write pointer                    Gray pointer         8.13         1.53           1.51
-core_clk to link_clk L, FIFO read pointer                     Gray pointer         8.13         2.04           1.55
+link_clk L to core_clk, FIFO write pointer                    Gray pointer         8.13         1.53           1.52
+core_clk to link_clk L, FIFO read pointer                     Gray pointer         8.13         2.04           2.56
 link_clk L to core_clk, clock monitor and link reset          toggle, reset       21.70         2.20           2.25
-core_clk to link_clk L, crossing and link resets              reset                8.13         6.99           6.43
+core_clk to link_clk L, crossing and link resets              reset                8.13         6.99           6.51
 link_clk R to core_clk, FIFO write pointer                    Gray pointer         8.13         1.38           1.76
 core_clk to link_clk R, FIFO read pointer                     Gray pointer         8.13         1.84           1.85
 link_clk R to core_clk, clock monitor and link reset          toggle, reset       21.70         1.97           2.07
 core_clk to link_clk R, crossing and link resets              reset                8.13         3.20           4.12
 core_clk to dec_clk, handoff commit pointer                   held bus            16.27         1.89           1.36
-dec_clk to core_clk, handoff read pointer                     held bus            16.27         1.36           1.39
-core_clk to dec_clk, handoff toggles                          toggle              16.27         1.16           1.17
-dec_clk to core_clk, handoff toggles                          toggle              21.70         1.17           1.09
+dec_clk to core_clk, handoff read pointer                     held bus            16.27         1.36           1.83
+core_clk to dec_clk, handoff toggles                          toggle              16.27         1.16           1.33
+dec_clk to core_clk, handoff toggles                          toggle              21.70         1.17           1.29
 dec_clk to core_clk, result FIFO write pointer                Gray pointer        16.27         1.39           1.73
 core_clk to dec_clk, result FIFO read pointer                 Gray pointer        16.27         1.55           1.53
 core_clk to dec_clk, crossing and decoder resets              reset, level        16.27         3.10           3.21
-dec_clk to core_clk, crossing resets and decoder reset level  reset, level        21.70         2.12           2.23
-eth_clk to core_clk, register request                         held bus            21.70        13.50          13.38
+dec_clk to core_clk, crossing resets and decoder reset level  reset, level        21.70         2.12           2.80
+eth_clk to core_clk, register request                         held bus            21.70        13.50          13.63
 core_clk to eth_clk, register response                        held bus             8.00         1.60           1.61
 eth_clk to core_clk, trace request                            held bus            21.70         7.08           7.79
 core_clk to eth_clk, trace answer                             held bus             8.00         1.41           1.50
 eth_clk to core_clk, request toggles                          toggle              21.70         1.71           1.52
-core_clk to eth_clk, answer toggles                           toggle               8.00         1.14           1.34
-rgmii_rx_clk to eth_clk, receive buffer write pointer         Gray pointer         8.00         1.58           1.39
-eth_clk to rgmii_rx_clk, receive buffer read pointer          Gray pointer         8.00         2.08           1.54
+core_clk to eth_clk, answer toggles                           toggle               8.00         1.14           1.41
+rgmii_rx_clk to eth_clk, receive buffer write pointer         Gray pointer         8.00         1.58           1.86
+eth_clk to rgmii_rx_clk, receive buffer read pointer          Gray pointer         8.00         2.08           1.61
 core_clk to eth_clk, report buffer write pointer              Gray pointer         8.00         1.66           1.54
 eth_clk to core_clk, report buffer read pointer               Gray pointer         8.00         1.63           1.58
-rgmii_rx_clk to core_clk, receive counters                    Gray counter         8.00         1.28           1.31
-eth_clk to core_clk, echo drop counter                        Gray counter         8.00         1.66           1.41
-eth_clk to rgmii_rx_clk, receive reset                        reset                8.00         5.96           3.13
-rgmii_rx_clk to eth_clk, receive buffer reset                 reset                8.00         2.72           2.18
+rgmii_rx_clk to core_clk, receive counters                    Gray counter         8.00         1.28           1.38
+eth_clk to core_clk, echo drop counter                        Gray counter         8.00         1.66           1.81
+eth_clk to rgmii_rx_clk, receive reset                        reset                8.00         5.96           4.32
+rgmii_rx_clk to eth_clk, receive buffer reset                 reset                8.00         2.72           2.24
 core_clk to eth_clk, crossing resets                          reset                8.00         2.24           2.25
 eth_clk to core_clk, crossing resets                          reset               21.70         3.00           4.71
-core_clk to sdram_clk, capture FIFO write pointer             Gray pointer        10.00         2.04           1.70
+core_clk to sdram_clk, capture FIFO write pointer             Gray pointer        10.00         2.04           1.85
 sdram_clk to core_clk, capture FIFO read pointer              Gray pointer        10.00         1.28           1.31
-sdram_clk to core_clk, readout FIFO write pointer             Gray pointer        10.00         1.31           1.12
+sdram_clk to core_clk, readout FIFO write pointer             Gray pointer        10.00         1.31           1.30
 core_clk to sdram_clk, readout FIFO read pointer              Gray pointer        10.00         1.30           1.44
 core_clk to sdram_clk, stop count                             held bus            15.00         6.39           6.98
 core_clk to sdram_clk, readout request                        held bus            15.00         2.04           2.08
-core_clk to sdram_clk, stop and readout toggles               toggle              10.00         1.36           1.57
+core_clk to sdram_clk, stop and readout toggles               toggle              10.00         1.36           1.88
 sdram_clk to core_clk, done toggles and ready level           toggle, level       21.70         1.13           1.61
-core_clk to sdram_clk, crossing and SDRAM resets              reset, level        10.00         2.98           2.98
-sdram_clk to core_clk, crossing reset                         reset, level        21.70         1.68           2.05
+core_clk to sdram_clk, crossing and SDRAM resets              reset, level        10.00         2.98           3.09
+sdram_clk to core_clk, crossing reset                         reset, level        21.70         1.68           2.09
 ============================================================  =============  ==========  ===========  =============
 
 Wrappers

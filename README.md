@@ -80,22 +80,22 @@ that holds it and the commit that added that record.
 | Error-rate targets of joint estimation (second algorithm, model) | joint never worse than per-slot beyond the 95 percent intervals; the 1 percent point moves by 0.08 dB (R = 2) and 0.30 dB (R = 8) over -60 to -10 dBFS | runs/ber-estimator.md and runs/ber-level.md, cb02dd1 |
 | Decoder error rates | node decoder against plain list 4 and 8 on the same codewords, CRC6 wrong-payload share 6.1 percent for the node decoder | runs/ber-list-size.md and runs/ber-crc6.md, ee6600c |
 | No FPGA primitive or inferred memory above the wrappers | source lint seen to fail on a planted primitive; netlist check of every memory cell's origin, seen to fail on an inferred table, with 75 combiner and Ethernet cells waived and listed | tests/shell 2b7c37b, scripts/check_memories.py 47df106 |
-| Every clock and the core reset on a primary network | plan checked on the netlist in CI, 10 buffered nets read back on primary networks from the routed logs of runs F and G, seeds 1 to 4, and of run H, seeds 1 and 4 | runs/top-pnr.md runs F, G and H |
+| Every clock and the core reset on a primary network | plan checked on the netlist in CI, 10 buffered nets read back on primary networks from the routed logs of runs F and G, seeds 1 to 4, and of run H, seeds 1, 2 and 4 | runs/top-pnr.md runs F, G and H |
 | Clock constraints seen by the router, hold check shown to work | every constrained clock appears in the log before routing; nextpnr prints its hold violations on a probe with a fabric-routed clock | scripts/check_clock_constraints.py and tests/tools/test_hold_probe.py, 01948a0 |
 | Pin and bank plan from the Trellis database, every port with pin and I/O standard | constraints/pins.lpf | doc/spec/shell.rst, 2b7c37b |
 | Timing budget of every external interface, assumed figures marked | SDRAM; RGMII receive 0.58 ns and transmit 0.40 ns of margin, with the receive data delayed by DELAYG (39 taps) to match the RXC clock path | doc/spec/host.rst and doc/spec/trace.rst, Pin timing; runs/host-ooc.md, a72026c |
-| Every clock crossing listed and bounded in the routed delays | 42 crossings of constraints/crossings.tsv within their bounds on all four seeds of runs F and G and on seeds 1 and 4 of run H; the check fails on a bound exceeded, a missing path or an unparsed report | scripts/check_crossings.py, tests/tools/test_check_crossings.py, runs/top-pnr.md runs F, G and H |
+| Every clock crossing listed and bounded in the routed delays | 42 crossings of constraints/crossings.tsv within their bounds on all four seeds of runs F and G and on seeds 1, 2 and 4 of run H (seed 3 did not finish routing); the check fails on a bound exceeded, a missing path or an unparsed report | scripts/check_crossings.py, tests/tools/test_check_crossings.py, runs/top-pnr.md runs F, G and H |
 | Planted-fault check | 5 of 5 drawn faults caught, one in the pin constraints; M005 listed as equivalent | tests/cases/mutations.tsv, ee6600c |
 
 ### Open
 
 | Item | Best figure and cause | Run record |
 |---|---|---|
-| Timing-driven route of the whole device | run H (netlist of f62ea87) routed seeds 1 and 4 with core_clk at 42.67 and 39.67 MHz against 46.08 MHz, on the path from the link bridge's deskew compare into a bridge FIFO's read enable, as in runs F and G; seed 1 also missed eth_clk (119.29 MHz) and rgmii_rx_clk (122.41 MHz) against 125 MHz, which seed 4 met; dec_clk 79.37 and 77.74 MHz; no hold violation was printed; seeds 2 and 3 have not finished routing (the first attempt was cut off by a machine shutdown with 5,016 and 33,749 arcs left after 14,462 and 14,434 s of routing) | runs/top-pnr.md run H |
+| Timing-driven route of the whole device | run H (netlist of f62ea87) routed seeds 1, 2 and 4 with core_clk at 42.67, 41.22 and 39.67 MHz against 46.08 MHz, on the path from the link bridge's deskew compare into a bridge FIFO's read enable, as in runs F and G; seed 1 also missed eth_clk (119.29 MHz) and rgmii_rx_clk (122.41 MHz) against 125 MHz, which seeds 2 and 4 met; dec_clk 79.37, 78.73 and 77.74 MHz; no hold violation was printed; seed 3 was stopped unfinished while routing (29,693 arcs left after 16,632 s) | runs/top-pnr.md run H |
 | Error-rate target against the genie (R10) | the second estimator is 2.75, 3.10, 4.35 and 5.48 dB behind the genie at 1 percent BLER for 1, 2, 4 and 8 repetitions against 2 dB, after three attempts; the offset and slot-phase estimate at very low SNR is the cause | runs/ber-estimator.md, cb02dd1 |
 | No host setting of the soft-bit scale | the combiner RTL takes the receiver's own scale and the second estimator RTL makes it, but the subsystem keeps the first estimator and its host llr_shift, because with the second one the 16-PRB hopping cases took 502.1 and 562.3 us (measured before the handoff records were streamed, not run since) and it uses 12,686 LUTs against 6,000 | runs/combiner-ooc.md cb02dd1, runs/estimator-ooc.md run S12 |
 | Resource lines | decoder 17,184 LUTs against 9,500; combiner 8,356 against 8,000; scheduler and release 8,259 plus Ethernet and registers 5,194 against 4,500 shared; the whole design packs to 65,460 LUT cells in run H against the plan's 52,400 | runs/decoder-ooc.md ee6600c, runs/combiner-ooc.md cb02dd1, runs/scheduler-ooc.md 669f0fc, runs/host-ooc.md 37be216, runs/top-pnr.md |
-| eth_clk margin | 153.1 MHz on seed 1 against 166.25 MHz out of context, 150.4 to 170.2 MHz on seeds 2 to 4 (run 33); routed in the whole device 128.45 to 135.57 MHz in run G, 125.30 to 126.26 MHz in run F and 119.29 and 127.34 MHz on seeds 1 and 4 of run H with no eth_clk change between them, so 125 MHz is met or missed by a few percent depending on placement | runs/host-ooc.md run 33 67a940c, runs/top-pnr.md runs F, G and H |
+| eth_clk margin | 153.1 MHz on seed 1 against 166.25 MHz out of context, 150.4 to 170.2 MHz on seeds 2 to 4 (run 33); routed in the whole device 128.45 to 135.57 MHz in run G, 125.30 to 126.26 MHz in run F and 119.29, 127.44 and 127.34 MHz on seeds 1, 2 and 4 of run H with no eth_clk change between them, so 125 MHz is met or missed by a few percent depending on placement | runs/host-ooc.md run 33 67a940c, runs/top-pnr.md runs F, G and H |
 | Back-end slot budget | combiner 13,663 core clocks for a full slot against 4,608; latency is met because the handoff records are streamed to the decoder (worst admissible slot 459.0 us) | runs/combiner-ooc.md cb02dd1, runs/top-cases.md |
 | Release items not yet run | coverage of the whole RTL (units only so far), smoke test on the synthesized netlist, four-state Icarus run of the top level, full-length Verilator rate runs, format 1 extension | |
 
@@ -159,15 +159,15 @@ Signal processing and model
 
 RTL and timing
 - No timing-driven route of the whole device meets every clock (runs/top-pnr.md, run H). On
-  seeds 1 and 4 of the netlist of f62ea87 core_clk reached 42.67 and 39.67 MHz against
+  seeds 1, 2 and 4 of the netlist of f62ea87 core_clk reached 42.67, 41.22 and 39.67 MHz against
   46.08 MHz, and no hold violation was printed. core_clk's worst path runs from a group's
   synchronized FIFO level through the link bridge's deskew compare to the group L FIFO's head or
   stage enable (23.44 ns on seed 1, 73 percent routing), as in runs F and G. Registering the
   bridge's pop decision behind a two-entry FIFO head would cut it, and was not done. On seed 1
   eth_clk (119.29 MHz) and rgmii_rx_clk (122.41 MHz) also missed 125 MHz, on the receive buffer's
   head into the parser and on its read pointer synchronizer, both about three quarters routing;
-  seed 4 met them, as did every seed of runs F and G with the same Ethernet logic. Seeds 2 and 3
-  of run H have not finished routing. The routed netlist and a bitstream were neither simulated nor loaded on a
+  seeds 2 and 4 met them, as did every seed of runs F and G with the same Ethernet logic. Seed 3
+  of run H was stopped before its route finished, so it has no figures. The routed netlist and a bitstream were neither simulated nor loaded on a
   board.
 - router2's congestion sits in the datapath cluster around the grid (FFT, grid, estimator,
   combiner: 81 percent of the overuse), not in the decoder or scheduler that are over their lines.
@@ -253,7 +253,7 @@ RTL and timing
   (tests/tools/test_hold_probe.py), but it reads the insertion delay of a primary clock network as
   zero, so skew on the primary networks is not analysed. It ignores set_false_path and has no maximum-delay constraint,
   so no crossing bound reaches the router. scripts/check_crossings.py measures every listed
-  crossing on the routed result instead (42 crossings within their bounds on runs F and G, seeds 1 to 4, and run H, seeds 1 and 4),
+  crossing on the routed result instead (42 crossings within their bounds on runs F and G, seeds 1 to 4, and run H, seeds 1, 2 and 4),
   so a bound holds only as far as a route happens to meet it. The worst margin is the crossing
   resets from core_clk to link_clk L (7.85 ns against 8.13 ns on seed 3 of run G). The check's figures
   take the SDF delays of the same nextpnr run and must equal the arrival times of its detailed

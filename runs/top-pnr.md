@@ -4,12 +4,12 @@ The whole design is packed, placed with the static placer and routed by router1 
 run per seed (`make top-pnr-seed-N`, yosys 0.69, nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA554, speed
 7, `constraints/pins.lpf` and `constraints/timing.lpf`, no allow-fail or allow-unconstrained
 option). Every run below was timing driven at each clock's own target. No run met every clock.
-Run H routed the netlist of f62ea87 on seeds 1 and 4, and seeds 2 and 3 were still routing at
-the last reading (Section 3). core_clk reached 42.67 and 39.67 MHz against 46.08 MHz, on the path
-from the link bridge's deskew compare into a bridge FIFO's read enable, as in runs F and G. On
-seed 1 eth_clk (119.29 MHz) and rgmii_rx_clk (122.41 MHz) also missed 125 MHz, on Ethernet
-receive paths that are three quarters routing, while seed 4 met both. dec_clk reached 79.37 and
-77.74 MHz. No run reported a hold violation, and every clock crossing met its bound on every
+Run H routed the netlist of f62ea87 on seeds 1, 2 and 4, and seed 3 was stopped unfinished
+while routing (Section 3). core_clk reached 42.67, 41.22 and 39.67 MHz against 46.08 MHz, on the
+path from the link bridge's deskew compare into a bridge FIFO's read enable, as in runs F and G.
+On seed 1 eth_clk (119.29 MHz) and rgmii_rx_clk (122.41 MHz) also missed 125 MHz, on Ethernet
+receive paths that are three quarters routing, while seeds 2 and 4 met both. dec_clk reached
+79.37, 78.73 and 77.74 MHz. No run reported a hold violation, and every clock crossing met its bound on every
 routed seed of runs F, G and H (Section 8).
 
 ## 1. Flow and constraints
@@ -65,7 +65,7 @@ jobs on the machine.
 | E | 8b36556 | none | 1 | placement only, for comparison with C |
 | F | de20ca1 (streamed handoff records, RGMII receive delays, Ethernet and estimator fixes) | link-side cells | 1, 2, 3, 4 | all four routed, router1 6,926, 2,616, 5,145 and 7,601 s, with four runs and two other nextpnr runs side by side |
 | G | 56862d7 (first estimator counts the received slots of each hop group) | link-side cells | 1, 2, 3, 4 | all four routed, router1 1,623, 4,113, 6,448 and 8,572 s, four runs side by side |
-| H | f62ea87 (first estimator links a later slot over the symbols since its group's last received slot) | link-side cells | 1, 2, 3, 4 | seeds 1 and 4 routed, router1 12,693 and 2,741 s; seeds 2 and 3 cut off by a machine shutdown while routing, with 5,016 and 33,749 arcs left after 14,462 and 14,434 s of routing, four runs side by side; both started again from the same netlist, two runs side by side |
+| H | f62ea87 (first estimator links a later slot over the symbols since its group's last received slot) | link-side cells | 1, 2, 3, 4 | seeds 1 and 4 routed, router1 12,693 and 2,741 s, four runs side by side; seeds 2 and 3 were cut off by a machine shutdown while routing, with 5,016 and 33,749 arcs left after 14,462 and 14,434 s of routing, and were started again from the same netlist, two runs side by side: seed 2 routed (router1 15,917 s), and seed 3 was stopped with 29,693 arcs left after 16,632 s of routing, to leave time to record the others |
 
 Run H is the netlist of the commit that carries this record's latest section, apart from
 documents, tests and the second estimator, which the device does not contain. Its only RTL change
@@ -167,18 +167,19 @@ logic changed, so the margin of both runs is placement spread. Its worst paths s
 the receive buffer and the parser.
 
 The routed figures of run H are given below in the same form, for the seeds that finished.
-`scripts/check_clock_constraints.py` and `scripts/check_globals.py` passed on both logs apart
-from the clock targets listed after the table.
+`scripts/check_clock_constraints.py` and `scripts/check_globals.py` passed on the three logs apart
+from the clock targets listed after the table (seed 1's lines are shown; seed 2 printed only the
+core_clk lines, at 41.22 MHz, and seed 4 only those at 39.67 MHz).
 
-| Clock (target, MHz)       | H1 est. | H1 routed | H4 est. | H4 routed |
-|---------------------------|---------|-----------|---------|-----------|
-| core_clk (46.08)          | 39.42   | 42.67     | 37.64   | 39.67     |
-| dec_clk (61.44)           | 73.04   | 79.37     | 67.08   | 77.74     |
-| link_clk L (122.88)       | 153.00  | 160.10    | 139.37  | 140.88    |
-| link_clk R (122.88)       | 163.21  | 153.99    | 161.66  | 159.80    |
-| eth_clk (125)             | 104.78  | 119.29    | 120.11  | 127.34    |
-| rgmii_rx_clk (125)        | 114.78  | 122.41    | 177.62  | 146.78    |
-| sdram_clk (100)           | 95.78   | 110.90    | 117.94  | 123.18    |
+| Clock (target, MHz)       | H1 est. | H1 routed | H2 est. | H2 routed | H4 est. | H4 routed |
+|---------------------------|---------|-----------|---------|-----------|---------|-----------|
+| core_clk (46.08)          | 39.42   | 42.67     | 35.76   | 41.22     | 37.64   | 39.67     |
+| dec_clk (61.44)           | 73.04   | 79.37     | 75.27   | 78.73     | 67.08   | 77.74     |
+| link_clk L (122.88)       | 153.00  | 160.10    | 158.03  | 158.15    | 139.37  | 140.88    |
+| link_clk R (122.88)       | 163.21  | 153.99    | 163.80  | 160.18    | 161.66  | 159.80    |
+| eth_clk (125)             | 104.78  | 119.29    | 122.34  | 127.44    | 120.11  | 127.34    |
+| rgmii_rx_clk (125)        | 114.78  | 122.41    | 154.44  | 140.51    | 177.62  | 146.78    |
+| sdram_clk (100)           | 95.78   | 110.90    | 109.99  | 128.19    | 117.94  | 123.18    |
 
     ERROR: Max frequency for clock               'rgmii_rx_clk': 122.41 MHz (FAIL at 125.00 MHz)
     ERROR: Max frequency for clock                    'eth_clk': 119.29 MHz (FAIL at 125.00 MHz)
@@ -188,11 +189,15 @@ from the clock targets listed after the table.
     check_clock_constraints: FAIL: rgmii_rx_clk: 122.41 MHz against 125.0 MHz
     check_globals: 10 nets on primary networks, all promoted nets routed
 
+Seed 3 of run H was stopped while routing. Its placer estimated core_clk at 37.37 MHz, dec_clk at
+78.76, link_clk L and R at 156.76 and 159.82, eth_clk at 105.91, rgmii_rx_clk at 129.57 and
+sdram_clk at 97.77 MHz.
+
 On seed 1 of run H eth_clk and rgmii_rx_clk miss 125 MHz, which runs F and G met on every seed
 with the same Ethernet logic. The eth_clk path is the receive buffer's head into the parser
 (8.38 ns, 1.92 ns logic and 6.47 ns routing), as before, and the rgmii_rx_clk path runs from the
 receive buffer's synchronized read pointer to its converted copy (8.17 ns, 2.75 ns logic and
-5.42 ns routing). Seed 4 meets both, so the miss is taken as placement spread on paths that are
+5.42 ns routing). Seeds 2 and 4 meet both, so the miss is taken as placement spread on paths that are
 mostly routing. Neither was changed.
 
 ## 6. Worst paths
@@ -210,7 +215,8 @@ Run F has the same core_clk path on every seed, 24.98 ns on seed 1 (6.54 ns logi
 routing) from a group's synchronized write pointer through the deskew compare to the CE of the
 group L FIFO's head or stage register, and 27.80 ns on seed 4. Run G has it too, 24.57 ns on
 seed 1 (6.54 ns logic, 18.03 ns routing), 23.59, 23.31 and 24.83 ns on seeds 2 to 4, and so
-does run H, 23.44 ns on seed 1 (6.34 ns logic, 17.10 ns routing) and 25.21 ns on seed 4. No
+does run H, 23.44 ns on seed 1 (6.34 ns logic, 17.10 ns routing), 24.26 ns on seed 2 and
+25.21 ns on seed 4. No
 estimator path is the worst of any clock in runs G and H.
 
 The core_clk path is one core_clk cycle from the other group's synchronized FIFO level, through
@@ -254,17 +260,18 @@ sdram_clk (6.97 ns against 15.00 ns). Every Gray pointer reaches its synchronize
 The reset crossing into link_clk L keeps only 0.28 ns on seed 3. Its routing (5.77 ns on seed 1)
 runs from the subsystem to the link region at the die edge.
 
-On run H the per-seed recipe ran the check on seeds 1 and 4, and both passed with the line above.
-The largest figures against their bounds are the crossing resets from core_clk to link_clk L
-(6.99 ns on seed 1 and 6.43 ns on seed 4 against 8.13 ns), the receive reset from eth_clk to
-rgmii_rx_clk (5.96 ns on seed 1 against 8.00 ns) and the register request from eth_clk to
-core_clk (13.50 ns against 21.70 ns). Every Gray pointer reaches its synchronizer within 2.08 ns.
+On run H the per-seed recipe ran the check on seeds 1, 2 and 4, and each passed with the line
+above. The largest figures against their bounds are the crossing resets from core_clk to
+link_clk L (6.99, 6.51 and 6.43 ns on seeds 1, 2 and 4 against 8.13 ns), the receive reset from
+eth_clk to rgmii_rx_clk (5.96 ns on seed 1 against 8.00 ns) and the register request from eth_clk
+to core_clk (13.63 ns on seed 2 against 21.70 ns). Every Gray pointer reaches its synchronizer
+within 2.56 ns.
 
 ## 9. Not run or not checked
 
 - No route meets core_clk. The fix of Section 6 was not made. Seed 1 of run H also misses
-  eth_clk and rgmii_rx_clk (Section 5). Seeds 2 and 3 of run H have not
-  finished routing (Section 3).
+  eth_clk and rgmii_rx_clk (Section 5). Seed 3 of run H was stopped before routing finished
+  (Section 3), so run H has no seed 3 figures and no crossing check on seed 3.
 - router2 and any region for the datapath cluster were not
   run. The congestion map of the earlier routes still places most of the overuse in the FFT, grid,
   estimator and combiner.
